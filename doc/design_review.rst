@@ -1,0 +1,141 @@
+Design review
+=============
+
+The plan was reviewed before any design work by readers who had only the
+requirements and the plan, and a second time, from a reading of the plan, when
+the RTL was being written. Each finding below names the case that fails, its
+severity, the fix now in the specification, and the test or run that covers
+it. Bench runs are named as ``bench/run`` (``dpu`` is the partition's bench,
+``cluster`` the top's).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Every DPU is idle after reset, so its root gate closes before the BIST
+       instruction is loaded through the TAP. No macro sees a clock edge and
+       the fail bits read as a pass, even with a fault. A start while a DPU is
+       busy takes its macros from accesses in flight.
+     - high
+     - ``bist_active`` opens every root gate and memory gate, holds ``idle``
+       low and holds off the host link and ring. A start is accepted only with
+       every DPU idle and the link and ring empty; a refused start shows in the
+       TAP status.
+     - ``cluster/bist`` (start after every gate has closed, passes; start while
+       busy, refused). The final-netlist BIST simulation with a planted fault
+       is open.
+   * - R2
+     - ``rst_n`` asserted after 100 of 256 beats of a DRAM read: the bank
+       still owes 156 beats, which land in a later transfer.
+     - high
+     - The DRAM bank port is in the ``rst_n`` domain and the bank side drops
+       its outstanding command and beats during ``rst_n``, stated as an
+       integration requirement.
+     - ``dpu/reset`` (``rst_n`` at each beat in both directions, then a DMA
+       checked against the model)
+   * - R3
+     - A ring access sent to a DPU that stops its clock in the meantime never
+       reaches the stopped ``clk`` side, and the ring hangs.
+     - high
+     - Every ring access raises its target's wake request from issue until its
+       answer returns.
+     - ``cluster/ring_wake`` (an access issued in each cycle of a window
+       around the gate closing)
+   * - R4
+     - A read with two target bits is answered twice, a read with none or to
+       instruction memory not at all, and the response order breaks or the
+       link hangs.
+     - medium
+     - The west input stage answers every such read itself with zero data and
+       ``host_rsp_error``.
+     - ``cluster/refused``
+   * - R5
+     - ``lw x5, 14(x0)`` spans two banks and reads one, a store to ``0x8000``
+       wraps to ``0x0000``, a misaligned ``jalr`` fetches the wrong word.
+     - medium
+     - EX checks alignment and range of loads, stores and jump targets, and
+       the DMA descriptor's range. A fault halts the thread with a cause the
+       ring can read.
+     - ``dpu/isa``, ``dpu/dma``
+   * - R6
+     - A store reserving its bank for two cycles costs issue slots (961 per
+       mille), and bank conflicts push a 2 KB DMA past 270 cycles.
+     - medium
+     - The merge sits beside the bank and the store reserves one cycle. The
+       DMA keeps a two-word buffer on each side of the working memory.
+     - ``dpu/ipc`` (``ipc_permille`` at least 1000), ``dpu/workload``
+       (``dma_2kb_cycles`` at most 270 in both directions, with stores on the
+       DMA's banks)
+   * - R7
+     - About 414 east-west wires in a central channel of about 385 tracks.
+     - medium
+     - Serial BIST results, enables decoded per column, an 8-bit ring, scan
+       hops between neighbours, and a track budget in the plan.
+     - The plan's channel track budget; the top's global route (open)
+   * - R8
+     - ``cells`` at twice the estimate lets the size check pass at three times
+       the estimate.
+     - medium
+     - None: ``cells`` is a ceiling. ``THREADS`` is chosen at the first
+       synthesis to come nearest the estimate, and placed counts are compared
+       with the estimates in the README.
+     - The partition's first synthesis for each ``THREADS`` value in the run
+       records; placed counts in the README
+   * - S1
+     - A read of DPU 3 followed by a read of DPU 0: DPU 0's answer reaches the
+       shared westward path about six cycles earlier. A west end that waits
+       for DPU 3 blocks the path, one that takes the first answer misreports
+       it. The response wires carry no tag.
+     - high
+     - Each column stage keeps its own read-order FIFO and takes its next
+       response from north, south or east as the FIFO says.
+     - ``cluster/broadcast``
+   * - S2
+     - BIST commands pass one column stage per column, so each collar shifts
+       one cycle after its western neighbour and a fail bit is lost at each
+       hop. A die whose only bad macro is at DPU 0's chain output reads good.
+     - high
+     - Each column stage delays the commands so that every collar receives
+       them in the same cycle.
+     - ``cluster/bist`` (a full pass). One fault planted in each of the 96
+       macros is open.
+   * - S3
+     - All 16 threads run and the host polls a flag every 16 cycles, in step
+       with thread 5's store. The host wins every time and the flag is never
+       written.
+     - high
+     - A core access that lost to the host is marked and wins over the host at
+       its next attempt.
+     - ``dpu/host`` (a poll in step with a thread's store); the working
+       memory protocol models' progress check
+   * - S4
+     - At power-up a closed pipeline gate keeps a random store valid through
+       ``rst_n``, and a DPU stopped at its root gate keeps an old error cause.
+     - high
+     - Every clock gate, root, partition and channel, is forced open while
+       ``rst_n`` is asserted. The minimum reset length allows for it.
+     - ``dpu/reset`` and ``cluster/reset`` (resets at their minimum lengths,
+       from the random starts of the gate-level simulations)
+   * - S5
+     - In shift mode, scan crossings between ``clk`` and ``ring_clk`` are cut
+       as asynchronous, and nothing tells the tester to align the clocks. With
+       ``ring_clk`` 6 ns late a chain reads one bit short.
+     - medium
+     - In shift mode the two clocks are one clock in phase, with a stated
+       maximum skew at the pins; lockup crossings are timed in the shift
+       constraints, and the scan description states the phase requirement.
+     - Shift-mode constraints; the scan shift simulation on the final netlist
+       (open)
+   * - S6
+     - A ``dma`` of length 0 has no last word or beat, so its thread sleeps
+       forever, the DPU never idles and BIST is refused.
+     - medium
+     - A zero-length descriptor completes at once, with no DRAM command or
+       memory access, and the thread does not sleep.
+     - ``dpu/dma`` (length 0 in both directions)

@@ -1,0 +1,466 @@
+Swamphen-DPU plan
+=================
+
+Swamphen-DPU is a processing-in-memory cluster of eight DPUs for the logic die
+under a DRAM stack, one DPU per DRAM bank. Each DPU is a barrel-threaded RV32E
+processor with 16 hardware threads, its own 8 KB instruction memory, a 32 KB
+working memory in eight banks, a register file in two macros and a DMA engine
+on its DRAM bank port. The DPU is hardened once as the partition ``dpu`` and
+placed eight times in the top ``dpu_cluster``, in two rows of four. The top
+carries the 128-bit host link to every DPU, the register ring master, an IEEE
+1149.1 TAP, scan mode control, the memory BIST sequencer and the idle control
+that stops each DPU's clock at its root. Everything is ASAP7 at 800 MHz.
+
+Ports, registers, the instruction set and every collision are specified in the
+*Swamphen-DPU interface* document, and the TAP in *Swamphen-DPU TAP
+instructions*. This document gives the structure, the sizes and margins, the
+clocking and the floorplan.
+
+The DPU
+-------
+
+Pipeline
+~~~~~~~~
+
+Each cycle the dispatcher picks one eligible thread, round robin. A thread is
+eligible when it is running, is not asleep on its DMA, and its countdown is
+zero. Picking a thread loads its countdown with 10, so it is eligible again 11
+cycles later. The pick is one 16-input round-robin arbiter on registered state.
+A completing DMA clears its thread's wait bit at the clock edge, and the thread
+can be picked in the next cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycle
+     - Work
+   * - PK
+     - 0
+     - Pick a thread, read its PC from the dispatcher's table
+   * - F1
+     - 1
+     - Instruction memory address registered into both macros
+   * - F2
+     - 2
+     - Instruction memory data, word select, instruction register
+   * - DE
+     - 3
+     - Decode, register file read addresses registered
+   * - RR
+     - 4
+     - Register file read, half select by ``rs[0]``, operands registered
+   * - EX
+     - 5
+     - ALU, branch compare, effective address, bank select, next PC, fault
+       checks
+   * - MA
+     - 6
+     - Working memory arbitration and macro read, next PC written to the
+       dispatcher, DMA start
+   * - MD
+     - 7
+     - Load data through the eight-bank mux, lane select and sign extension; a
+       store's merged word written to its bank
+   * - WB
+     - 8
+     - Register file write
+
+Cycles 9 and 10 are spare. The next instruction of a thread reads the register
+file at cycle 15 at the earliest, seven cycles after its predecessor wrote, so
+there is no bypass. The reissue distance cannot absorb four paths, and each of
+them has a whole cycle: the pick (countdown and wait bits to the arbiter to the
+PC table read), the instruction memory read, the register file read, and the
+load return through the eight-bank mux. At the slow corner the SRAM macros give
+their data about 240 ps after the clock (218 ps in their typical-only view,
+plus the 10% derate), which leaves about 900 ps for the bank mux, lane select,
+sign extension and setup.
+
+A core access that loses its bank, and a fetch that loses the instruction
+memory to a host write, is replayed: it writes nothing, the thread's PC stays
+and the thread runs the instruction again at its next pick. With eleven or more
+ready threads and no replays the pipeline retires one instruction per cycle.
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macros
+     - Organisation
+   * - Register file
+     - 2 fakeregfile_128x64
+     - One macro per read port, written together through the bit mask. Word
+       ``{thread, reg[3:1]}`` holds a register pair
+   * - Instruction memory
+     - 2 fakeram_256x128
+     - 512 words of four instructions, macro ``word[8]``. Loaded by the host
+   * - Working memory
+     - 8 fakeram_256x128
+     - 32 KB, bank ``addr[6:4]``, interleaved on 16-byte words
+
+Every macro sits behind a wrapper that holds its BIST multiplexer and
+comparator. The working memory macros have no write mask, so a store of a byte,
+halfword or word reads its 128-bit word at MA and writes the merged word at MD.
+The merge sits beside the bank, in the logic between each facing pair, so the
+write follows the read by exactly one cycle and the bank is reserved for that
+one cycle.
+
+The bank arbitration and its priority order are in the interface document. The
+one rule added after the plan's review is the mark of a core access that lost
+to the host: it wins over the host at its next attempt, so a host that polls in
+step with a thread's store cannot starve it.
+
+DMA
+~~~
+
+The engine holds one descriptor per thread and serves one at a time, round
+robin over the threads that wait. It splits a transfer into DRAM commands of at
+most 256 beats and keeps a two-word buffer on each side of the working memory.
+A 128-bit word is two 64-bit beats, so the engine needs one bank cycle in two,
+and a cycle lost to a store's write is made up in the next free bank cycle.
+
+The 270-cycle budget for a 2 KB transfer, from the ``dma`` instruction's pick to
+the thread's next pick, with the DRAM side at one beat per cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cycles
+   * - Pick to MA, where the descriptor reaches the engine
+     - 6
+   * - Command issue and DRAM handshake
+     - 2
+   * - 256 beats
+     - 256
+   * - Last beat to last word written (read direction)
+     - 2
+   * - Completion to the thread's next pick
+     - 1
+   * - Total without conflicts
+     - 267
+   * - Margin for bank conflicts the buffer cannot absorb
+     - 3
+
+In the write direction the engine reads the working memory ahead into its
+buffer, and the transfer completes when the last beat is accepted. A length of
+zero completes at once with no DRAM command.
+
+Host interface, ring stop, BIST collar and idle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The host interface serves 128-bit writes to instruction or working memory and
+128-bit reads of working memory in order, with one response per read. The ring
+stop forwards 8-bit flits in the ``ring_clk`` domain and reaches the DPU's
+registers through a four-phase request and acknowledge handshake into ``clk``,
+with the address and data held stable across it. The BIST collar registers the
+sequencer's commands, drives the twelve wrappers, keeps a sticky fail bit per
+macro and shifts them out through the status chain.
+
+Inside the DPU five clock gates sit next to the clock entry: pipeline, DMA,
+working memory, instruction memory and register file. Each is open while its
+unit has work, while ``rst_n`` is asserted and during BIST. The dispatcher, the
+register block, the host interface, the ring stop's ``clk`` side and the BIST
+collar run on the DPU's clock directly. The partition drives ``idle`` high when
+every thread is stopped and the pipeline, DMA, host interface and ring stop are
+empty.
+
+The top
+-------
+
+Host link
+~~~~~~~~~
+
+Inputs are registered at the west edge and carried east along the central
+channel with one register stage per partition column in each direction. Each
+column stage serves the DPU above it (north row) and below it (south row). A
+broadcast write stays in a stage until every target there and the next stage
+east have accepted it.
+
+The west input stage answers every read that does not name exactly one DPU or
+that names an instruction memory address, with zero data and
+``host_rsp_error``. Every other read is answered by exactly one DPU. Each stage
+keeps its own read-order FIFO, written when a read passes the stage (entry
+*east*) or leaves it for its north or south DPU. The westward response stage
+takes its next response from the source that the FIFO names, so responses merge
+in request order at every stage and carry no tag. For example, a read of DPU 3
+followed in the next cycle by a read of DPU 0 leaves column 0's FIFO with
+*east* then *north*, so DPU 0's answer, although it is ready about six cycles
+earlier, waits in its DPU until DPU 3's answer has passed.
+
+Register ring and idle control
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ring master runs on ``ring_clk`` and sends one access at a time around the
+ring (master, DPU 0, 1, 2, 3, 7, 6, 5, 4, master). From issue until the answer
+returns it raises the target's wake request, which the idle control
+synchronizes into ``clk``. Each DPU has a root clock gate in the channel next to
+its ``clk`` pin. The gate closes after the DPU's ``idle`` has been high for 16
+cycles with no host request, ring access or BIST run pending for it, and opens
+again for any of those and while ``rst_n`` is asserted. A host request reaches a
+stopped DPU at least two cycles after its column stage has opened the gate.
+Each column stage decodes its own two DPUs' enables.
+
+TAP and BIST
+~~~~~~~~~~~~
+
+The TAP runs on ``tck`` with an asynchronous ``trst_n``. BIST_START toggles a
+request that a synchronizer carries into ``clk``. The sequencer accepts it only
+when every DPU is idle and the host link and ring are empty. It then drives
+``bist_active``, which opens every root gate and every memory gate and holds off
+the host link and the ring, and broadcasts the March C- commands. Each column
+stage delays the commands by three minus its column number, so every collar
+receives each command in the same cycle. This matters for the status chain:
+with unequal delays a collar would shift one cycle before its neighbour, and a
+bit would be lost at each hop.
+
+.. list-table:: BIST run length
+   :header-rows: 1
+
+   * - Part
+     - ``clk`` cycles
+   * - March C-, 10 operations on each of 256 words
+     - 2,560
+   * - Command delay (west stage, four columns, collar)
+     - 6
+   * - Macro read and compare pipeline
+     - 3
+   * - Status chain, 96 shifts
+     - 96
+   * - Done into ``tck`` (two ``tck`` cycles)
+     - 64
+   * - Total
+     - about 2,730
+
+The requirement is 20,000 cycles, so a run finishes with a factor of seven in
+hand.
+
+Resets
+~~~~~~
+
+Each reset is synchronized once at the top (asynchronous assertion,
+synchronous release) and reaches the partitions through one register stage.
+The minimum lengths and what each reset alone does are in the interface
+document. Every clock gate opens while ``rst_n`` is asserted. Without that, a
+DPU stopped at its root gate, or a pipeline gate closed at power-up, would see
+no clock edge during the reset, and a random store valid or an old error cause
+would survive it.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk``
+     - ``ring_clk``
+     - ``tck``
+     - Held by case analysis
+   * - func
+     - 1.25 ns
+     - 10 ns
+     - 40 ns
+     - ``scan_mode`` 0, ``scan_en`` 0
+   * - shift
+     - 10 ns
+     - 10 ns, in phase with ``clk``
+     - 40 ns
+     - ``scan_mode`` 1, ``scan_en`` 1
+   * - capture
+     - 1.25 ns
+     - 10 ns
+     - 40 ns
+     - ``scan_mode`` 1, ``scan_en`` 0
+   * - bist
+     - 1.25 ns
+     - 10 ns
+     - 40 ns
+     - ``scan_mode`` 0, ``scan_en`` 0, ``bist_active`` 1
+
+Uncertainty is 35 ps for setup and 8 ps for hold on every clock. Setup closes at
+SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV on cells and nets and
+10% on the SRAM macros, whose views are typical only. Figures that rest on
+those SRAM views are estimates.
+
+In func, capture and bist the three clocks are asynchronous. Every crossing is
+a two-flop synchronizer or data held stable under a synchronized handshake,
+and its path is bounded by a maximum delay of one period of the faster clock
+with the hold check removed. In shift, ``clk`` and ``ring_clk`` are one tester
+clock and are timed together, so the scan paths between them through lockup
+latches are checked for setup and hold.
+
+Scan
+~~~~
+
+Scan uses SDFHx1 flip-flops, which have no asynchronous reset, so every
+register except the reset synchronizers and the TAP resets synchronously. The
+cluster has 16 chains. Chain ``k`` starts with a segment of the top's
+flip-flops and then runs through chain ``k`` of DPU 0, 1, 2, 3, 7, 6, 5 and 4,
+so all chains have the same length and each hop is between neighbours. A
+lockup latch ends every DPU chain and every top segment, because each DPU's
+clock is a branch of its own, and sits wherever a chain crosses from one clock
+gate's branch or domain to another inside a level. No chain ends on a
+synchronizer's first stage.
+
+Floorplan
+---------
+
+The DPU
+~~~~~~~
+
+.. list-table:: DPU area at 54% utilization
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - 10 fakeram_256x128, 16.72 by 84 um each
+     - 14,045
+   * - 2 fakeregfile_128x64, 8.36 by 33.6 um each
+     - 562
+   * - Standard cells, 26,000 at about 0.13 um2 each
+     - 3,400
+   * - Total
+     - 18,000
+   * - Core at 54%
+     - 33,400
+
+This gives a core of about 182 um square, with the macros 81% of the placed
+area. The DPU's north edge faces its DRAM bank.
+
+* North band, 84 um high (the macro height): the eight working memory banks as
+  four facing pairs. The left macro of each pair is mirrored (MY) with its pins
+  east, the right one is R0 with its pins west, and the pair's bank logic
+  (arbitration, store merge) sits between them. The macros block M1 to M4, so
+  the DRAM port's wires cross them on M5 and M6.
+* Middle band, about 14 um: the DMA engine, the store merge and the load mux,
+  across the full width.
+* South band, 84 um: the instruction memory pair facing each other near the
+  centre with the fetch logic between, the register file macros beside the
+  decode logic, the pipeline, and along the south edge the host interface, ring
+  stop, BIST collar and clock entry.
+
+DRAM pins are on the north edge. Every other pin is on the south edge, which
+faces the central channel in both rows. The ring, scan and status chain pins
+sit at the ends of the south edge (inputs at the west end, outputs at the east
+end), so that a hop to the neighbouring partition is short.
+
+The cluster
+~~~~~~~~~~~
+
+.. list-table:: Cluster outline
+   :header-rows: 1
+
+   * - Direction
+     - Parts
+     - um
+   * - Width
+     - West strip 30, four partitions of 182, three column channels of 10
+     - 788
+   * - Height
+     - Two partitions of 182, central channel 12, edge margins 3 and 3
+     - 382
+
+DPUs 0 to 3 form the north row in R0 and DPUs 4 to 7 the south row, mirrored
+(MX) so that their DRAM edges face south. The west strip holds the host link's
+I/O registers, the ring master, the TAP, the BIST sequencer, the idle control
+and the reset synchronizers. The host link, ring, TAP, clock, reset and scan
+pins are on the west edge, and each DRAM port's pins on the die edge next to
+its partition.
+
+Central channel track budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Only M2, M4 and M6 run east to west in the 12 um central channel (M7 is
+vertical). With pitches of 36, 48 and 64 nm that is 333, 250 and 187 tracks,
+770 in all. The router's layer adjustment takes a share of these: at 0.25 (the
+platform's setting) 578 remain, at 0.5 about 385.
+
+.. list-table:: East-west wires in the channel
+   :header-rows: 1
+
+   * - Group
+     - Wires
+   * - Host request: valid, op, address 12, data 128, remaining target mask
+       (at most 8), ready
+     - 151
+   * - Host response: data 128, valid, ready
+     - 130
+   * - BIST commands and ``bist_active``
+     - 14
+   * - Ring wake requests, as a target number and a valid
+     - 4
+   * - Resets and test controls (``rst_n``, ``ring_rst_n``, ``scan_mode``,
+       ``scan_en``)
+     - 4
+   * - Subtotal along every column
+     - 303
+   * - Ring and scan hops at a column boundary (ring 10 wires, scan 16, in
+       each row)
+     - 52
+   * - Worst, at a column boundary
+     - 355
+
+Along a column this is 52% of the tracks at an adjustment of 0.25 and 79% at
+0.5. At a column boundary it is 61% and 92%. The top's global route must show
+the channel under 80% full with no overflow. If it does not, the ring and scan
+hops move out of the central channel: the south row is then placed R180
+instead of MX, the hop pins move to the west and east edges of the partition,
+and each hop crosses only a 10 um column channel. BIST results return through
+the one-bit status chain and root enables are decoded in each column, so
+neither adds wires here.
+
+Budgets
+-------
+
+Ports
+~~~~~
+
+The top's ports count from the mean clock arrival at the port registers: host
+link 625 ps input and output delay, DRAM ports 500 ps, ring 45% of the
+``ring_clk`` period (4.5 ns).
+
+The partition's own port budgets follow from the top's paths. Host, BIST, idle
+and reset ports are driven by, and feed, registers in the column stage next to
+the DPU's south edge. About 150 ps of that path is the top's (clock-to-output,
+a buffer and up to 40 um of wire), so the partition gets 500 ps of input and
+output delay (40% of the period) and keeps 750 ps for itself. The DRAM ports
+run straight from the die edge to the partition's north edge, so the partition
+sees the cluster's 500 ps plus about 100 ps of top wiring, 600 ps, and keeps
+650 ps for its first and last register stage. Ring ports are on ``ring_clk``
+between neighbouring ring stops and get 4 ns on each side. The status chain hop
+between two collars gets half a period on each side.
+
+IR drop
+~~~~~~~
+
+The requirement allows a static drop of 3% per rail at 1.25 times full load.
+The partition takes 1.0% and the top 2.0%, since their drops add. Sign-off
+runs the workload at full load, so its bars are 0.8% in the partition and 1.6%
+at the top. Macros count 2.5 mW for each fakeram_256x128 and 1.2 mW for each
+fakeregfile_128x64, which is 27.4 mW per DPU and 219 mW for the cluster.
+
+Other targets
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+   * - SLVT cells
+     - At most 32% of cells, at each level
+   * - Hold buffers
+     - Under 10% of cell area
+   * - Idle power, standard cells, all threads halted and DMA and host idle
+     - At most 15% of full load
+   * - Scan chains
+     - Balanced within 5%, ordered by placement, with lockup latches
+   * - Memory BIST
+     - March C- on all 96 macros within 20,000 cycles
+   * - Throughput
+     - One instruction per cycle with eleven ready threads; 2 KB DMA within
+       270 cycles
