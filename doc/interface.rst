@@ -39,7 +39,9 @@ cluster pins each reset may be asserted asynchronously. It is released
 synchronously inside the cluster (two flip-flops on its own clock), reaches the
 partitions through one more register stage, and at the partition pins
 ``rst_n`` and ``ring_rst_n`` are synchronous to their clocks. ``trst_n`` resets
-the TAP asynchronously.
+the TAP asynchronously and is released on the second rising edge of ``tck``
+after the pin rises, so the TAP ignores ``tms`` on those two edges. Hold ``tms``
+high for them, as for any entry into Test-Logic-Reset.
 
 The minimum lengths cover the following, with margin:
 

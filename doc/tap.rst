@@ -5,6 +5,9 @@ The cluster's test access port is an IEEE 1149.1 controller with a 4-bit
 instruction register. The cluster has no pads, so there is no boundary
 register, and the instructions that need one are not implemented. ``trst_n``
 resets the controller asynchronously to Test-Logic-Reset with IDCODE selected.
+Its release is synchronized to ``tck``, so the controller leaves
+Test-Logic-Reset no earlier than the third rising edge of ``tck`` after
+``trst_n`` rises; ``tms`` is held high until then.
 Data registers shift least significant bit first: ``tdi`` enters at the most
 significant end and bit 0 leaves on ``tdo``, which changes on the falling edge
 of ``tck``.
