@@ -89,10 +89,18 @@ What a reset of one domain alone does:
      - A BIST run that has started goes on; its result is read after the reset
        by BIST_STATUS.
 
-No port accepts a transfer while the logic behind it is in reset: during
-``rst_n`` the ports ``host_req_ready``, ``host_rsp_valid``,
-``dramN_cmd_valid``, ``dramN_wr_valid`` and ``dramN_rd_ready`` are low; during
-``ring_rst_n`` the ports ``ring_req_ready`` and ``ring_rsp_valid`` are low.
+No port accepts a transfer while the logic behind it is in reset. The
+handshake outputs are registers, so they fall at the first clock edge at which
+the logic behind them is reset, and stay low until the reset is released. At
+the cluster pins that is within four cycles of the reset's assertion (the
+synchronizer, the distribution stages and the port register): from then on
+``host_req_ready``, ``host_rsp_valid``, ``dramN_cmd_valid``, ``dramN_wr_valid``
+and ``dramN_rd_ready`` are low during ``rst_n``, and ``ring_req_ready`` and
+``ring_rsp_valid`` during ``ring_rst_n``. A transfer that completes in those
+first cycles is dropped by the reset like any other in flight, and a memory
+write that was under way when ``rst_n`` was asserted may or may not reach the
+memory. At a partition's pins, where ``rst_n`` is synchronous, the outputs fall
+at the first edge that samples it low.
 
 DPU ports
 ---------
@@ -452,7 +460,8 @@ Each bank serves one access a cycle. The requesters are, in priority order:
 
 1. the write of a store whose read this bank served in the previous cycle;
 2. the DMA engine;
-3. a core load or store that lost to the host at its previous attempt;
+3. a core load or store whose thread is marked, because the same instruction
+   lost to the host at an earlier attempt and has not won since;
 4. the host interface;
 5. any other core load or store.
 
@@ -461,9 +470,26 @@ next, and no other requester can reach the bank between the two. A core access
 that loses is replayed: it changes no register and no memory, the thread's PC
 stays, and the thread runs the instruction again at its next pick. A thread
 whose access lost to the host is marked, and at its next attempt it wins over
-the host. The mark is cleared when the access wins or the thread stops. A
-thread's access therefore waits for the host at most once, and a DMA can delay
-it at most for the length of that DMA's transfer.
+the host. The mark is cleared when the access wins or the thread stops. A loss to a
+store's write or to the DMA keeps it. A thread's access therefore waits for the
+host at most once, and a DMA can delay it at most once for each DMA word on its
+bank.
+
+Further rules, settled by the working memory protocol models (*Working memory
+protocol models*):
+
+* One thread is picked per cycle, so exactly one core access reaches MA per
+  cycle and two core accesses never meet at a bank.
+* The host interface presents only its oldest request, so host requests are
+  served in order, even to different banks. It presents a read only while its
+  response buffer has room for the data, counting reads already served.
+* The DMA engine reads a word only while its buffer has room for it, counting
+  its read in flight. A store's read cannot win against the DMA, so the DMA
+  loses only to a store's write and never twice in a row.
+* A core access is also replayed when a store picked in the cycle before it
+  read the same bank. This repeats at each attempt for as long as that thread
+  issues stores to that bank, so the wait is bounded by the program and not by
+  the memory.
 
 .. list-table:: Requests that meet on one bank in one cycle
    :header-rows: 1
@@ -566,8 +592,9 @@ memory:
 At a DPU, requests are served in order, with one response for each read. A
 read to instruction memory is not sent to a DPU by the cluster. A DPU's
 ``host_req_ready`` is low while its request buffer is full, which a read
-response that the host does not take causes (a read response waits for
-``host_rsp_ready``, and requests behind it wait).
+response that the host does not take causes: a read is sent to its bank only
+when the response buffer has room for its data, so a response that waits for
+``host_rsp_ready`` holds the reads behind it, and the request buffer fills.
 
 At the cluster, ``host_req_dpu`` names the targets. A write with several bits
 set is a broadcast: every named DPU receives it, and the next request leaves

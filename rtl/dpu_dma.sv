@@ -494,18 +494,15 @@ module dpu_dma
   end
 
   // Outputs
-  // The DRAM handshakes and the memory request are also gated by rst_n, so
-  // that nothing is taken, offered or written from the first cycle of a
-  // reset.
-  assign dram_cmd_valid = cmd_valid & rst_n;
+  assign dram_cmd_valid = cmd_valid;
   assign dram_cmd_write = cmd_write;
   assign dram_cmd_addr = cmd_addr;
   assign dram_cmd_len = cmd_len;
-  assign dram_wr_valid = wr_valid & rst_n;
+  assign dram_wr_valid = wr_valid;
   assign dram_wr_data = wr_data;
   assign dram_wr_last = wr_last;
-  assign dram_rd_ready = rd_ready & rst_n;
-  assign dma_wm_req = wm_req & rst_n;
+  assign dram_rd_ready = rd_ready;
+  assign dma_wm_req = wm_req;
   assign dma_wm_write = wm_write;
   assign dma_wm_addr = wm_addr;
   assign dma_wm_wdata = buffer_head;

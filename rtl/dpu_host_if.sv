@@ -196,16 +196,14 @@ module dpu_host_if
   end
 
   // Outputs
-  // Handshakes and memory writes are also gated by rst_n, so that a request
-  // caught by the reset is dropped and not written in its first cycle.
-  assign host_req_ready = req_ready & rst_n;
-  assign host_rsp_valid = rsp_valid & rst_n;
+  assign host_req_ready = req_ready;
+  assign host_rsp_valid = rsp_valid;
   assign host_rsp_data = rsp_data;
-  assign host_wm_req = wm_req & rst_n;
+  assign host_wm_req = wm_req;
   assign host_wm_write = head_write;
   assign host_wm_addr = head_addr[WMEM_WORD_W-1:0];
   assign host_wm_wdata = head_data;
-  assign imem_wr_valid = imem_write & rst_n;
+  assign imem_wr_valid = imem_write;
   assign imem_wr_addr = head_addr[IMEM_WORD_W-1:0];
   assign imem_wr_data = head_data;
 

@@ -1,0 +1,31 @@
+# Murphi models of the working memory protocol
+
+BUILD := ../build/model
+MODELS := wmem_messages wmem_pipeline
+THREADS := 4
+TIME_LIMIT := 300
+
+.PHONY: all model clean
+.SECONDARY:
+
+all: $(MODELS:%=$(BUILD)/%.log)
+
+model: all
+
+$(BUILD):
+	mkdir -p $@
+
+$(BUILD)/%.c: %.m | $(BUILD)
+	rumur --threads $(THREADS) --output $@ $<
+
+$(BUILD)/%: $(BUILD)/%.c
+	cc -O2 -mcx16 -o $@ $< -lpthread
+
+# The verifier exits non-zero on an error, and timeout does so past the limit.
+$(BUILD)/%.log: $(BUILD)/%
+	timeout $(TIME_LIMIT) $< > $@.tmp 2>&1 || { tail -40 $@.tmp; exit 1; }
+	mv $@.tmp $@
+	tail -3 $@
+
+clean:
+	rm -rf $(BUILD)
