@@ -1,0 +1,57 @@
+#!/usr/bin/env bash
+# The checks of every landing, each one a line PASS or FAIL, then a count.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+log=build/ci
+mkdir -p "$log"
+passed=0
+failed=0
+
+step() {
+    local name=$1
+    shift
+    local started=$SECONDS
+    if "$@" > "$log/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS $name ($((SECONDS - started)) s)"
+    else
+        failed=$((failed + 1))
+        echo "FAIL $name ($((SECONDS - started)) s), log $log/$name.log"
+        tail -20 "$log/$name.log" | sed 's/^/    /'
+    fi
+}
+
+# The sign-off command's own exit status decides: FAIL is 1, and OPEN or PARTIAL with nothing failed is 0.
+function_checks() {
+    local level=$1
+    signoff run signoff/$level.toml --only lock,design,bench,mutants --out build/signoff/ci-$level > build/ci/function-$level.out 2>&1
+}
+
+step lock signoff lock
+
+# Bench and mutants of both levels run beside the layout flow
+function_checks dpu &
+dpu_function=$!
+function_checks dpu_cluster &
+cluster_function=$!
+
+step flow-dpu make place-dpu
+step check-floorplan-dpu make check-floorplan-dpu
+step equiv-dpu make equiv-dpu
+step early-dpu make early-dpu
+step flow-dpu_cluster make synth-dpu_cluster
+step early-dpu_cluster make early-dpu_cluster
+
+wait_function() {
+    local status=0
+    wait "$1" || status=$?
+    cat "build/ci/function-$2.out"
+    return $status
+}
+step function-dpu wait_function $dpu_function dpu
+step function-dpu_cluster wait_function $cluster_function dpu_cluster
+
+echo "ci: $passed passed, $failed failed"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
