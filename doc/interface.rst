@@ -444,8 +444,10 @@ instruction memory cannot be read by loads.
 Timing seen by a program
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each cycle the dispatcher picks one eligible thread, round robin from the
-thread after the last picked. A thread is eligible when it is running, is not
+Each cycle the dispatcher picks one eligible thread. A thread woken by its DMA
+is picked first, in the cycle after the completion. Otherwise the pick is
+round robin from the thread after the last picked. (Only one DMA completes in a
+cycle, so at most one thread is woken at a time.) A thread is eligible when it is running, is not
 asleep on its DMA, and was not picked in the previous 10 cycles. A thread's
 result is in the register file before its next instruction reads it, so no
 program sees a hazard. A thread picked in cycle ``t`` writes its next PC in

@@ -27,7 +27,9 @@ eligible when it is running, is not asleep on its DMA, and its countdown is
 zero. Picking a thread loads its countdown with 10, so it is eligible again 11
 cycles later. The pick is one 16-input round-robin arbiter on registered state.
 A completing DMA clears its thread's wait bit at the clock edge, and the thread
-can be picked in the next cycle.
+is picked in the next cycle ahead of the round robin. Under plain round robin
+with 16 running threads the woken thread waited up to 15 cycles, which took a
+2 KB transfer to 271 cycles in the testbench's workload run.
 
 .. list-table::
    :header-rows: 1
