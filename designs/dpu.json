@@ -50,6 +50,7 @@
   "top": "dpu_tb",
   "files": [
    "tb/dpu_ref_pkg.sv",
+   "tb/dpu_tb_programs.sv",
    "tb/dpu_tb_dram.sv",
    "tb/dpu_tb.sv"
   ],
