@@ -21,16 +21,16 @@
   "rtl/dpu_wmem.sv",
   "rtl/dpu.sv",
   "rtl/reset_sync.sv",
-  "rtl/cluster_pipe_stage.sv",
-  "rtl/cluster_order_fifo.sv",
-  "rtl/cluster_port_fifo.sv",
-  "rtl/cluster_reset.sv",
-  "rtl/cluster_idle_ctrl.sv",
+  "rtl/cluster_bist_seq.sv",
   "rtl/cluster_host_column.sv",
   "rtl/cluster_host_west.sv",
+  "rtl/cluster_idle_ctrl.sv",
+  "rtl/cluster_order_fifo.sv",
+  "rtl/cluster_pipe_stage.sv",
+  "rtl/cluster_port_fifo.sv",
+  "rtl/cluster_reset.sv",
   "rtl/cluster_ring_master.sv",
   "rtl/cluster_tap.sv",
-  "rtl/cluster_bist_seq.sv",
   "rtl/dpu_cluster.sv"
  ],
  "inc": [],
@@ -87,12 +87,14 @@
    "+test=tap",
    "+test=bist",
    "+test=idle",
-   "+test=reset"
+   "+test=reset",
+   "+test=isa"
   ]
  },
  "spec": "doc/interface.rst",
  "model": "tb/dpu_ref_pkg.sv",
  "macros": [
+  "dpu",
   "fakeram_256x128",
   "fakeregfile_128x64"
  ],

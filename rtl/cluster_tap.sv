@@ -82,15 +82,22 @@ module cluster_tap (
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       ir_shift <= 4'b0000;
+    end else if (state == CAPTURE_IR) begin
+      ir_shift <= 4'b0001;
+    end else if (state == SHIFT_IR) begin
+      ir_shift <= {tdi, ir_shift[3:1]};
+    end
+  end
+
+  // The instruction and the start request change on the falling edge in their Update states, as the
+  // standard asks, so a reset that comes after that edge no longer takes them back.
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
       ir <= IR_IDCODE;
-    end else begin
-      case (state)
-        TEST_LOGIC_RESET: ir <= IR_IDCODE;
-        CAPTURE_IR: ir_shift <= 4'b0001;
-        SHIFT_IR: ir_shift <= {tdi, ir_shift[3:1]};
-        UPDATE_IR: ir <= ir_shift;
-        default: ;
-      endcase
+    end else if (state == TEST_LOGIC_RESET) begin
+      ir <= IR_IDCODE;
+    end else if (state == UPDATE_IR) begin
+      ir <= ir_shift;
     end
   end
 
@@ -171,7 +178,7 @@ module cluster_tap (
   end
 
   // BIST start
-  always_ff @(posedge tck or negedge trst_n) begin
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       bist_start_toggle <= 1'b0;
     end else if ((state == UPDATE_DR) && (ir == IR_BIST_START) && dr_shift[0]) begin
