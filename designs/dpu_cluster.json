@@ -27,7 +27,6 @@
   "rtl/cluster_idle_ctrl.sv",
   "rtl/cluster_order_fifo.sv",
   "rtl/cluster_pipe_stage.sv",
-  "rtl/cluster_port_fifo.sv",
   "rtl/cluster_reset.sv",
   "rtl/cluster_ring_master.sv",
   "rtl/cluster_tap.sv",
@@ -72,6 +71,10 @@
   "top": "dpu_cluster_tb",
   "files": [
    "tb/dpu_ref_pkg.sv",
+   "tb/dpu_cluster_tb_ports.sv",
+   "tb/dpu_cluster_tb_programs.sv",
+   "tb/dpu_cluster_tb_drivers.sv",
+   "tb/dpu_cluster_tb_tests.sv",
    "tb/dpu_cluster_tb_dram.sv",
    "tb/dpu_cluster_tb.sv"
   ],

@@ -182,6 +182,16 @@ column stage serves the DPU above it (north row) and below it (south row). A
 broadcast write stays in a stage until every target there and the next stage
 east have accepted it.
 
+Each stage holds one transfer in each direction and takes the next only when it
+is empty, so its ready is a register of its own. The link therefore carries one
+128-bit transfer every two cycles in each direction, 6.4 GB/s at 800 MHz. No
+requirement sets the host link's rate, and a second entry in every stage would
+double the channel's registers. Payload registers have no reset and follow
+their input while the stage is empty. Their load enables, and the selects of the
+response multiplexer, are kept as separate registers for each 16-bit slice, so
+that no enable net spans the word and each bit's logic sits under its own
+partition pins.
+
 The west input stage answers every read that does not name exactly one DPU or
 that names an instruction memory address, with zero data and
 ``host_rsp_error``. Every other read is answered by exactly one DPU. Each stage
@@ -189,9 +199,14 @@ keeps its own read-order FIFO, written when a read passes the stage (entry
 *east*) or leaves it for its north or south DPU. The westward response stage
 takes its next response from the source that the FIFO names, so responses merge
 in request order at every stage and carry no tag. For example, a read of DPU 3
-followed in the next cycle by a read of DPU 0 leaves column 0's FIFO with
-*east* then *north*, so DPU 0's answer, although it is ready about six cycles
-earlier, waits in its DPU until DPU 3's answer has passed.
+followed by a read of DPU 0 leaves column 0's FIFO with *east* then *north*, so
+DPU 0's answer, although it is ready several cycles earlier, waits in its DPU
+until DPU 3's answer has passed.
+
+A column's FIFO holds eight reads. At one read every two cycles that covers 16
+cycles from a read leaving column 0 to its answer passing column 0 again. The
+trip to column 3 and back takes about nine of them, so reads keep the full rate
+while a DPU answers within about seven cycles of taking the read.
 
 Register ring and idle control
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,8 +1,9 @@
 // Channel stage of one partition column: DPU COLUMN to the north and DPU COLUMN + 4 to the south.
 // A request is held in this stage until every target here (north, south, or the next stage east) has taken
 // it, and each read that leaves is noted in the order FIFO, whose head picks the source of the next response.
-// The column also holds the root clock gates of its two DPUs with their idle control, the gate of its own
-// host registers, and the BIST command delay that makes all eight collars see a command in the same cycle.
+// Both directions are single-entry stages with their enables and selects copied per 16-bit slice, so that
+// each bit's logic can sit under its partition pins. The column also holds the reset distribution, the root
+// clock gates and idle control of its two DPUs, and the BIST command delay.
 module cluster_host_column #(
   parameter int COLUMN = 0,
   parameter int COLUMNS = 4
@@ -10,6 +11,7 @@ module cluster_host_column #(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_mode,
+  output logic         dpu_rst_n,
   input  logic         scan_en,
 
   // Requests from the west
@@ -83,6 +85,8 @@ module cluster_host_column #(
   localparam int SOUTH = COLUMN + COLUMNS;
   localparam int LOCAL_DELAY = COLUMNS - 1 - COLUMN;
   localparam logic OP_READ = 1'b0;
+  localparam int SLICE_WIDTH = 16;
+  localparam int RESPONSE_SLICES = 128 / SLICE_WIDTH;
 
   // Read sources in the order FIFO, one-hot
   localparam logic [2:0] FROM_NORTH = 3'b001;
@@ -101,41 +105,56 @@ module cluster_host_column #(
 
   localparam logic [7:0] EAST_TARGETS = east_targets(COLUMN);
 
-  // Local reset stage
-  // The column's own registers take rst_n one cycle after the partitions, from a flop placed in the column,
-  // so that the reset net along the channel has few loads. Scan mode takes the reset straight through.
+  // Reset distribution
+  // rst_n arrives from the synchronizer in the west strip. The column registers it twice, once for its two
+  // partitions and once for its own logic, so that no reset path runs along the channel inside a cycle.
+  // Scan mode takes the reset straight through.
+  logic partition_stage_n;
   logic reset_stage_n;
   logic local_rst_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      partition_stage_n <= 1'b0;
       reset_stage_n <= 1'b0;
     end else begin
+      partition_stage_n <= 1'b1;
       reset_stage_n <= 1'b1;
     end
   end
 
+  assign dpu_rst_n = scan_mode ? rst_n : partition_stage_n;
   assign local_rst_n = scan_mode ? rst_n : reset_stage_n;
 
   // BIST command delay
   // Commands go east through one register per column. Each column delays its own copy by the stages still
   // to come further east, so that every collar receives a command COLUMNS cycles after the sequencer.
-  logic [LOCAL_DELAY:0][13:0] bist_pipe;
+  // Only bist_active, valid, shift and clear are reset; write, address and data follow valid.
+  logic [LOCAL_DELAY:0][3:0] bist_control;
+  logic [LOCAL_DELAY:0][9:0] bist_payload;
 
   always_ff @(posedge clk) begin
     if (!local_rst_n) begin
-      bist_pipe <= '0;
+      bist_control <= '0;
     end else begin
-      bist_pipe[0] <= bist_west;
+      bist_control[0] <= {bist_west[13:12], bist_west[1:0]};
       for (int i = 1; i <= LOCAL_DELAY; i++) begin
-        bist_pipe[i] <= bist_pipe[i - 1];
+        bist_control[i] <= bist_control[i - 1];
       end
     end
   end
 
-  assign bist_east = bist_pipe[0];
-  assign {bist_active, bist_cmd_valid, bist_cmd_write, bist_cmd_addr, bist_cmd_data, bist_cmd_shift, bist_cmd_clear}
-    = bist_pipe[LOCAL_DELAY];
+  always_ff @(posedge clk) begin
+    bist_payload[0] <= bist_west[11:2];
+    for (int i = 1; i <= LOCAL_DELAY; i++) begin
+      bist_payload[i] <= bist_payload[i - 1];
+    end
+  end
+
+  assign bist_east = {bist_control[0][3:2], bist_payload[0], bist_control[0][1:0]};
+  assign {bist_active, bist_cmd_valid} = bist_control[LOCAL_DELAY][3:2];
+  assign {bist_cmd_shift, bist_cmd_clear} = bist_control[LOCAL_DELAY][1:0];
+  assign {bist_cmd_write, bist_cmd_addr, bist_cmd_data} = bist_payload[LOCAL_DELAY];
 
   // Channel clock gate
   logic channel_clk;
@@ -155,12 +174,12 @@ module cluster_host_column #(
   logic         request_valid;
   logic         request_ready;
   logic [148:0] request;
-  logic         request_spare;
   logic [7:0]   request_dpu;
   logic         request_op;
 
-  cluster_skid_buffer #(
-    .WIDTH(149)
+  cluster_pipe_stage #(
+    .WIDTH(149),
+    .SLICE_WIDTH(SLICE_WIDTH)
   ) u_request (
     .clk(channel_clk),
     .rst_n(local_rst_n),
@@ -169,8 +188,7 @@ module cluster_host_column #(
     .in_data({west_req_dpu, west_req_op, west_req_addr, west_req_data}),
     .out_valid(request_valid),
     .out_ready(request_ready),
-    .out_data(request),
-    .spare_valid(request_spare)
+    .out_data(request)
   );
 
   assign {request_dpu, request_op, dpu_req_addr, dpu_req_data} = request;
@@ -233,9 +251,7 @@ module cluster_host_column #(
   logic       order_push;
   logic [2:0] order_push_source;
   logic       order_pop;
-  logic [5:0] order_head;
   logic [2:0] head_source;
-  logic [2:0] head_select;
 
   assign order_push = (request_op == OP_READ) && (north_fire || south_fire || east_fire);
 
@@ -249,46 +265,59 @@ module cluster_host_column #(
     end
   end
 
-  // The source is stored twice, once for the handshakes and once for the 128-bit multiplexer, so that the
-  // handshakes to the DPUs do not wait on the multiplexer's select tree. Synthesis must keep both copies.
   cluster_order_fifo #(
-    .WIDTH(6),
-    .DEPTH(16)
+    .WIDTH(3),
+    .DEPTH(8)
   ) u_order (
     .clk(channel_clk),
     .rst_n(local_rst_n),
     .push(order_push),
-    .push_data({order_push_source, order_push_source}),
+    .push_data(order_push_source),
     .pop(order_pop),
-    .head(order_head),
+    .head(head_source),
     .empty(order_empty),
     .full(order_full)
   );
 
   // Response merge in request order
-  logic         response_in_valid;
-  logic         response_in_ready;
-  logic [127:0] response_in_data;
-  logic         response_spare;
+  // The multiplexer takes its selects from copies of the FIFO head, one per slice and one cycle behind the
+  // head. A new head is armed for a cycle before its source may hand over, which costs no throughput because
+  // the stage takes a transfer every two cycles at most.
+  logic                             armed;
+  logic [RESPONSE_SLICES-1:0][2:0]  select;
+  logic                             response_in_valid;
+  logic                             response_in_ready;
+  logic [127:0]                     response_in_data;
 
-  assign {head_source, head_select} = order_head;
-  assign response_in_valid = !order_empty && |(head_source & {east_rsp_valid, south_rsp_valid, north_rsp_valid});
-
-  always_comb begin
-    case (head_select)
-      FROM_NORTH: response_in_data = north_rsp_data;
-      FROM_SOUTH: response_in_data = south_rsp_data;
-      default: response_in_data = east_rsp_data;
-    endcase
+  always_ff @(posedge channel_clk) begin
+    if (!local_rst_n) begin
+      armed <= 1'b0;
+    end else begin
+      armed <= !order_empty && !order_pop;
+    end
   end
 
-  assign north_rsp_ready = !order_empty && head_source[0] && response_in_ready;
-  assign south_rsp_ready = !order_empty && head_source[1] && response_in_ready;
-  assign east_rsp_ready = !order_empty && head_source[2] && response_in_ready;
+  always_ff @(posedge channel_clk) begin
+    select <= {RESPONSE_SLICES{head_source}};
+  end
+
+  for (genvar s = 0; s < RESPONSE_SLICES; s++) begin : g_response_slice
+    localparam int LOW = s * SLICE_WIDTH;
+
+    assign response_in_data[LOW +: SLICE_WIDTH] = ({SLICE_WIDTH{select[s][0]}} & north_rsp_data[LOW +: SLICE_WIDTH])
+                                                | ({SLICE_WIDTH{select[s][1]}} & south_rsp_data[LOW +: SLICE_WIDTH])
+                                                | ({SLICE_WIDTH{select[s][2]}} & east_rsp_data[LOW +: SLICE_WIDTH]);
+  end
+
+  assign response_in_valid = armed && |(head_source & {east_rsp_valid, south_rsp_valid, north_rsp_valid});
+  assign north_rsp_ready = armed && head_source[0] && response_in_ready;
+  assign south_rsp_ready = armed && head_source[1] && response_in_ready;
+  assign east_rsp_ready = armed && head_source[2] && response_in_ready;
   assign order_pop = response_in_valid && response_in_ready;
 
-  cluster_skid_buffer #(
-    .WIDTH(128)
+  cluster_pipe_stage #(
+    .WIDTH(128),
+    .SLICE_WIDTH(SLICE_WIDTH)
   ) u_response (
     .clk(channel_clk),
     .rst_n(local_rst_n),
@@ -297,11 +326,10 @@ module cluster_host_column #(
     .in_data(response_in_data),
     .out_valid(west_rsp_valid),
     .out_ready(west_rsp_ready),
-    .out_data(west_rsp_data),
-    .spare_valid(response_spare)
+    .out_data(west_rsp_data)
   );
 
-  assign channel_busy = request_valid || request_spare || !order_empty || west_rsp_valid || response_spare;
+  assign channel_busy = request_valid || !order_empty || west_rsp_valid;
 
   // Root clock gates
   logic north_pending;
@@ -311,11 +339,9 @@ module cluster_host_column #(
 
   // A request that names a DPU opens its gate while it is still one stage away
   assign north_pending = (west_req_valid && west_req_dpu[NORTH])
-                      || (request_valid && need_north && !north_taken)
-                      || request_spare;
+                      || (request_valid && need_north && !north_taken);
   assign south_pending = (west_req_valid && west_req_dpu[SOUTH])
-                      || (request_valid && need_south && !south_taken)
-                      || request_spare;
+                      || (request_valid && need_south && !south_taken);
 
   cluster_idle_ctrl u_north_idle (
     .clk(clk),

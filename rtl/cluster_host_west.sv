@@ -1,8 +1,8 @@
 // West input stage of the host link.
-// Requests are sorted as they are registered at the pins: good requests go east to
-// column 0, writes without a target are dropped, and reads that do not name exactly one DPU and a working
-// memory word are answered here with an error. Every read leaves an entry in the order FIFO (answered here
-// or by the east), so responses are sent to the pins in request order together with the DPU that was named.
+// Requests are sorted as they are registered at the pins: good requests go east to column 0, writes without
+// a target are dropped, and reads that do not name exactly one DPU and a working memory word are answered
+// here with an error. Every read leaves an entry in the order FIFO (answered here or by the east), so
+// responses are sent to the pins in request order together with the DPU that was named.
 module cluster_host_west (
   input  logic         clk,
   input  logic         rst_n,
@@ -60,9 +60,13 @@ module cluster_host_west (
     end
   end
 
-  // Input FIFO
+  // Input stage
+  // The link to column 0 leaves from this stage's registers. host_req_ready is its empty flag gated by a
+  // registered accept, which is low in reset and while BIST holds the link off.
+  logic         accept;
   logic         head_valid;
   logic         head_ready;
+  logic         input_ready;
   logic [153:0] head;
   logic         head_refused;
   logic         head_dropped;
@@ -73,14 +77,23 @@ module cluster_host_west (
   logic [127:0] head_data;
   logic         head_read;
 
-  cluster_port_fifo #(
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      accept <= 1'b0;
+    end else begin
+      accept <= !hold_off;
+    end
+  end
+
+  assign host_req_ready = accept && input_ready;
+
+  cluster_pipe_stage #(
     .WIDTH(154)
   ) u_input (
     .clk(clk),
     .rst_n(rst_n),
-    .accept(!hold_off),
-    .in_valid(host_req_valid),
-    .in_ready(host_req_ready),
+    .in_valid(host_req_valid && accept),
+    .in_ready(input_ready),
     .in_data({pin_refused, pin_dropped, pin_index, host_req_dpu, host_req_op, host_req_addr, host_req_data}),
     .out_valid(head_valid),
     .out_ready(head_ready),
@@ -132,19 +145,18 @@ module cluster_host_west (
   assign order_local = order_head[4];
   assign order_local_data = order_head[3];
 
-  // Response slice to the pins, whose outputs come straight from flops
+  // Response stage to the pins, whose outputs come straight from flops
   logic         response_in_valid;
   logic         response_in_ready;
   logic [131:0] response_in_data;
   logic [131:0] response_out_data;
-  logic         response_spare;
 
   assign response_in_valid = !order_empty && (order_local || east_rsp_valid);
   assign response_in_data = order_local_data ? {1'b1, 3'd0, 128'd0} : {1'b0, order_head[2:0], east_rsp_data};
   assign east_rsp_ready = !order_empty && !order_local && response_in_ready;
   assign order_pop = response_in_valid && response_in_ready;
 
-  cluster_skid_buffer #(
+  cluster_pipe_stage #(
     .WIDTH(132)
   ) u_response (
     .clk(clk),
@@ -154,12 +166,11 @@ module cluster_host_west (
     .in_data(response_in_data),
     .out_valid(host_rsp_valid),
     .out_ready(host_rsp_ready),
-    .out_data(response_out_data),
-    .spare_valid(response_spare)
+    .out_data(response_out_data)
   );
 
   assign {host_rsp_error, host_rsp_dpu, host_rsp_data} = response_out_data;
 
-  assign empty = !head_valid && order_empty && !host_rsp_valid && !response_spare;
+  assign empty = !head_valid && order_empty && !host_rsp_valid;
 
 endmodule

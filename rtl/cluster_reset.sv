@@ -1,4 +1,4 @@
-// Reset synchronizers of the three clocks and the register stage that carries rst_n and ring_rst_n out
+// Reset synchronizers of the three clocks, and the distribution stages of the west strip
 module cluster_reset (
   input  logic clk,
   input  logic ring_clk,
@@ -7,12 +7,12 @@ module cluster_reset (
   input  logic rst_n,
   input  logic ring_rst_n,
   input  logic trst_n,
+  output logic clk_sync_n,
   output logic clk_reset_n,
   output logic ring_reset_n,
   output logic tck_reset_n
 );
 
-  logic clk_sync_n;
   logic ring_sync_n;
   logic clk_stage_n;
   logic ring_stage_n;
@@ -39,7 +39,9 @@ module cluster_reset (
     .rst_n_out(tck_reset_n)
   );
 
-  // Distribution stage
+  // Distribution stages
+  // clk_stage_n serves the west strip only. Each channel column registers clk_sync_n for itself and for its
+  // two partitions, so this flop drives no wire along the channel.
   always_ff @(posedge clk) begin
     if (!clk_sync_n) begin
       clk_stage_n <= 1'b0;
@@ -56,7 +58,7 @@ module cluster_reset (
     end
   end
 
-  // In scan mode the partitions and the top take the reset pins directly
+  // In scan mode the west strip and the partitions' ring side take the reset pins directly
   assign clk_reset_n = scan_mode ? rst_n : clk_stage_n;
   assign ring_reset_n = scan_mode ? ring_rst_n : ring_stage_n;
 

@@ -176,6 +176,9 @@ module dpu_cluster (
   localparam int CHAIN_POSITION [DPUS] = '{0, 1, 2, 3, 7, 6, 5, 4};
 
   // Resets
+  // clk_sync_n runs along the channel to each column's own distribution registers, and clk_reset_n serves the
+  // west strip.
+  logic clk_sync_n;
   logic clk_reset_n;
   logic ring_reset_n;
 
@@ -192,6 +195,7 @@ module dpu_cluster (
     .rst_n(rst_n),
     .ring_rst_n(ring_rst_n),
     .trst_n(trst_n),
+    .clk_sync_n(clk_sync_n),
     .clk_reset_n(clk_reset_n),
     .ring_reset_n(ring_reset_n),
     .tck_reset_n(tck_reset_n)
@@ -220,6 +224,7 @@ module dpu_cluster (
   assign link_quiet[COLUMNS] = 1'b1;
 
   // DPU side of the columns
+  logic [COLUMNS-1:0] column_rst_n;
   logic [DPUS-1:0]    dpu_clk;
   logic [DPUS-1:0]    dpu_req_valid;
   logic [DPUS-1:0]    dpu_req_ready;
@@ -277,8 +282,9 @@ module dpu_cluster (
       .COLUMNS(COLUMNS)
     ) u_column (
       .clk(clk),
-      .rst_n(clk_reset_n),
+      .rst_n(clk_sync_n),
       .scan_mode(scan_mode),
+      .dpu_rst_n(column_rst_n[c]),
       .scan_en(scan_en),
       .west_req_valid(link_req_valid[c]),
       .west_req_ready(link_req_ready[c]),
@@ -362,7 +368,7 @@ module dpu_cluster (
 
     dpu u_dpu (
       .clk(dpu_clk[d]),
-      .rst_n(clk_reset_n),
+      .rst_n(column_rst_n[COLUMN]),
       .ring_clk(ring_clk),
       .ring_rst_n(ring_reset_n),
       .dpu_id(3'(d)),
