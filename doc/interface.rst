@@ -90,8 +90,8 @@ What a reset of one domain alone does:
        by BIST_STATUS.
 
 No port accepts a transfer while the logic behind it is in reset. The
-handshake outputs are registers, so they fall at the first clock edge at which
-the logic behind them is reset, and stay low until the reset is released. At
+handshake outputs are driven from registers with no path from a reset pin, so
+they fall at the first clock edge at which the logic behind them is reset, and stay low until the reset is released. At
 the cluster pins that is within four cycles of the reset's assertion (the
 synchronizer, the distribution stages and the port register): from then on
 ``host_req_ready``, ``host_rsp_valid``, ``dramN_cmd_valid``, ``dramN_wr_valid``

@@ -260,6 +260,9 @@ Resets
 
 Each reset is synchronized once at the top (asynchronous assertion,
 synchronous release) and reaches the partitions through one register stage.
+For ``rst_n`` that stage is a register in each column, next to the column's two
+partitions, so no reset wire runs the length of the channel into a partition's
+first logic. Each column registers the reset once more for its own logic.
 The minimum lengths and what each reset alone does are in the interface
 document. Every clock gate opens while ``rst_n`` is asserted. Without that, a
 DPU stopped at its root gate, or a pipeline gate closed at power-up, would see
@@ -415,20 +418,23 @@ platform's setting) 578 remain, at 0.5 about 385.
      - 4
    * - Subtotal along every column
      - 303
-   * - Ring and scan hops at a column boundary (ring 10 wires, scan 16, in
-       each row)
-     - 52
+   * - Ring and scan hops of the north row at a column boundary (ring 10,
+       scan 16)
+     - 26
    * - Worst, at a column boundary
-     - 355
+     - 329
 
 Along a column this is 52% of the tracks at an adjustment of 0.25 and 79% at
-0.5. At a column boundary it is 61% and 92%. The top's global route must show
-the channel under 80% full with no overflow. If it does not, the ring and scan
-hops move out of the central channel: the south row is then placed R180
-instead of MX, the hop pins move to the west and east edges of the partition,
-and each hop crosses only a 10 um column channel. BIST results return through
-the one-bit status chain and root enables are decoded in each column, so
-neither adds wires here.
+0.5. At a column boundary of the north row it is 57% and 85%. In the south row
+the partitions are mirrored, so a hop from a partition's output end to the next
+one's input end (7 to 6, 6 to 5, 5 to 4) would run two partitions long. Those
+hops, 52 wires at every cut, run instead through two buffers each in the die's
+north and south margins, in line with their pins, and leave the channel. The
+status chain stays in the channel because it shifts at the full clock rate.
+BIST results return through the one-bit status chain and root enables are
+decoded in each column, so neither adds wires here. The top's global route
+must show the channel under 80% full with no overflow; the run records give the
+measured fill.
 
 Budgets
 -------
