@@ -749,6 +749,7 @@ module dpu_tb;
   // shared program that writes x1 to x15 before a run uses the model
   task automatic init_registers();
     dpu_prog code;
+    logic [31:0] replays;
     programs.next = 0;
     code = programs.new_program();
     for (int r = 1; r < 16; r++) code.li(r, 32'h0101_0101 * r);
@@ -761,6 +762,10 @@ module dpu_tb;
     wait_idle(2000, "register initialization");
     ring_expect(REG_RUN);
     ring_expect(REG_ERROR);
+
+    // No load, store or host traffic, so nothing can have been replayed
+    ring_read(REG_REPLAYS, replays);
+    if (replays != 0) fail($sformatf("REPLAYS %0d after a run without memory accesses", replays));
   endtask
 
   // Runs the threads in mask from thread_pc on the DUT and the model, and
@@ -979,43 +984,60 @@ module dpu_tb;
     // A host read every 11 cycles stays in step with a lone thread, which is
     // picked every 11 cycles. At one of the 11 phases the read meets every
     // attempt of the thread's store, which must still win at its second try.
-    programs.next = 0;
-    code = programs.new_program();
-    code.li(15, region(0));
-    code.li(2, 0);
-    code.emit(enc_addi(2, 2, 1));
-    code.emit(enc_sw(2, 15, 32'h30));
-    code.emit(enc_jal(0, -8));
-    place(code);
-    thread_pc[0] = code.base;
-    sync_imem();
-    start_threads(16'h0001);
-    repeat (100) @(posedge clk);
-    for (int phase = 0; phase < 11; phase++) begin
+    // Each thread in turn, since every thread keeps its own mark. The first
+    // attempt loses to the host at that phase, so the sweep must show replays.
+    for (int t = 0; t < THREADS; t++) begin
+      logic [11:0] word;
+      int most;
+      word = 12'((region(t) + 32'h30) / 16);
+      programs.next = 0;
+      code = programs.new_program();
+      code.li(15, region(t));
+      code.li(2, 0);
+      code.emit(enc_addi(2, 2, 1));
+      code.emit(enc_sw(2, 15, 32'h30));
+      code.emit(enc_jal(0, -8));
+      place(code);
+      thread_pc[t] = code.base;
+      sync_imem();
+      start_threads(16'(1 << t));
+      repeat (100) @(posedge clk);
+      most = 0;
+      for (int phase = 0; phase < 11; phase++) begin
+        ring_read(REG_REPLAYS, replays_before);
+        host_responses.delete();
+        host_record = 1;
+        for (int k = 0; k < 30; k++) begin
+          do @(negedge clk); while (cycle % 11 != phase);
+          host_read_unchecked(word);
+        end
+        host_wait();
+        host_record = 0;
+        ring_read(REG_REPLAYS, replays_after);
+        if (replays_after - replays_before > most) most = replays_after - replays_before;
+        if (host_responses[$][31:0] - host_responses[0][31:0] < 5)
+          fail($sformatf("thread %0d, host reads at phase %0d of 11: the thread's store went from %0d to %0d in 330 cycles", t, phase, host_responses[0][31:0], host_responses[$][31:0]));
+      end
+      $display("thread %0d against phased host reads: at most %0d replays in a phase", t, most);
+      if (most < 5)
+        fail($sformatf("thread %0d against phased host reads: at most %0d replays in a phase, expected a lost first attempt for each of at least 5 stores", t, most));
+      ring_write(REG_STOP, 32'(1 << t));
+      wait_idle(1000, "store loop stopped");
+      begin
+        logic [31:0] retired;
+        logic [31:0] pc;
+        ring_read(REG_RETIRED, retired);
+        model.retired = retired;
+        ring_read(REG_PC + 8'(t), pc);
+        model.pc[t] = pc[12:0];
+      end
       host_responses.delete();
       host_record = 1;
-      for (int k = 0; k < 30; k++) begin
-        do @(negedge clk); while (cycle % 11 != phase);
-        host_read_unchecked(12'((region(0) + 32'h30) / 16));
-      end
+      host_read_unchecked(word);
       host_wait();
       host_record = 0;
-      if (host_responses[$][31:0] - host_responses[0][31:0] < 5)
-        fail($sformatf("host reads at phase %0d of 11: the thread's store went from %0d to %0d in 330 cycles", phase, host_responses[0][31:0], host_responses[$][31:0]));
+      model.wmem[word] = host_responses[0];
     end
-    ring_write(REG_STOP, 32'h0000_0001);
-    wait_idle(1000, "store loop stopped");
-    begin
-      logic [31:0] retired;
-      ring_read(REG_RETIRED, retired);
-      model.retired = retired;
-    end
-    host_responses.delete();
-    host_record = 1;
-    host_read_unchecked(12'((region(0) + 32'h30) / 16));
-    host_wait();
-    host_record = 0;
-    model.wmem[(region(0) + 32'h30) / 16] = host_responses[0];
 
     // Host writes to instruction memory against fetches: thread 1 loops
     // inside one word that the host rewrites with the same contents
@@ -1065,6 +1087,9 @@ module dpu_tb;
     took = cycle - started;
     ring_read(REG_REPLAYS, replays_after);
     $display("fetch loop under host writes: %0d cycles, %0d replays", took, replays_after - replays_before);
+    // A write every 7 cycles meets one in 7 of thread 1's 900 fetches
+    if (replays_after - replays_before < 50)
+      fail($sformatf("%0d fetch replays under host writes every 7 cycles, expected at least 50", replays_after - replays_before));
     // thread 2 spun an unknown number of times, so the model takes over the
     // retired count from the DUT here
     void'(model.run());
@@ -1110,6 +1135,56 @@ module dpu_tb;
     if (status[2] !== 1'b1 || status[0] !== 1'b0) fail($sformatf("STATUS %h with a read response waiting", status));
     host_rsp_ready_permille = 300;
     host_wait();
+
+    // Two held responses fill the buffer and a third read waits at the head
+    // of the queue, with a write and a fourth read behind it. Taking one
+    // response lets the third read go, which fills the buffer again, so the
+    // fourth read must wait even though the write ahead of it needs no room.
+    // Thread 0 stores to the write's bank at every pick, and the response is
+    // taken at each of the 11 phases of its picks, so that in some pass the
+    // write is held for a cycle and the fourth read reaches the queue behind
+    // it. A pass is five requests, so consecutive passes use the other
+    // queue entry for each request.
+    programs.next = 0;
+    code = programs.new_program();
+    code.li(15, region(0));
+    code.li(5, 32'h5d50_0001);
+    for (int i = 0; i < 16; i++) code.emit(enc_sw(5, 15, 32'h30));
+    code.emit(enc_jal(0, -64));
+    place(code);
+    thread_pc[0] = code.base;
+    sync_imem();
+    start_threads(16'h0001);
+    for (int pass = 0; pass < 22; pass++) begin
+      int w;
+      w = region(0) / 16;
+      host_rsp_ready_permille = 0;
+      host_read(12'(w));
+      host_read(12'(w + 1));
+      host_read(12'(w + 2));
+      host_write(12'(w + 11), random_word());
+      host_read(12'(w + 4));
+      repeat (30) @(posedge clk);
+      do @(posedge clk); while (cycle % 11 != pass / 2);
+      host_rsp_ready_permille = 1000;
+      @(posedge clk);
+      host_rsp_ready_permille = 0;
+      repeat (30) @(posedge clk);
+      host_rsp_ready_permille = 1000;
+      host_wait(2000);
+    end
+    ring_write(REG_STOP, 32'h0000_0001);
+    wait_idle(1000, "store loop against held responses");
+    begin
+      logic [31:0] retired;
+      logic [31:0] pc;
+      ring_read(REG_RETIRED, retired);
+      model.retired = retired;
+      ring_read(REG_PC, pc);
+      model.pc[0] = pc[12:0];
+    end
+    model.wmem[(region(0) + 32'h30) / 16][31:0] = 32'h5d50_0001;
+
     for (int i = 0; i < 300; i++) begin
       int w;
       w = 200 + $urandom_range(7, 0);
@@ -1274,6 +1349,64 @@ module dpu_tb;
       check_dram();
       $display("concurrent descriptors, pass %0d: %0d commands", pass, dram.log_cycle.size() - first);
     end
+
+    // Round robin over the threads that wait. A 2 KB descriptor keeps the
+    // engine busy until the others wait, and they are then served upward from
+    // the thread after the last one served, wrapping to the lowest. The
+    // rounds wrap to threads on both sides of 8. Thread 0 issues its
+    // descriptor early and moves data to DRAM, the odd threads too, and the
+    // even ones from DRAM. In the last round the even threads issue last, so
+    // thread 0 waits with the only transfer to DRAM while the pipeline has
+    // drained behind descriptors of the other direction.
+    begin
+      int leaders[5];
+      logic [15:0] waiting[5];
+      leaders = '{12, 12, 11, 2, 15};
+      waiting = '{16'h4209, 16'h4280, 16'h2500, 16'h8202, 16'h0111};
+      for (int round = 0; round < 5; round++) begin
+        int order[$];
+        int leader;
+        int served;
+        logic [31:0] base;
+        leader = leaders[round];
+        base = 32'h0700_0000 + (round << 20);
+        programs.next = 0;
+        code = programs.dma_program(base + (leader << 16), 0, 128, 0, 1);
+        place(code);
+        thread_pc[leader] = code.base;
+        for (int t = 0; t < THREADS; t++) begin
+          if (waiting[round][t]) begin
+            code = programs.delayed_dma_program(t == 0 ? 4 : 8, base + (t << 16), dma_word(t), 4, t == 0 || t % 2 == 1);
+            place(code);
+            thread_pc[t] = code.base;
+          end
+        end
+        for (int k = 1; k <= THREADS; k++) begin
+          if (waiting[round][(leader + k) % THREADS]) order.push_back((leader + k) % THREADS);
+        end
+        sync_imem();
+        first = dram.log_cycle.size();
+        start_threads(waiting[round] | 16'(1 << leader));
+        void'(model.run());
+        wait_idle(5000, $sformatf("round robin, round %0d", round));
+        served = dram.log_cycle.size() - first;
+        if (served != order.size() + 1) fail($sformatf("round robin, round %0d: %0d DRAM commands, expected %0d", round, served, order.size() + 1));
+        else if (dram.log_addr[first] != 29'((base + (leader << 16)) >> 3))
+          fail($sformatf("round robin, round %0d: first command at %h, expected thread %0d's", round, dram.log_addr[first], leader));
+        else begin
+          foreach (order[i]) begin
+            logic [28:0] expected;
+            expected = 29'((base + (order[i] << 16)) >> 3);
+            if (dram.log_addr[first + 1 + i] != expected || dram.log_write[first + 1 + i] != (order[i] == 0 || order[i] % 2 == 1))
+              fail($sformatf("round robin, round %0d: command %0d at %h, write %b, expected thread %0d's at %h", round, i + 1, dram.log_addr[first + 1 + i], dram.log_write[first + 1 + i], order[i], expected));
+          end
+        end
+        check_threads(waiting[round] | 16'(1 << leader));
+        check_wmem(0, 128);
+        foreach (order[i]) check_wmem(dma_word(order[i]), 4);
+        check_dram();
+      end
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1367,6 +1500,26 @@ module dpu_tb;
     ring_write(REG_PC + 8'd9, 32'h0000_0ab7);
     ring_expect(REG_PC + 8'd9);
 
+    // Reads change nothing: every address is read and compared with the
+    // model, then the thread state is read again
+    for (int a = 0; a < 256; a++) begin
+      if (a == REG_STATUS) ring_read(REG_STATUS, data);
+      else ring_expect(8'(a));
+    end
+    ring_expect(REG_RUN);
+    ring_expect(REG_ERROR);
+    ring_expect(REG_DMA_WAIT);
+    ring_expect(REG_RETIRED);
+    ring_expect(REG_DMA_WORDS);
+    ring_read(REG_CYCLES, data);
+    if (data != 0) fail($sformatf("CYCLES %0d after reads alone", data));
+    ring_read(REG_REPLAYS, data);
+    if (data != 0) fail($sformatf("REPLAYS %0d after reads alone", data));
+    for (int t = 0; t < THREADS; t++) begin
+      ring_expect(REG_PC + 8'(t));
+      ring_expect(REG_CAUSE + 8'(t));
+    end
+
     // START, STOP and PC on a thread in a loop: thread 3 counts in its region
     programs.next = 0;
     code = programs.new_program();
@@ -1412,10 +1565,13 @@ module dpu_tb;
       fail($sformatf("PC %h after STOP, expected the loop at %h to %h", pc, spin_word + 16, spin_word + 24));
     wait_idle(100, "stopped thread");
 
-    // Restart at a new PC; the loop's count is left as it stopped
+    // Restart at a new PC, read back before the start; the loop's count is
+    // left as it stopped
     model.running[3] = 0;
     thread_pc[3] = code.base;
-    start_threads(16'h0008);
+    ring_write(REG_PC + 8'd3, thread_pc[3]);
+    ring_expect(REG_PC + 8'd3);
+    ring_write(REG_START, 32'h0000_0008);
     void'(model.run());
     wait_idle(2000, "restarted thread");
     host_read(region(3) / 16 + 1);
@@ -1468,6 +1624,11 @@ module dpu_tb;
       if (cycles_end - cycles_start < 11 * 100 || cycles_end - cycles_start > 11 * 101 + 20)
         fail($sformatf("CYCLES grew by %0d for 101 instructions of one thread", cycles_end - cycles_start));
     end
+
+    // One thread at a time, no host traffic during the runs and a DMA
+    // alone, so nothing can have been replayed
+    ring_read(REG_REPLAYS, data);
+    if (data != 0) fail($sformatf("REPLAYS %0d without any conflicting access", data));
 
     // RESET status while rst_n is asserted
     fork
@@ -1598,6 +1759,12 @@ module dpu_tb;
     bist_clear();
     bist_idle(4);
     bist_shift_check(12'h000, "after clear");
+
+    // The failing reads wrote nothing, so every word still holds the last
+    // background written and reads back clean
+    for (int a = 0; a < 256; a++) bist_op(0, a, 0);
+    bist_idle(8);
+    bist_shift_check(12'h000, "right background after the failing reads");
 
     @(negedge clk);
     bist_active = 0;

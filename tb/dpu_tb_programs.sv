@@ -675,6 +675,19 @@ package dpu_tb_programs_pkg;
       return code;
     endfunction
 
+    // The same after a number of nops, so that an earlier thread's
+    // descriptor reaches the engine first
+    function dpu_prog delayed_dma_program(int nops, logic [31:0] dram_address, int word, int words, bit to_dram);
+      dpu_prog code;
+      code = new_program();
+      for (int i = 0; i < nops; i++) code.emit(enc_nop());
+      code.li(1, dram_address);
+      code.li(2, dma_desc(word, words, to_dram));
+      code.emit(enc_dma(1, 2));
+      code.emit(enc_halt());
+      return code;
+    endfunction
+
     // Any thread moves 12 words in from its DRAM area and out again, then
     // counts in its region; the areas follow from mhartid
     function dpu_prog check_program();
