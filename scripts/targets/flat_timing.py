@@ -1,0 +1,95 @@
+#!/usr/bin/env python3
+"""Flat setup and hold timing of the cluster in every mode at the slow and fast corners, against the top's own run."""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+from targets import Unreadable, Verdict, relay, report_json, run_sessions
+
+CORNERS = {"slow": "SS", "fast": "FF"}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--tool", required=True, help="command line of the timer, without the script")
+    parser.add_argument("--top-netlist", required=True)
+    parser.add_argument("--partition-netlist", required=True)
+    parser.add_argument("--top-spef", nargs=2, default=["", ""], metavar=("SLOW", "FAST"))
+    parser.add_argument("--partition-spef", nargs=2, default=["", ""], metavar=("SLOW", "FAST"))
+    parser.add_argument("--mode", action="append", default=[], metavar="NAME=SDC", help="a mode and the top's SDC")
+    parser.add_argument("--top-report", required=True, help="report.json of the top's sign-off run")
+    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--logs", required=True)
+    args = parser.parse_args()
+
+    verdict = Verdict()
+    for path in (args.top_netlist, args.partition_netlist, *args.top_spef, *args.partition_spef):
+        if path and not Path(path).is_file():
+            verdict.cannot("flat_timing", "0", f"no file {path}")
+    if verdict.failed or not args.mode:
+        if not args.mode:
+            verdict.cannot("flat_timing", "0", "no mode was given")
+        return verdict.status()
+
+    # One session for each mode and corner
+    runs = []
+    for entry in args.mode:
+        mode, _, sdc = entry.partition("=")
+        for index, corner in enumerate(CORNERS):
+            runs.append((f"{mode}/{corner}", {
+                "MODE": mode, "CORNER": corner, "SDC": sdc, "REPORTS": args.logs,
+                "TOP_NETLIST": args.top_netlist, "PARTITION_NETLIST": args.partition_netlist,
+                "TOP_SPEF": args.top_spef[index], "PARTITION_SPEF": args.partition_spef[index]}))
+    results = run_sessions(args.tool, str(Path(__file__).with_suffix(".tcl")), runs, args.threads, args.logs)
+
+    # Worst slack of each check, in ns
+    slacks, crossings = {}, {"setup": [], "hold": []}
+    for label, (status, lines) in results.items():
+        found = {}
+        for line in lines:
+            if match := re.match(r"SLACK (\w+) (\w+) (\w+) (\S+)$", line):
+                found[match[1]] = float(match[4]) / 1000
+            elif match := re.match(r"CROSSING (\w+) (\w+) (\w+) \d+ (\S+) (\S+) (\S+)$", line):
+                crossings[match[1]].append((float(match[4]) / 1000, match[2], match[3], match[5], match[6]))
+            elif line.startswith("note: "):
+                print(line)
+        if status != 0 or len(found) != 2 or not any(line.startswith("DONE ") for line in lines):
+            relay(verdict, f"flat_timing/{label}", "0", (status or 1, lines))
+            continue
+        for check, value in found.items():
+            slacks[(check, label)] = value
+            verdict.item(f"flat_{check}/{label}", f"{value:.3f}", "0", value >= 0)
+
+    # The ten worst paths across a partition boundary, each in the mode and at the corner where it is worst
+    for check, paths in crossings.items():
+        worst = {}
+        for path in sorted(paths):
+            worst.setdefault(path[3:], path)
+        for rank, (slack, mode, corner, start, end) in enumerate(sorted(worst.values())[:10], 1):
+            print(f"crossing {check} {rank}: {slack:.3f} ns in {mode} at {corner}, {start} to {end}")
+
+    # The difference from the top's own run, which times each partition by its Liberty view
+    try:
+        figures = report_json(args.top_report).get("figures", {})
+    except Unreadable as error:
+        verdict.cannot("flat_compare", "-", str(error))
+        return verdict.status()
+    missing = []
+    for (check, label), value in sorted(slacks.items()):
+        mode, corner = label.split("/")
+        name = f"{check}_slack_{mode}_{CORNERS[corner]}_ns"
+        if name not in figures:
+            missing.append(name)
+            continue
+        print(f"compare {check} {label}: flat {value:.3f} ns, top's run {figures[name]:.3f} ns, "
+              f"difference {value - figures[name]:+.3f} ns")
+    if missing:
+        verdict.cannot("flat_compare", "-", f"{args.top_report} lacks {', '.join(missing[:4])}"
+                       + (f" and {len(missing) - 4} more" if len(missing) > 4 else ""))
+    return verdict.status()
+
+
+if __name__ == "__main__":
+    sys.exit(main())
