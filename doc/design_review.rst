@@ -2,8 +2,12 @@ Design review
 =============
 
 The plan was reviewed before any design work by readers who had only the
-requirements and the plan, and a second time, from a reading of the plan, when
-the RTL was being written. Each finding below names the case that fails, its
+requirements and the plan, a second time, from a reading of the plan, when
+the RTL was being written (rows S1 to S6), and a third time after the
+architecture changed during layout (rows C1 to C8: single-entry link stages,
+the woken thread's pick priority, the south row's hops in the die margins, the
+per-column reset register, the settled working memory rules and the TAP's
+update edge). Each finding below names the case that fails, its
 severity, the fix now in the specification, and the test or run that covers
 it. Bench runs are named as ``bench/run`` (``dpu`` is the partition's bench,
 ``cluster`` the top's).
@@ -139,3 +143,75 @@ it. Bench runs are named as ``bench/run`` (``dpu`` is the partition's bench,
      - A zero-length descriptor completes at once, with no DRAM command or
        memory access, and the thread does not sleep.
      - ``dpu/dma`` (length 0 in both directions)
+   * - C1
+     - BIST, then ``rst_n`` before functional use: the TAP's start toggle
+       keeps its value while the ``clk`` side's copy is reset, which would
+       look like a new start. Likewise ``trst_n`` between kernels flips the
+       toggle back.
+     - high
+     - Already handled: after ``rst_n`` the sequencer lets its synchronizer
+       refill before it looks for a change, and the TAP's own reset,
+       synchronized beside the toggle, blocks a change that ``trst_n``
+       causes. The interface document now states that neither reset starts a
+       run.
+     - Open: a run of the cluster bench with BIST followed by each reset,
+       checking that no second run starts
+   * - C2
+     - A 2 KB memory-to-DRAM transfer while other threads store to its banks:
+       the write-side buffer has no slack, so each store that takes the bank
+       from the engine's read costs a beat cycle. A cycle model of the rules
+       gave 280 cycles with every other thread storing to the same bank.
+     - high
+     - Open. The fix is a third word in the write-side buffer, or freeing a
+       slot when a word's high half moves into the beat register. The
+       workload run measures 267 cycles with stores on the DMA's banks, which
+       is not this worst case.
+     - Open: a directed DMA run in the memory-to-DRAM direction under a store
+       stream on the engine's current bank
+   * - C3
+     - Thread A starts a 2 KB DMA in cycle 0 and thread B in cycle 1; B's
+       transfer waits for A's, so its thread sleeps about 525 cycles, which a
+       testbench written from the unconditioned 270-cycle rule would call a
+       fault.
+     - medium
+     - The interface document bounds a descriptor that finds the engine
+       empty, and the wait behind others by round robin.
+     - ``dpu/dma`` (two threads' descriptors at once)
+   * - C4
+     - A read of DPU 3 followed by a read with mask 0: the column FIFOs have
+       no entry for a read that the west stage answers itself, so its answer
+       could pass DPU 3's.
+     - medium
+     - Already handled by the west stage's own order FIFO, which the plan now
+       describes, with the DPU number for ``host_rsp_dpu``.
+     - ``cluster/refused`` (refused reads followed by ordinary reads, order
+       checked)
+   * - C5
+     - The channel table left out the hop from DPU 3 to DPU 7 along column 3
+       and DPU 4's hop back to the master along column 0: 355 wires at column
+       0's west end, not 329.
+     - low
+     - The plan's table is corrected. The measured global route fill of the
+       channel is at most 55% by nets.
+     - The top's global route in the run records
+   * - C6
+     - The status chain's budget gives each collar half the period, which
+       leaves nothing for the top's wire between partitions (up to 370 um in
+       the south row).
+     - low
+     - Open: give each side 35% of the period, leaving 375 ps for the top.
+     - The top's flat timing, once both levels are routed
+   * - C7
+     - ``trst_n`` rising in the setup window of a ``tck`` edge releases the TAP
+       on the third edge, so holding ``tms`` high for two edges is not enough.
+     - low
+     - The interface document asks for three edges and names the deviation
+       from IEEE 1149.1.
+     - ``cluster/tap``
+   * - C8
+     - The plan called every register synchronously reset, while the link's
+       payload registers have no reset.
+     - low
+     - Both documents name the exception.
+     - Not a test matter; the four-state reset check shows no unknown control
+       output

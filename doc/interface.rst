@@ -9,7 +9,10 @@ floorplan and the clocking are derived in the plan (*Swamphen-DPU plan*).
 All handshakes are valid/ready: a transfer happens on a rising edge of the
 port's clock where both are high. A valid, once raised, stays high with its
 payload unchanged until the transfer. Ready may change freely. Every register
-is reset synchronously unless a section says otherwise.
+is reset synchronously unless a section says otherwise. The exceptions are the
+TAP and the reset synchronizers, which reset asynchronously, and the payload
+registers of the host link's channel stages, which have no reset and are read
+only under their valid.
 
 Clocks and resets
 -----------------
@@ -39,9 +42,11 @@ cluster pins each reset may be asserted asynchronously. It is released
 synchronously inside the cluster (two flip-flops on its own clock), reaches the
 partitions through one more register stage, and at the partition pins
 ``rst_n`` and ``ring_rst_n`` are synchronous to their clocks. ``trst_n`` resets
-the TAP asynchronously and is released on the second rising edge of ``tck``
-after the pin rises, so the TAP ignores ``tms`` on those two edges. Hold ``tms``
-high for them, as for any entry into Test-Logic-Reset.
+the TAP asynchronously, and its release is synchronized to ``tck`` by two
+flip-flops. The TAP therefore ignores ``tms`` on the first two rising edges of
+``tck`` after the pin rises, or on three if the pin rises close to an edge.
+Hold ``tms`` high for three edges after ``trst_n`` rises. This is stricter than
+IEEE 1149.1, which asks for ``tms`` high only while ``trst_n`` changes.
 
 The minimum lengths cover the following, with margin:
 
@@ -86,7 +91,10 @@ What a reset of one domain alone does:
        wake requests of the master are withdrawn.
    * - ``trst_n``
      - The TAP: state Test-Logic-Reset, instruction IDCODE.
-     - A BIST run that has started goes on; its result is read after the reset
+     - A BIST run that has started goes on; its result is read after the reset.
+       Neither ``trst_n`` nor ``rst_n`` starts a run: the start toggle's change
+       that a reset causes, and the synchronizer refilling after ``rst_n``, are
+       not taken as a start
        by BIST_STATUS.
 
 No port accepts a transfer while the logic behind it is in reset. The
@@ -556,8 +564,11 @@ threads that wait. It splits a transfer into commands of at most 256 beats
 (2 KB, 128 words), each starting 256 beats after the last. A DRAM-to-memory
 transfer completes when its last word is written to working memory, a
 memory-to-DRAM transfer when its last beat is accepted on ``dram_wr``. A
-2 KB transfer takes at most 270 cycles from the ``dma`` instruction's pick to
-the thread's next pick, with the DRAM side answering at one beat per cycle.
+2 KB transfer whose descriptor finds the engine empty takes at most 270 cycles
+from the ``dma`` instruction's pick to the thread's next pick, with the DRAM
+side answering at one beat per cycle. A descriptor that finds the engine busy
+waits first for the transfers ahead of it in round-robin order, at most one for
+each other thread.
 
 DRAM bank port
 ~~~~~~~~~~~~~~

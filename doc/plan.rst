@@ -194,7 +194,10 @@ partition pins.
 
 The west input stage answers every read that does not name exactly one DPU or
 that names an instruction memory address, with zero data and
-``host_rsp_error``. Every other read is answered by exactly one DPU. Each stage
+``host_rsp_error``. Every other read is answered by exactly one DPU. The west
+stage's own order FIFO holds, for every outstanding read, whether it answers
+the read itself or the link does, and the DPU number for ``host_rsp_dpu``, so a
+refused read's answer waits its turn behind earlier reads. Each stage
 keeps its own read-order FIFO, written when a read passes the stage (entry
 *east*) or leaves it for its north or south DPU. The westward response stage
 takes its next response from the source that the FIFO names, so responses merge
@@ -318,6 +321,7 @@ Scan
 
 Scan uses SDFHx1 flip-flops, which have no asynchronous reset, so every
 register except the reset synchronizers and the TAP resets synchronously. The
+payload registers of the host link's stages have no reset at all. The
 cluster has 16 chains. Chain ``k`` starts with a segment of the top's
 flip-flops and then runs through chain ``k`` of DPU 0, 1, 2, 3, 7, 6, 5 and 4,
 so all chains have the same length and each hop is between neighbours. A
@@ -418,23 +422,26 @@ platform's setting) 578 remain, at 0.5 about 385.
      - 4
    * - Subtotal along every column
      - 303
-   * - Ring and scan hops of the north row at a column boundary (ring 10,
-       scan 16)
-     - 26
-   * - Worst, at a column boundary
-     - 329
+   * - Ring and scan hops in the channel at one cut (ring 10 and scan 16
+       wires a hop): at column 0's west end the master's hop into DPU 0 and
+       DPU 4's hop back to the master
+     - 52
+   * - Worst, at column 0's west end
+     - 355
 
 Along a column this is 52% of the tracks at an adjustment of 0.25 and 79% at
-0.5. At a column boundary of the north row it is 57% and 85%. In the south row
-the partitions are mirrored, so a hop from a partition's output end to the next
-one's input end (7 to 6, 6 to 5, 5 to 4) would run two partitions long. Those
-hops, 52 wires at every cut, run instead through two buffers each in the die's
-north and south margins, in line with their pins, and leave the channel. The
-status chain stays in the channel because it shifts at the full clock rate.
-BIST results return through the one-bit status chain and root enables are
-decoded in each column, so neither adds wires here. The top's global route
-must show the channel under 80% full with no overflow; the run records give the
-measured fill.
+0.5. At column 0's west end it is 61% and 92%. The north row's hops (0 to 1, 1
+to 2, 2 to 3) are short and cross one column boundary each, and the hop from
+DPU 3 to DPU 7 runs along column 3, each adding 26 wires where it lies. In the
+south row the partitions are mirrored, so a hop from a partition's output end
+to the next one's input end (7 to 6, 6 to 5, 5 to 4) would run two partitions
+long. Those hops, 52 wires at every cut, run instead through two buffers each in
+the die's north and south margins, in line with their pins, and leave the
+channel. The status chain stays in the channel because it shifts at the full
+clock rate. BIST results return through the one-bit status chain and root
+enables are decoded in each column, so neither adds wires here. The top's
+global route must show the channel under 80% full with no overflow; the run
+records give the measured fill.
 
 Budgets
 -------

@@ -43,3 +43,46 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's scan segments and lockup latches are stitched after the first placement"
+
+# Drivers and loads of every port, as the top's constraints set them
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# TAP pins, a quarter of the tck period each way
+[[timing.port]]
+name = ["tdi", "tms"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "tdo"
+output_ns = [0.0, 10.0]
+
+# Scan pins in shift, 40% of the 10 ns tester period
+[[timing.port]]
+name = ["scan_in*", "scan_en", "scan_mode"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 4.0]
+
+# Functional ports keep their budgets in shift
+[[timing.port]]
+name = ["host_req_*", "host_rsp_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+
+[[timing.port]]
+name = "dram*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["ring_req_*", "ring_rsp_*"]
+modes = ["shift"]
+input_pct = [0.0, 45.0]
+output_pct = [0.0, 45.0]

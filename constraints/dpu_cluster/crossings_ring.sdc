@@ -7,3 +7,11 @@ set_max_delay 1250 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_cl
 # Hold between unrelated clocks is not real; the bounds above stay
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+
+# Scan hops into the partitions outside shift
+# With scan_en at 0 a partition's scan_in reaches only the SI pins of its chain, whose flops are on clk
+# or ring_clk by the chain's order, so the hop from the previous partition is bounded like a crossing.
+# Shift mode times the hops at 10 ns.
+set_max_delay 1250 -ignore_clock_latency -to [get_pins {g_dpu*/scan_in*}]
+# Hold on those hops is checked in shift, where they are used
+set_false_path -hold -to [get_pins {g_dpu*/scan_in*}]

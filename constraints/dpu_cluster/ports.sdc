@@ -70,11 +70,10 @@ set_input_delay {*}$at_clk -min 0 $scan_inputs
 set_output_delay {*}$at_clk -max 4000 [get_ports scan_out*]
 set_output_delay {*}$at_clk -min 0 [get_ports scan_out*]
 if {$mode ne "shift"} {
-    # scan_in reaches only scan inputs, which scan_en low deselects outside shift mode
-    set_false_path -from [get_ports scan_in*]
+    # scan_in reaches only scan inputs, which scan_en low deselects outside shift mode, so its paths
+    # are held to the shift period rather than the functional one. The equivalence check shows that
+    # scan_in changes nothing else: with scan_en at 0 the netlist equals the RTL, which never reads it.
+    set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_in*]
     # The tester strobes scan_out only while shifting, where shift mode times it
     set_false_path -to [get_ports scan_out*]
-    # A partition takes its scan_in only while scan_en is high, so the chain's hops between
-    # partitions carry data in shift mode alone, which times them at 10 ns
-    set_false_path -to [get_pins g_dpu*/scan_in*]
 }
