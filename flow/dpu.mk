@@ -83,3 +83,63 @@ dpu-thread-counts: $(DPU_THREAD_RUNS)
 
 early-dpu: $(DPU_BUILD)/3_place.odb
 	signoff run signoff/dpu.toml --early $(DPU_BUILD)/3_place.def
+
+# Global route, repair on routed estimates, fill, detailed route and antennas
+$(DPU_BUILD)/route.sha256: $(DPU_BUILD)/4_cts.odb FORCE
+	$(call content_stamp,"$$($(PNR) --version)" threads=$(THREADS),$(DPU_BUILD)/4_cts.odb $(DPU_CONSTRAINTS) flow/dpu/setup.tcl flow/dpu/route.tcl $(DPU_FLOW_LIB))
+
+$(DPU_BUILD)/5_route.odb: $(DPU_BUILD)/route.sha256
+	$(PNR_RUN) $(PNR_LOG) $(DPU_BUILD)/route.log flow/dpu/route.tcl > /dev/null
+	@cat $(DPU_BUILD)/reports/5_groute_repair.scenes.txt
+
+# Final database, netlist and parasitics, and timing on them
+$(DPU_BUILD)/final.sha256: $(DPU_BUILD)/5_route.odb FORCE
+	$(call content_stamp,"$$($(PNR) --version)" threads=$(THREADS),$(DPU_BUILD)/5_route.odb $(DPU_CONSTRAINTS) flow/dpu/setup.tcl flow/dpu/finish.tcl $(DPU_FLOW_LIB))
+
+$(DPU_BUILD)/6_final.odb $(DPU_BUILD)/6_final.def $(DPU_BUILD)/6_final.v $(DPU_BUILD)/6_final.spef &: $(DPU_BUILD)/final.sha256
+	$(PNR_RUN) $(PNR_LOG) $(DPU_BUILD)/finish.log flow/dpu/finish.tcl > /dev/null
+	@cat $(DPU_BUILD)/reports/6_final.scenes.txt $(DPU_BUILD)/reports/6_final.clock_slew.txt
+
+# GDS: the DEF streamed with the kit's drawn cells. The fake SRAMs have no layout and stay empty.
+DPU_KIT := $(FLOW_HOME)/platforms/asap7
+DPU_KIT_LEFS := $(DPU_KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(DPU_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(DPU_KIT)/lef/fakeram_256x128.lef $(DPU_KIT)/lef/fakeregfile_128x64.lef
+DPU_KIT_GDS := $(foreach vt,L R SL,$(DPU_KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(DPU_BUILD)/6_final.gds: $(DPU_BUILD)/6_final.def flow/lib/stream.py
+	klayout -zz -rd def_file=$(DPU_BUILD)/6_final.def -rd gds_file=$@ -rd top=dpu -rd tech=$(DPU_KIT)/KLayout/asap7.lyt \
+	    -rd lefs="$(DPU_KIT_LEFS)" -rd cells="$(DPU_KIT_GDS)" -rd allow_empty='fake.*' -r flow/lib/stream.py \
+	    > $(DPU_BUILD)/gds.log 2>&1; status=$$?; grep '^stream:' $(DPU_BUILD)/gds.log; exit $$status
+
+# Views for the top: the abstract and a timing view at each corner, each in a session of its own
+DPU_VIEWS := $(DPU_BUILD)/dpu.lef $(DPU_BUILD)/dpu_slow.lib $(DPU_BUILD)/dpu_typ.lib $(DPU_BUILD)/dpu_fast.lib
+
+$(DPU_BUILD)/views.sha256: $(DPU_BUILD)/6_final.odb FORCE
+	$(call content_stamp,"$$($(PNR) --version)",$(DPU_BUILD)/6_final.odb $(DPU_BUILD)/6_final.spef $(DPU_CONSTRAINTS) flow/dpu/setup.tcl flow/dpu/views.tcl $(DPU_FLOW_LIB))
+
+$(DPU_BUILD)/dpu.lef: $(DPU_BUILD)/views.sha256
+	VIEW=lef $(PNR_RUN) $(PNR_LOG) $(DPU_BUILD)/views_lef.log flow/dpu/views.tcl > /dev/null
+
+$(DPU_BUILD)/dpu_%.lib: $(DPU_BUILD)/views.sha256
+	VIEW=$* $(PNR_RUN) $(PNR_LOG) $(DPU_BUILD)/views_$*.log flow/dpu/views.tcl > /dev/null
+
+# Picture of the final layout
+runs/dpu-layout.png: $(DPU_BUILD)/6_final.def flow/dpu/image.tcl
+	DEF=$(DPU_BUILD)/6_final.def IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/dpu/image.tcl \
+	    > $(DPU_BUILD)/image.log 2>&1
+
+# Sign-off, whole, when any input of the run changed
+DPU_SIGNOFF_INPUTS = signoff/dpu.toml signoff/dpu.limits.toml designs/dpu.json $(wildcard signoff/pending tb/pending runs/signoff.csv) \
+    $(DPU_RTL) $(sort $(wildcard tb/*.sv tb/models/*.v)) $(DPU_CONSTRAINTS) $(DPU_SYNTH)/dpu.v \
+    $(DPU_BUILD)/6_final.def $(DPU_BUILD)/6_final.gds
+
+$(DPU_BUILD)/signoff.sha256: $(DPU_SYNTH)/dpu.v $(DPU_BUILD)/6_final.def $(DPU_BUILD)/6_final.gds FORCE
+	$(call content_stamp,"$$(signoff --version 2>&1 | head -1)",$(DPU_SIGNOFF_INPUTS))
+
+$(DPU_BUILD)/signoff.txt: $(DPU_BUILD)/signoff.sha256
+	signoff run signoff/dpu.toml -j $(THREADS) > $@.log 2>&1; status=$$?; tail -1 $@.log; cp $@.log $@; exit $$status
+
+.PHONY: route-dpu final-dpu signoff-dpu
+route-dpu: $(DPU_BUILD)/5_route.odb
+final-dpu: $(DPU_BUILD)/6_final.gds $(DPU_VIEWS) runs/dpu-layout.png
+signoff-dpu: $(DPU_BUILD)/signoff.txt

@@ -70,3 +70,47 @@ input_pct = [0.0, 65.0]
 [[timing.port]]
 name = "scan_out*"
 output_pct = [0.0, 40.0]
+
+# Structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, placed by the layout flow at every change of clock branch and at each chain's end"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "held by the top for the whole test; the partition has no reset synchronizer or test mux for it to act on"
+
+# Crossings between clk and ring_clk, all at the ring stop
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_stop.req", "u_ring_stop.ack"]
+reason = "request and acknowledge of the ring stop's four-phase handshake, each through a sync_bit"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_stop.req_write", "u_ring_stop.req_addr", "u_ring_stop.req_wdata"]
+reason = "request fields, written a ring_clk cycle before req rises and held until the acknowledge; the clk side samples them when the synchronized req rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_stop.rsp_rdata", "u_ring_stop.rsp_unmapped"]
+reason = "answer fields, written with ack and held until req falls; the ring_clk side samples them when the synchronized ack rises"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_ring_stop.u_sync_reset.stage1"]
+reason = "the ring_clk side learns that the clk side is in reset through a sync_bit"
+
+[[crossing]]
+scheme = "static"
+from = ["dpu_id"]
+reason = "the partition's number, tied at the top"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_lockup_*_end"]
+to = ["scan_out"]
+reason = "a chain's end latch, which moves data only in shift, where clk and ring_clk are one clock and the path is timed"
