@@ -1,0 +1,125 @@
+Runs
+====
+
+Each row is a run that decided something; its record, named in the last
+column, gives the cause, the fix and the report lines. Setup WNS and TNS are at
+the slow corner in ``func`` with 5% OCV and the clock uncertainty; hold is at
+the fast corner. Before the clock tree the clocks are ideal. Overflow is the
+global router's count of tracks over its derated capacity; DRC counts the
+sign-off command's markers. Area is the standard cells' area unless noted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - dpu
+     - THREADS 12, 14, 16
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 16,760 / 16,853 / 16,946 with macros
+     - DPU cell count against the thread count
+   * - dpu
+     - first placement
+     - placement
+     - +98.5
+     - 0
+     - +15.9
+     - 0
+     - -
+     - 2,636 (synthesis)
+     - DPU: first synthesis and placement
+   * - dpu
+     - cluster pin plan
+     - placement
+     - +87.6
+     - 0
+     - +14.3
+     - 0
+     - -
+     - -
+     - DPU: the cluster's pin plan on the south edge
+   * - dpu
+     - scan port budgets
+     - placement
+     - +112.1
+     - 0
+     - +14.6
+     - 0
+     - -
+     - -
+     - DPU: scan port budgets that add up
+   * - dpu
+     - clock trees
+     - clock tree
+     - +55.4
+     - 0
+     - +20.0
+     - -
+     - -
+     - -
+     - DPU: clock trees at the clock entry
+   * - dpu
+     - sign-off run 1
+     - sign-off
+     - +84.8
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 3,342
+     - DPU: sign-off runs; DPU: routing, fill and hold after extraction
+   * - dpu
+     - sign-off run 4, recorded
+     - sign-off, PASS
+     - +64.3
+     - 0
+     - +15.0
+     - 0
+     - 0
+     - 3,328
+     - DPU: sign-off runs
+   * - dpu_cluster
+     - first placement
+     - global route
+     - -134
+     - -3,136
+     - +3
+     - 18,471
+     - -
+     - 264,379 with partitions
+     - dpu_cluster: placement among the eight partitions; central channel at
+       global route
+   * - dpu_cluster
+     - handed-over RTL, same views
+     - global route
+     - -122.5
+     - -1,075
+     - +2.8
+     - 2,728
+     - -
+     - -
+     - dpu_cluster: lean column stages, bit slices and a reset register per
+       column
+   * - dpu_cluster
+     - lean stages, bit slices, column resets
+     - global route
+     - +160.5
+     - 0
+     - +10.6
+     - 17
+     - -
+     - -
+     - the same record and the records after it
