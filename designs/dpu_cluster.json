@@ -71,10 +71,7 @@
   "top": "dpu_cluster_tb",
   "files": [
    "tb/dpu_ref_pkg.sv",
-   "tb/dpu_cluster_tb_ports.sv",
    "tb/dpu_cluster_tb_programs.sv",
-   "tb/dpu_cluster_tb_drivers.sv",
-   "tb/dpu_cluster_tb_tests.sv",
    "tb/dpu_cluster_tb_dram.sv",
    "tb/dpu_cluster_tb.sv"
   ],

@@ -5,6 +5,7 @@ module dpu_cluster_tb;
 
   import dpu_pkg::*;
   import dpu_ref_pkg::*;
+  import dpu_cluster_tb_programs_pkg::*;
 
   localparam logic [31:0] IDCODE = 32'h1d8c_0001;
   localparam logic [31:0] ALL_THREADS = 32'((64'd1 << THREADS) - 1);
@@ -18,39 +19,8 @@ module dpu_cluster_tb;
   localparam logic [3:0] IR_BIST_STATUS = 4'b1001;
   localparam logic [3:0] IR_BYPASS = 4'b1111;
 
-  // Program library, byte addresses in instruction memory
-  localparam int PC_DMA_WRITE = 'h000;
-  localparam int PC_DMA_READ = 'h020;
-  localparam int PC_COUNT = 'h040;
-  localparam int PC_ILLEGAL = 'h050;
-  localparam int PC_SPIN = 'h060;
-  localparam int PC_HALT = 'h070;
-  localparam int PC_STORE_LOOP = 'h080;
-  localparam int PC_DMA_LOOP = 'h0c0;
-  localparam int PC_FILL = 'h140;
-  localparam int PC_DUMP = 'h180;
-  localparam int PC_WORKLOAD = 'h200;
-  localparam int PC_ISA = 'h400;
-
-  // Working memory words used by the library
-  localparam logic [10:0] WORD_DMA_SOURCE = 11'h010;
-  localparam logic [10:0] WORD_DMA_TARGET = 11'h020;
-  localparam logic [10:0] WORD_DUMP = 11'h030;
-  localparam logic [10:0] WORD_GO = 11'h070;
-  localparam logic [10:0] WORD_ISA = 11'h500;
-  localparam logic [10:0] WORD_HOST = 11'h600;
-
-  // DRAM beat addresses used by the library
-  localparam logic [28:0] BEAT_DMA_WRITE = 29'h0000_8000;
-  localparam logic [28:0] BEAT_DMA_READ = 29'h0000_a000;
-
   localparam int TRAFFIC_DPUS [4] = '{0, 3, 5, 6};
   localparam int GATED_DPUS [2] = '{2, 7};
-
-  // Workload shape
-  localparam int DMA_THREADS = 3;
-  localparam int DMA_ROUNDS = 2;
-  localparam int COMPUTE_STEPS = 28;
 
   string test_name;
   real clk_period;
@@ -282,8 +252,9 @@ module dpu_cluster_tb;
   function automatic void fail(string message);
     errors++;
     $display("[%0t] ERROR: %s", $time, message);
-    if (errors >= 50) finish_bench();
   endfunction
+
+  always @(errors) if (errors >= 50) finish_bench();
 
   function automatic void step(string name);
     $display("[%0t] %s", $time, name);
@@ -506,6 +477,7 @@ module dpu_cluster_tb;
     end
     host_rsp_waiting = host_rsp_valid && !host_rsp_ready && rst_n;
     host_rsp_seen = {host_rsp_error, host_rsp_dpu, host_rsp_data};
+    if (host_deadline != 0 && cycle > host_deadline) host_stuck();
 
     if (!host_presenting && host_queue.size() > 0 &&
         (host_gap_permille == 0 || random_below(1000) >= host_gap_permille)) begin
@@ -522,18 +494,12 @@ module dpu_cluster_tb;
     host_rsp_ready <= !host_rsp_hold && (host_rsp_ready_permille >= 1000 || random_below(1000) < host_rsp_ready_permille);
   end
 
-  function automatic void host_push(logic [7:0] mask, logic write, logic [11:0] addr, logic [127:0] data = '0);
-    host_request_t request;
-    request.mask = mask;
-    request.write = write;
-    request.addr = addr;
-    request.data = data;
-    request.given = 0;
-    request.expect_data = '0;
-    request.expect_mask = '0;
-    request.order = ++host_pushed;
-    if (!write) host_last_read = request.order;
-    host_queue.push_back(request);
+  function automatic void host_push(logic [7:0] mask, logic write, logic [11:0] addr, logic [127:0] data = '0,
+                                    bit given = 0, logic [127:0] expect_data = '0, logic [127:0] expect_mask = '0);
+    host_pushed++;
+    if (!write) host_last_read = host_pushed;
+    host_queue.push_back('{mask: mask, write: write, addr: addr, data: data, given: given, expect_data: expect_data,
+                           expect_mask: expect_mask, order: host_pushed});
   endfunction
 
   function automatic void host_write(logic [7:0] mask, logic [11:0] addr, logic [127:0] data);
@@ -545,49 +511,38 @@ module dpu_cluster_tb;
   endfunction
 
   function automatic void host_read_expect(int dpu, logic [11:0] addr, logic [127:0] data, logic [127:0] mask = '1);
-    host_request_t request;
-    request.mask = 8'(1 << dpu);
-    request.write = 0;
-    request.addr = addr;
-    request.data = '0;
-    request.given = 1;
-    request.expect_data = data;
-    request.expect_mask = mask;
-    request.order = ++host_pushed;
-    host_last_read = request.order;
-    host_queue.push_back(request);
+    host_push(8'(1 << dpu), 0, addr, '0, 1, data, mask);
+  endfunction
+
+  // A drain or settle that is not done by host_deadline ends the run; the
+  // host process checks it at every clk edge
+  longint host_deadline;
+  longint host_settle_target;
+
+  function automatic void host_stuck();
+    if (host_settle_target < 0)
+      fail($sformatf("host link stuck: %0d queued, %0d reads unanswered", host_queue.size(), host_expected.size()));
+    else
+      fail($sformatf("host read %0d not answered, last answered %0d", host_settle_target, host_answered));
+    foreach (host_expected[i])
+      $display("  waiting for a read of mask %b address %h", host_expected[i].request_mask, host_expected[i].addr);
+    finish_bench();
   endfunction
 
   task automatic host_drain(int limit = 40000);
-    longint start;
-    start = cycle;
-    while (host_queue.size() > 0 || host_presenting || host_expected.size() > 0) begin
-      @(posedge clk);
-      if (cycle - start > limit) begin
-        fail($sformatf("host link stuck: %0d queued, %0d reads unanswered", host_queue.size(), host_expected.size()));
-        foreach (host_expected[i])
-          $display("  waiting for a read of mask %b address %h", host_expected[i].request_mask, host_expected[i].addr);
-        finish_bench();
-      end
-    end
+    host_deadline = cycle + limit;
+    host_settle_target = -1;
+    while (host_queue.size() > 0 || host_presenting || host_expected.size() > 0) @(posedge clk);
+    host_deadline = 0;
   endtask
 
   // Waits for the reads pushed so far while other traffic goes on; a read
   // dropped by rst_n counts as answered
   task automatic host_settle(int limit = 40000);
-    longint start;
-    longint target;
-    start = cycle;
-    target = host_last_read;
-    while (host_answered < target) begin
-      @(posedge clk);
-      if (cycle - start > limit) begin
-        fail($sformatf("host read %0d not answered, last answered %0d", target, host_answered));
-        foreach (host_expected[i])
-          $display("  waiting for a read of mask %b address %h", host_expected[i].request_mask, host_expected[i].addr);
-        finish_bench();
-      end
-    end
+    host_deadline = cycle + limit;
+    host_settle_target = host_last_read;
+    while (host_answered < host_settle_target) @(posedge clk);
+    host_deadline = 0;
   endtask
 
   // Host writes reach a DPU in order with its reads, so an answered read
@@ -602,9 +557,36 @@ module dpu_cluster_tb;
   // ---------------------------------------------------------------------
   // Register ring driver
 
-  bit ring_lock;
+  // Every access runs in the ring server below, one at a time in the order
+  // asked. The server also checks the answer, so a caller only queues its
+  // request and waits for its ticket.
+  typedef enum {RING_ANY, RING_WRITTEN, RING_READ, RING_EXPECT} ring_check_t;
+
+  typedef struct {
+    bit write;
+    int dpu;
+    logic [7:0] addr;
+    logic [31:0] wdata;
+    int lead_edges;
+    ring_check_t check;
+    logic [31:0] expected;
+    logic [31:0] mask;
+  } ring_request_t;
+
+  typedef struct {
+    logic [1:0] status;
+    logic [31:0] rdata;
+    bit dropped;
+    real issue_time;
+  } ring_result_t;
+
+  // Answers are kept by ticket for the last RING_KEPT accesses
+  localparam int RING_KEPT = 256;
+
+  ring_request_t ring_requests[$];
+  ring_result_t ring_results [RING_KEPT];
   longint ring_tickets;
-  longint ring_serving;
+  longint ring_served;
   bit ring_outstanding;
   bit ring_got;
   logic [1:0] ring_got_status;
@@ -650,40 +632,34 @@ module dpu_cluster_tb;
 
   // One access; lead_edges ring_clk edges pass before the request is
   // raised, and 0 raises it at once. dropped is set when ring_rst_n cut it.
-  task automatic ring_access(input bit write, input int dpu, input logic [7:0] addr, input logic [31:0] wdata,
-                             output logic [1:0] status, output logic [31:0] rdata, output bit dropped,
-                             input int lead_edges = 1);
+  task automatic ring_serve(input ring_request_t request, output ring_result_t result);
     int waited;
     int resets_before;
-    longint ticket;
-    ticket = ring_tickets++;
-    while (ring_serving != ticket) @(posedge ring_clk);
-    ring_lock = 1;
-    dropped = 0;
-    status = 2'd3;
-    rdata = '0;
-    repeat (lead_edges) @(posedge ring_clk);
+    result.dropped = 0;
+    result.status = 2'd3;
+    result.rdata = '0;
+    result.issue_time = 0.0;
+    repeat (request.lead_edges) @(posedge ring_clk);
     ring_req_valid <= 1;
-    ring_req_write <= write;
-    ring_req_dpu <= 3'(dpu);
-    ring_req_addr <= addr;
-    ring_req_data <= wdata;
+    ring_req_write <= request.write;
+    ring_req_dpu <= 3'(request.dpu);
+    ring_req_addr <= request.addr;
+    ring_req_data <= request.wdata;
 
     waited = 0;
     do begin
       @(posedge ring_clk);
       waited++;
       if (waited > 4000) begin
-        fail($sformatf("ring request to DPU %0d register %h never accepted", dpu, addr));
+        fail($sformatf("ring request to DPU %0d register %h never accepted", request.dpu, request.addr));
         ring_req_valid <= 0;
-        dropped = 1;
-        ring_lock = 0;
-        ring_serving++;
+        result.dropped = 1;
         return;
       end
     end while (!(ring_req_valid && ring_req_ready && ring_rst_n));
     ring_req_valid <= 0;
     ring_issue_time = $realtime;
+    result.issue_time = $realtime;
     ring_accesses++;
 
     ring_got = 0;
@@ -693,48 +669,84 @@ module dpu_cluster_tb;
     while (!ring_got) begin
       @(posedge ring_clk);
       if (ring_resets_seen != resets_before) begin
-        dropped = 1;
+        result.dropped = 1;
         break;
       end
       waited++;
       if (waited > 4000) begin
-        fail($sformatf("ring access to DPU %0d register %h never answered", dpu, addr));
-        dropped = 1;
+        fail($sformatf("ring access to DPU %0d register %h never answered", request.dpu, request.addr));
+        result.dropped = 1;
         break;
       end
     end
     ring_outstanding = 0;
-    if (!dropped) begin
-      status = ring_got_status;
-      rdata = ring_got_data;
+    if (!result.dropped) begin
+      result.status = ring_got_status;
+      result.rdata = ring_got_data;
     end
     ring_got = 0;
-    ring_lock = 0;
-    ring_serving++;
+  endtask
+
+  always begin : ring_server
+    ring_request_t request;
+    ring_result_t result;
+    wait (ring_served < ring_tickets);
+    request = ring_requests.pop_front();
+    ring_serve(request, result);
+    if (request.check == RING_WRITTEN && (result.dropped || result.status !== RING_OK || result.rdata !== '0))
+      fail($sformatf("ring write DPU %0d register %h: status %0d data %h dropped %b",
+                     request.dpu, request.addr, result.status, result.rdata, result.dropped));
+    if ((request.check == RING_READ || request.check == RING_EXPECT) && (result.dropped || result.status !== RING_OK))
+      fail($sformatf("ring read DPU %0d register %h: status %0d dropped %b",
+                     request.dpu, request.addr, result.status, result.dropped));
+    if (request.check == RING_EXPECT && ((result.rdata ^ request.expected) & request.mask) !== '0)
+      fail($sformatf("ring read DPU %0d register %h: %h, expected %h under %h",
+                     request.dpu, request.addr, result.rdata, request.expected, request.mask));
+    ring_results[(ring_served + 1) % RING_KEPT] = result;
+    ring_served++;
+  end
+
+  function automatic longint ring_submit(bit write, int dpu, logic [7:0] addr, logic [31:0] wdata, int lead_edges = 1,
+                                         ring_check_t check = RING_ANY, logic [31:0] expected = '0,
+                                         logic [31:0] mask = '0);
+    ring_requests.push_back('{write: write, dpu: dpu, addr: addr, wdata: wdata, lead_edges: lead_edges,
+                              check: check, expected: expected, mask: mask});
+    return ++ring_tickets;
+  endfunction
+
+  task automatic ring_wait(longint ticket);
+    while (ring_served < ticket) @(ring_served);
+  endtask
+
+  task automatic ring_collect(longint ticket, output logic [1:0] status, output logic [31:0] rdata, output bit dropped,
+                              output real issue_time);
+    ring_wait(ticket);
+    status = ring_results[ticket % RING_KEPT].status;
+    rdata = ring_results[ticket % RING_KEPT].rdata;
+    dropped = ring_results[ticket % RING_KEPT].dropped;
+    issue_time = ring_results[ticket % RING_KEPT].issue_time;
+  endtask
+
+  task automatic ring_access(input bit write, input int dpu, input logic [7:0] addr, input logic [31:0] wdata,
+                             output logic [1:0] status, output logic [31:0] rdata, output bit dropped,
+                             input int lead_edges = 1);
+    real issue_time;
+    ring_collect(ring_submit(write, dpu, addr, wdata, lead_edges), status, rdata, dropped, issue_time);
   endtask
 
   task automatic ring_write(int dpu, logic [7:0] addr, logic [31:0] data);
-    logic [1:0] status;
-    logic [31:0] rdata;
-    bit dropped;
-    ring_access(1, dpu, addr, data, status, rdata, dropped);
-    if (dropped || status !== RING_OK || rdata !== '0)
-      fail($sformatf("ring write DPU %0d register %h: status %0d data %h dropped %b", dpu, addr, status, rdata, dropped));
+    ring_wait(ring_submit(1, dpu, addr, data, 1, RING_WRITTEN));
   endtask
 
   task automatic ring_read(int dpu, logic [7:0] addr, output logic [31:0] data);
-    logic [1:0] status;
-    bit dropped;
-    ring_access(0, dpu, addr, '0, status, data, dropped);
-    if (dropped || status !== RING_OK)
-      fail($sformatf("ring read DPU %0d register %h: status %0d dropped %b", dpu, addr, status, dropped));
+    longint ticket;
+    ticket = ring_submit(0, dpu, addr, '0, 1, RING_READ);
+    ring_wait(ticket);
+    data = ring_results[ticket % RING_KEPT].rdata;
   endtask
 
   task automatic ring_expect(int dpu, logic [7:0] addr, logic [31:0] expected, logic [31:0] mask = '1);
-    logic [31:0] data;
-    ring_read(dpu, addr, data);
-    if (((data ^ expected) & mask) !== '0)
-      fail($sformatf("ring read DPU %0d register %h: %h, expected %h under %h", dpu, addr, data, expected, mask));
+    ring_wait(ring_submit(0, dpu, addr, '0, 1, RING_EXPECT, expected, mask));
   endtask
 
   function automatic logic [31:0] id_value(int dpu);
@@ -754,7 +766,27 @@ module dpu_cluster_tb;
       fail("tdo changed while tck was high");
   end
 
-  task automatic tap_step(logic tms_value, logic tdi_value, output logic tdo_value);
+  // Steps and whole scans run in the TAP server below, in the order asked,
+  // and the server checks what they shift out. A scan goes from
+  // Run-Test/Idle back to Run-Test/Idle.
+  typedef enum {TAP_STEP, TAP_IR, TAP_DR} tap_kind_t;
+  typedef enum {TAP_ANY, TAP_CAPTURE_IR, TAP_IDCODE, TAP_STATUS, TAP_START} tap_check_t;
+
+  typedef struct {
+    tap_kind_t kind;
+    logic tms;
+    int length;
+    logic [127:0] data_in;
+    tap_check_t check;
+  } tap_request_t;
+
+  tap_request_t tap_requests[$];
+  longint tap_tickets;
+  longint tap_served;
+  logic [127:0] tap_data_out;
+  real tap_capture_time;
+
+  task automatic tap_bit(logic tms_value, logic tdi_value, output logic tdo_value);
     @(negedge tck);
     tms = tms_value;
     tdi = tdi_value;
@@ -762,9 +794,74 @@ module dpu_cluster_tb;
     tdo_value = tdo;
   endtask
 
+  // The result is published only when the scan ends, so a caller woken by
+  // its own ticket reads it before the next request can overwrite it
+  task automatic tap_scan(input tap_request_t request);
+    logic [127:0] data_out;
+    real capture_time;
+    logic [3:0] moves_in;
+    int moves_in_count;
+    logic bit_out;
+    data_out = '0;
+    capture_time = 0.0;
+    if (request.kind == TAP_STEP) begin
+      tap_bit(request.tms, request.data_in[0], bit_out);
+      data_out[0] = bit_out;
+    end else begin
+      // Select-DR-Scan, Select-IR-Scan for an instruction, then Capture and Shift
+      moves_in = request.kind == TAP_IR ? 4'b0011 : 4'b0001;
+      moves_in_count = request.kind == TAP_IR ? 4 : 3;
+      for (int i = 0; i < moves_in_count; i++) tap_bit(moves_in[i], 1'b0, bit_out);
+      capture_time = $realtime;
+      for (int i = 0; i < request.length; i++) begin
+        tap_bit(i == request.length - 1, request.data_in[i], bit_out);
+        data_out[i] = bit_out;
+      end
+      tap_bit(1'b1, 1'b0, bit_out);
+      tap_bit(1'b0, 1'b0, bit_out);
+    end
+    tap_data_out = data_out;
+    tap_capture_time = capture_time;
+  endtask
+
+  always begin : tap_server
+    tap_request_t request;
+    wait (tap_served < tap_tickets);
+    request = tap_requests.pop_front();
+    tap_scan(request);
+    case (request.check)
+      TAP_CAPTURE_IR:
+        if (tap_data_out[3:0] !== 4'b0001) fail($sformatf("Capture-IR gave %b, expected 0001", tap_data_out[3:0]));
+      TAP_IDCODE:
+        if (tap_data_out[39:0] !== {8'h5a, IDCODE})
+          fail($sformatf("IDCODE scan gave %h, expected %h and the 8 bits shifted in", tap_data_out[39:0], {8'h5a, IDCODE}));
+      TAP_STATUS: begin
+        if (tap_data_out[103:100] !== 4'hb)
+          fail($sformatf("BIST_STATUS is not 100 bits long: bits 103:100 gave %b", tap_data_out[103:100]));
+        if (tap_data_out[3] !== |tap_data_out[99:4])
+          fail($sformatf("BIST_STATUS fail bit %b disagrees with the fail bits", tap_data_out[3]));
+      end
+      TAP_START:
+        if (tap_data_out[0] !== 1'b0) fail("BIST_START captured 1");
+      default: ;
+    endcase
+    tap_served++;
+  end
+
+  task automatic tap_request(tap_kind_t kind, logic tms_value, int length, logic [127:0] data_in,
+                             tap_check_t check = TAP_ANY);
+    tap_requests.push_back('{kind: kind, tms: tms_value, length: length, data_in: data_in, check: check});
+    tap_tickets++;
+    while (tap_served < tap_tickets) @(tap_served);
+  endtask
+
+  task automatic tap_step(logic tms_value, logic tdi_value, output logic tdo_value);
+    tap_request(TAP_STEP, tms_value, 1, 128'(tdi_value));
+    tdo_value = tap_data_out[0];
+  endtask
+
   task automatic tap_move(logic tms_value);
-    logic ignored;
-    tap_step(tms_value, 1'b0, ignored);
+    tap_request(TAP_STEP, tms_value, 1, '0);
   endtask
 
   // Five TMS ones reach Test-Logic-Reset from any state
@@ -788,432 +885,50 @@ module dpu_cluster_tb;
     tap_move(0);
   endtask
 
-  // From Run-Test/Idle back to Run-Test/Idle
   task automatic tap_ir(logic [3:0] code, output logic [3:0] captured);
-    logic bit_out;
-    tap_move(1);
-    tap_move(1);
-    tap_move(0);
-    tap_move(0);
-    for (int i = 0; i < 4; i++) begin
-      tap_step(i == 3, code[i], bit_out);
-      captured[i] = bit_out;
-    end
-    tap_move(1);
-    tap_move(0);
+    tap_request(TAP_IR, 1'b0, 4, 128'(code));
+    captured = tap_data_out[3:0];
   endtask
 
   task automatic tap_dr(int length, logic [127:0] data_in, output logic [127:0] data_out, output real capture_time);
-    logic bit_out;
-    data_out = '0;
-    tap_move(1);
-    tap_move(0);
-    tap_move(0);
-    capture_time = $realtime;
-    for (int i = 0; i < length; i++) begin
-      tap_step(i == length - 1, data_in[i], bit_out);
-      data_out[i] = bit_out;
-    end
-    tap_move(1);
-    tap_move(0);
+    tap_request(TAP_DR, 1'b0, length, data_in);
+    data_out = tap_data_out;
+    capture_time = tap_capture_time;
   endtask
 
   task automatic tap_load(logic [3:0] code);
-    logic [3:0] captured;
-    tap_ir(code, captured);
-    if (captured !== 4'b0001) fail($sformatf("Capture-IR gave %b, expected 0001", captured));
+    tap_request(TAP_IR, 1'b0, 4, 128'(code), TAP_CAPTURE_IR);
   endtask
 
   task automatic tap_expect_idcode();
-    logic [127:0] data_out;
-    real capture_time;
-    tap_dr(40, 128'h5a, data_out, capture_time);
-    if (data_out[39:0] !== {8'h5a, IDCODE})
-      fail($sformatf("IDCODE scan gave %h, expected %h and the 8 bits shifted in", data_out[39:0], {8'h5a, IDCODE}));
+    tap_request(TAP_DR, 1'b0, 40, 128'h5a, TAP_IDCODE);
   endtask
 
   // Four bits of BIST_STATUS are enough to poll; Update-DR changes nothing
   task automatic bist_poll(output logic [3:0] flags, output real capture_time);
-    logic [127:0] data_out;
-    tap_dr(4, '0, data_out, capture_time);
-    flags = data_out[3:0];
+    tap_request(TAP_DR, 1'b0, 4, '0);
+    flags = tap_data_out[3:0];
+    capture_time = tap_capture_time;
   endtask
 
   task automatic bist_read_all(output logic [99:0] status);
-    logic [127:0] data_out;
-    real capture_time;
-    tap_dr(104, 128'hb, data_out, capture_time);
-    status = data_out[99:0];
-    if (data_out[103:100] !== 4'hb)
-      fail($sformatf("BIST_STATUS is not 100 bits long: bits 103:100 gave %b", data_out[103:100]));
-    if (status[3] !== |status[99:4])
-      fail($sformatf("BIST_STATUS fail bit %b disagrees with the fail bits", status[3]));
+    tap_request(TAP_DR, 1'b0, 104, 128'hb, TAP_STATUS);
+    status = tap_data_out[99:0];
   endtask
 
   task automatic bist_start();
-    logic [127:0] data_out;
-    real capture_time;
     tap_load(IR_BIST_START);
-    tap_dr(1, 128'h1, data_out, capture_time);
-    if (data_out[0] !== 1'b0) fail("BIST_START captured 1");
+    tap_request(TAP_DR, 1'b0, 1, 128'h1, TAP_START);
   endtask
 
   // ---------------------------------------------------------------------
   // Programs
 
-  function automatic void pad_to(dpu_prog image, int address);
-    if (image.here() > address) $fatal(1, "program library overlaps at %h", address);
-    while (image.here() < address) image.emit(enc_halt());
-  endfunction
-
-  function automatic dpu_prog build_library();
-    dpu_prog image;
-    int section [16];
-    int jump_table;
-    int loop;
-    int branch;
-    int role;
-    image = new(0);
-
-    // one word from working memory to DRAM, then halt
-    image.li(1, 32'(BEAT_DMA_WRITE) << 3);
-    image.li(2, dma_desc(WORD_DMA_SOURCE, 1, 1));
-    image.emit(enc_dma(1, 2));
-    image.emit(enc_halt());
-
-    // eight words from DRAM to working memory, then halt
-    pad_to(image, PC_DMA_READ);
-    image.li(1, 32'(BEAT_DMA_READ) << 3);
-    image.li(2, dma_desc(WORD_DMA_TARGET, 8, 0));
-    image.emit(enc_dma(1, 2));
-    image.emit(enc_halt());
-
-    // short count, then halt
-    pad_to(image, PC_COUNT);
-    image.emit(enc_addi(1, 0, 20));
-    loop = image.here();
-    image.emit(enc_addi(1, 1, -1));
-    image.emit(enc_bne(1, 0, loop - image.here()));
-    image.emit(enc_halt());
-
-    pad_to(image, PC_ILLEGAL);
-    image.emit(enc_ecall());
-
-    pad_to(image, PC_SPIN);
-    image.emit(enc_jal(0, 0));
-
-    pad_to(image, PC_HALT);
-    image.emit(enc_halt());
-
-    // endless store and load on the thread's own word at 0x3000
-    pad_to(image, PC_STORE_LOOP);
-    image.emit(enc_csrr_mhartid(1));
-    image.emit(enc_andi(1, 1, 15));
-    image.emit(enc_slli(1, 1, 4));
-    image.li(2, 32'h3000);
-    image.emit(enc_add(2, 2, 1));
-    loop = image.here();
-    image.emit(enc_sw(3, 2, 0));
-    image.emit(enc_addi(3, 3, 1));
-    image.emit(enc_lw(4, 2, 0));
-    image.emit(enc_jal(0, loop - image.here()));
-
-    // endless 2 KB transfers in and out of words 0x400 to 0x47f
-    pad_to(image, PC_DMA_LOOP);
-    image.li(9, 32'h0006_0000);
-    image.li(6, dma_desc(11'h400, 128, 0));
-    image.li(10, 32'h0007_0000);
-    image.li(7, dma_desc(11'h400, 128, 1));
-    loop = image.here();
-    image.emit(enc_dma(9, 6));
-    image.emit(enc_dma(10, 7));
-    image.emit(enc_jal(0, loop - image.here()));
-
-    // every register to all ones
-    pad_to(image, PC_FILL);
-    for (int r = 1; r < 16; r++) image.emit(enc_addi(r, 0, -1));
-    image.emit(enc_halt());
-
-    // every register to working memory from byte 0x300
-    pad_to(image, PC_DUMP);
-    for (int r = 1; r < 16; r++) image.emit(enc_sw(r, 0, 32'(WORD_DUMP) * 16 + 4 * (r - 1)));
-    image.emit(enc_halt());
-
-    // Workload: the first DMA_THREADS threads stream 2 KB transfers, the
-    // others run a load, store and arithmetic loop. Every thread waits for
-    // the host to write the go word.
-    pad_to(image, PC_WORKLOAD);
-    image.emit(enc_csrr_mhartid(1));
-    image.emit(enc_andi(2, 1, 15));
-    loop = image.here();
-    image.emit(enc_lw(3, 0, 32'(WORD_GO) * 16));
-    image.emit(enc_beq(3, 0, loop - image.here()));
-    image.emit(enc_addi(4, 0, DMA_THREADS));
-    branch = image.here();
-    image.emit(enc_nop());
-
-    image.emit(enc_slli(5, 2, 8));
-    image.li(6, 32'h4000);
-    image.emit(enc_add(5, 5, 6));
-    image.emit(enc_addi(6, 1, 0));
-    image.emit(enc_addi(7, 0, COMPUTE_STEPS));
-    image.emit(enc_addi(8, 0, 0));
-    loop = image.here();
-    image.emit(enc_slli(9, 6, 1));
-    image.emit(enc_xor(6, 6, 9));
-    image.emit(enc_addi(6, 6, 32'h35));
-    image.emit(enc_sw(6, 5, 0));
-    image.emit(enc_lw(10, 5, 0));
-    image.emit(enc_add(8, 8, 10));
-    image.emit(enc_addi(5, 5, 4));
-    image.emit(enc_addi(7, 7, -1));
-    image.emit(enc_bne(7, 0, loop - image.here()));
-    image.emit(enc_sw(8, 5, 0));
-    image.emit(enc_halt());
-
-    role = image.here();
-    image.patch(branch, enc_blt(2, 4, role - branch));
-    image.emit(enc_slli(5, 2, 7));
-    image.emit(enc_addi(5, 5, 32'h100));
-    image.li(6, dma_desc(0, 128, 0));
-    image.emit(enc_or(6, 6, 5));
-    image.li(7, 32'h8000_0000);
-    image.emit(enc_or(7, 7, 6));
-    image.emit(enc_slli(8, 2, 14));
-    image.li(9, 32'h0010_0000);
-    image.emit(enc_add(9, 9, 8));
-    image.li(10, 32'h0020_0000);
-    image.emit(enc_add(10, 10, 8));
-    image.emit(enc_addi(11, 0, DMA_ROUNDS));
-    image.li(12, 32'h800);
-    loop = image.here();
-    image.emit(enc_dma(9, 6));
-    image.emit(enc_dma(10, 7));
-    image.emit(enc_add(9, 9, 12));
-    image.emit(enc_add(10, 10, 12));
-    image.emit(enc_addi(11, 11, -1));
-    image.emit(enc_bne(11, 0, loop - image.here()));
-    image.emit(enc_halt());
-
-
-    // Instruction set: thread t runs section t on its own 256 bytes at
-    // 0x5000 + 256 t. Sections 0 to 4 compute and store, the others fault.
-    pad_to(image, PC_ISA);
-    image.emit(enc_csrr_mhartid(1));
-    image.emit(enc_andi(2, 1, 15));
-    image.emit(enc_slli(3, 2, 8));
-    image.emit(enc_lui(4, 5));
-    image.emit(enc_add(3, 3, 4));
-    image.emit(enc_slli(5, 2, 2));
-    image.emit(enc_auipc(6, 0));
-    image.emit(enc_add(6, 6, 5));
-    image.emit(enc_jalr(0, 6, 12));
-    jump_table = image.here();
-    for (int t = 0; t < 16; t++) image.emit(enc_nop());
-
-    // register arithmetic
-    section[0] = image.here();
-    image.li(7, 32'h8000_0001);
-    image.li(8, 32'h7fff_fff3);
-    image.li(9, 32'hffff_fffe);
-    image.emit(enc_addi(10, 0, 5));
-    image.emit(enc_add(11, 7, 8));
-    image.emit(enc_sw(11, 3, 0));
-    image.emit(enc_sub(11, 7, 8));
-    image.emit(enc_sw(11, 3, 4));
-    image.emit(enc_sll(11, 8, 10));
-    image.emit(enc_sw(11, 3, 8));
-    image.emit(enc_slt(11, 7, 8));
-    image.emit(enc_sw(11, 3, 12));
-    image.emit(enc_sltu(11, 7, 8));
-    image.emit(enc_sw(11, 3, 16));
-    image.emit(enc_xor(11, 7, 9));
-    image.emit(enc_sw(11, 3, 20));
-    image.emit(enc_srl(11, 7, 10));
-    image.emit(enc_sw(11, 3, 24));
-    image.emit(enc_sra(11, 7, 10));
-    image.emit(enc_sw(11, 3, 28));
-    image.emit(enc_or(11, 7, 8));
-    image.emit(enc_sw(11, 3, 32));
-    image.emit(enc_and(11, 8, 9));
-    image.emit(enc_sw(11, 3, 36));
-    image.emit(enc_slt(11, 8, 9));
-    image.emit(enc_sw(11, 3, 40));
-    image.emit(enc_sltu(11, 9, 8));
-    image.emit(enc_sw(11, 3, 44));
-    image.emit(enc_sll(11, 7, 9));
-    image.emit(enc_sw(11, 3, 48));
-    image.emit(enc_srl(11, 9, 9));
-    image.emit(enc_sw(11, 3, 52));
-    image.emit(enc_sra(11, 9, 9));
-    image.emit(enc_sw(11, 3, 56));
-    image.emit(enc_add(0, 7, 8));
-    image.emit(enc_sw(0, 3, 60));
-    image.emit(enc_halt());
-
-    // immediate arithmetic
-    section[1] = image.here();
-    image.li(7, 32'h8000_0001);
-    image.emit(enc_addi(11, 7, -2048));
-    image.emit(enc_sw(11, 3, 0));
-    image.emit(enc_slti(11, 7, -1));
-    image.emit(enc_sw(11, 3, 4));
-    image.emit(enc_sltiu(11, 7, -1));
-    image.emit(enc_sw(11, 3, 8));
-    image.emit(enc_xori(11, 7, -1));
-    image.emit(enc_sw(11, 3, 12));
-    image.emit(enc_ori(11, 7, 32'h7f0));
-    image.emit(enc_sw(11, 3, 16));
-    image.emit(enc_andi(11, 7, -16));
-    image.emit(enc_sw(11, 3, 20));
-    image.emit(enc_slli(11, 7, 31));
-    image.emit(enc_sw(11, 3, 24));
-    image.emit(enc_srli(11, 7, 31));
-    image.emit(enc_sw(11, 3, 28));
-    image.emit(enc_srai(11, 7, 31));
-    image.emit(enc_sw(11, 3, 32));
-    image.emit(enc_lui(11, 32'hfffff));
-    image.emit(enc_sw(11, 3, 36));
-    image.emit(enc_auipc(11, 32'h12345));
-    image.emit(enc_sw(11, 3, 40));
-    image.emit(enc_addi(11, 0, 2047));
-    image.emit(enc_sw(11, 3, 44));
-    image.emit(enc_sltiu(11, 0, 1));
-    image.emit(enc_sw(11, 3, 48));
-    image.emit(enc_halt());
-
-    // byte, halfword and word loads and stores
-    section[2] = image.here();
-    image.li(7, 32'h80ff_7f01);
-    image.li(8, 32'hffff_8086);
-    image.emit(enc_sw(7, 3, 0));
-    image.emit(enc_sb(7, 3, 5));
-    image.emit(enc_sh(8, 3, 10));
-    image.emit(enc_sb(8, 3, 15));
-    image.emit(enc_lb(11, 3, 3));
-    image.emit(enc_sw(11, 3, 16));
-    image.emit(enc_lbu(11, 3, 3));
-    image.emit(enc_sw(11, 3, 20));
-    image.emit(enc_lh(11, 3, 10));
-    image.emit(enc_sw(11, 3, 24));
-    image.emit(enc_lhu(11, 3, 10));
-    image.emit(enc_sw(11, 3, 28));
-    image.emit(enc_lh(11, 3, 2));
-    image.emit(enc_sw(11, 3, 32));
-    image.emit(enc_lw(11, 3, 0));
-    image.emit(enc_sw(11, 3, 36));
-    image.emit(enc_lb(11, 3, 15));
-    image.emit(enc_sw(11, 3, 40));
-    image.emit(enc_lbu(11, 3, 1));
-    image.emit(enc_sw(11, 3, 44));
-    image.emit(enc_lw(11, 3, 8));
-    image.emit(enc_sw(11, 3, 48));
-    image.emit(enc_sh(7, 3, 50));
-    image.emit(enc_lw(11, 3, 48));
-    image.emit(enc_sw(11, 3, 52));
-    image.emit(enc_halt());
-
-    // branches taken and not, jumps and their links
-    section[3] = image.here();
-    image.emit(enc_addi(7, 0, -5));
-    image.emit(enc_addi(8, 0, 3));
-    for (int b = 0; b < 7; b++) begin
-      image.emit(enc_addi(11, 0, 0));
-      case (b)
-        0: image.emit(enc_beq(7, 7, 8));
-        1: image.emit(enc_beq(7, 8, 8));
-        2: image.emit(enc_bne(7, 8, 8));
-        3: image.emit(enc_blt(7, 8, 8));
-        4: image.emit(enc_bge(7, 8, 8));
-        5: image.emit(enc_bltu(7, 8, 8));
-        default: image.emit(enc_bgeu(7, 8, 8));
-      endcase
-      image.emit(enc_addi(11, 11, 1));
-      image.emit(enc_sw(11, 3, 4 * b));
-    end
-    image.emit(enc_jal(12, 8));
-    image.emit(enc_addi(12, 0, 0));
-    image.emit(enc_sw(12, 3, 28));
-    image.emit(enc_auipc(13, 0));
-    image.emit(enc_jalr(14, 13, 12));
-    image.emit(enc_addi(14, 0, 0));
-    image.emit(enc_sw(14, 3, 32));
-    image.emit(enc_addi(15, 0, 5));
-    image.emit(enc_addi(11, 0, 0));
-    loop = image.here();
-    image.emit(enc_addi(11, 11, 3));
-    image.emit(enc_addi(15, 15, -1));
-    image.emit(enc_bne(15, 0, loop - image.here()));
-    image.emit(enc_sw(11, 3, 36));
-    image.emit(enc_auipc(13, 0));
-    image.emit(enc_jalr(0, 13, 13));
-    image.emit(enc_addi(11, 0, 77));
-    image.emit(enc_sw(11, 3, 40));
-    image.emit(enc_halt());
-
-    // identity, fences and DMA, zero-length included
-    section[4] = image.here();
-    image.emit(enc_sw(1, 3, 0));
-    image.emit(enc_fence());
-    image.emit(enc_fence_i());
-    image.emit(enc_addi(12, 0, 0));
-    image.li(13, dma_desc(11'h7ff, 0, 0));
-    image.emit(enc_dma(12, 13));
-    image.li(12, 32'h0008_0000);
-    image.li(13, dma_desc(WORD_ISA + 11'h48, 4, 0));
-    image.emit(enc_dma(12, 13));
-    image.li(12, 32'h0009_0000);
-    image.li(13, dma_desc(WORD_ISA + 11'h48, 4, 1));
-    image.emit(enc_dma(12, 13));
-    image.emit(enc_lw(11, 3, 32'h84));
-    image.emit(enc_sw(11, 3, 4));
-    image.emit(enc_halt());
-
-    // faults, each after a marker store
-    for (int t = 5; t < 16; t++) begin
-      section[t] = image.here();
-      image.emit(enc_sw(1, 3, 0));
-      case (t)
-        5: image.emit(enc_lw(11, 3, 2));
-        6: image.emit(enc_sh(1, 3, 1));
-        7: begin
-          image.li(15, 32'h7900);
-          image.emit(enc_lw(11, 15, 32'h700));
-        end
-        8: image.emit(enc_sw(1, 0, -4));
-        9: begin
-          image.emit(enc_auipc(11, 0));
-          image.emit(enc_jalr(0, 11, 6));
-        end
-        10: image.emit(enc_jal(0, 32'h2000 - image.here()));
-        11: image.emit(enc_beq(0, 0, 6));
-        12: begin
-          image.li(12, 32'h0010_0008);
-          image.li(13, dma_desc(WORD_ISA + 11'hc0, 1, 0));
-          image.emit(enc_dma(12, 13));
-        end
-        13: begin
-          image.li(12, 32'h0010_0000);
-          image.li(13, dma_desc(2040, 16, 0));
-          image.emit(enc_dma(12, 13));
-        end
-        14: image.emit(enc_add(16, 1, 2));
-        default: image.emit(enc_i(32'h300, 0, 3'b010, 1, 7'b1110011));
-      endcase
-      image.emit(enc_sw(1, 3, 4));
-      image.emit(enc_halt());
-    end
-    for (int t = 0; t < 16; t++) image.patch(jump_table + 4 * t, enc_jal(0, section[t] - (jump_table + 4 * t)));
-
-    while (image.code.size() % 4 != 0) image.emit(enc_halt());
-    return image;
-  endfunction
-
   dpu_prog library_image;
 
   // Instruction memory is written in whole 16-byte words
   task automatic load_library(logic [7:0] mask);
-    library_image = build_library();
+    library_image = dpu_cluster_tb_library::build();
     for (int w = 0; w < library_image.code.size() / 4; w++) begin
       host_write(mask, imem_host_addr(w),
                  {library_image.code[4 * w + 3], library_image.code[4 * w + 2], library_image.code[4 * w + 1], library_image.code[4 * w]});
@@ -1254,28 +969,44 @@ module dpu_cluster_tb;
     rst_n = 1;
   endtask
 
+  // Each reset is released by a process of its own, on its own clock
+  bit release_clk_go;
+  bit release_ring_go;
+  bit release_tap_go;
+
+  always begin
+    wait (release_clk_go);
+    release_clk_go = 0;
+    clk_cycles(100);
+    #(0.3 * clk_period);
+    rst_n = 1;
+  end
+
+  always begin
+    wait (release_ring_go);
+    release_ring_go = 0;
+    ring_cycles(12);
+    #1.7;
+    ring_rst_n = 1;
+  end
+
+  always begin
+    wait (release_tap_go);
+    release_tap_go = 0;
+    repeat (3) @(posedge tck);
+    #3.1;
+    trst_n = 1;
+  end
+
   task automatic reset_all();
     checks_on = 0;
     rst_n = 0;
     ring_rst_n = 0;
     trst_n = 0;
-    fork
-      begin
-        clk_cycles(100);
-        #(0.3 * clk_period);
-        rst_n = 1;
-      end
-      begin
-        ring_cycles(12);
-        #1.7;
-        ring_rst_n = 1;
-      end
-      begin
-        repeat (3) @(posedge tck);
-        #3.1;
-        trst_n = 1;
-      end
-    join
+    release_clk_go = 1;
+    release_ring_go = 1;
+    release_tap_go = 1;
+    wait (rst_n === 1'b1 && ring_rst_n === 1'b1 && trst_n === 1'b1);
     clk_cycles(20);
     checks_on = 1;
     tap_after_trst();
@@ -1290,6 +1021,7 @@ module dpu_cluster_tb;
     logic [3:0] captured;
     logic [3:0] flags;
     logic [15:0] pattern;
+    logic [7:0] marker = 8'h5a;
     logic bit_out;
     real capture_time;
 
@@ -1317,6 +1049,72 @@ module dpu_cluster_tb;
     step("IDCODE instruction");
     tap_load(IR_IDCODE);
     tap_expect_idcode();
+
+    // Pause and Exit2 neither shift nor update: an instruction shifted in
+    // two halves around Pause-IR, and the IDCODE register around Pause-DR
+    step("Pause-IR and Pause-DR in the middle of a scan");
+    tap_move(1);
+    tap_move(1);
+    tap_move(0);
+    tap_move(0);
+    tap_step(0, IR_BYPASS[0], bit_out);
+    captured[0] = bit_out;
+    tap_step(1, IR_BYPASS[1], bit_out);
+    captured[1] = bit_out;
+    tap_move(0);
+    tap_move(0);
+    tap_move(1);
+    tap_move(0);
+    tap_step(0, IR_BYPASS[2], bit_out);
+    captured[2] = bit_out;
+    tap_step(1, IR_BYPASS[3], bit_out);
+    captured[3] = bit_out;
+    tap_move(0);
+    tap_move(1);
+    tap_move(1);
+    tap_move(0);
+    if (captured !== 4'b0001) fail($sformatf("Capture-IR gave %b around Pause-IR", captured));
+    tap_dr(9, 128'h1cb, data_out, capture_time);
+    if (data_out[8:0] !== {8'hcb, 1'b0}) fail($sformatf("BYPASS loaded around Pause-IR gave %b", data_out[8:0]));
+
+    // Capture-IR straight to Exit1-IR updates the captured 0001, IDCODE,
+    // and a DR scan without a shift then changes nothing
+    tap_move(1);
+    tap_move(1);
+    tap_move(0);
+    tap_move(1);
+    tap_move(1);
+    tap_move(0);
+    tap_move(1);
+    tap_move(0);
+    tap_move(1);
+    tap_move(1);
+    tap_move(0);
+    tap_expect_idcode();
+
+    tap_move(1);
+    tap_move(0);
+    tap_move(0);
+    data_out = '0;
+    for (int i = 0; i < 16; i++) begin
+      tap_step(i == 15, i < 8 ? marker[i] : 1'b0, bit_out);
+      data_out[i] = bit_out;
+    end
+    tap_move(0);
+    tap_move(0);
+    tap_move(0);
+    tap_move(1);
+    tap_move(0);
+    for (int i = 16; i < 40; i++) begin
+      tap_step(i == 39, 1'b0, bit_out);
+      data_out[i] = bit_out;
+    end
+    tap_move(0);
+    tap_move(1);
+    tap_move(1);
+    tap_move(0);
+    if (data_out[39:0] !== {marker, IDCODE})
+      fail($sformatf("IDCODE scan around Pause-DR gave %h", data_out[39:0]));
 
     step("Test-Logic-Reset by TMS from Shift-DR");
     tap_load(IR_BYPASS);
@@ -1489,6 +1287,7 @@ module dpu_cluster_tb;
     longint start;
     longint ready_low;
     int adjacent;
+    logic [31:0] replays_before [8];
     word_a = 12'h010 + 12'h1;
     word_b = 12'h123;
     word_c = 12'h7f0;
@@ -1596,6 +1395,30 @@ module dpu_cluster_tb;
     wait_stopped(6, 32'b11);
     ring_expect(1, REG_ERROR, '0);
     ring_expect(6, REG_ERROR, '0);
+
+    // Four threads keep loading one word, so its bank sees a core access in
+    // about a third of the cycles. The host wins every meeting with an
+    // unmarked access, which is then replayed and counted.
+    step("host reads against core loads on one bank");
+    for (int d = 0; d < 8; d++) host_write(8'(1 << d), {1'b0, WORD_LOADED}, random128());
+    host_drain();
+    for (int d = 0; d < 8; d++) begin
+      ring_read(d, REG_REPLAYS, replays_before[d]);
+      thread_start(d, 32'hf, PC_LOAD_LOOP);
+    end
+    for (int i = 0; i < 32; i++) begin
+      for (int d = 0; d < 8; d++) host_read(d, {1'b0, WORD_LOADED});
+    end
+    host_drain();
+    for (int d = 0; d < 8; d++) ring_write(d, REG_STOP, 32'hf);
+    for (int d = 0; d < 8; d++) begin
+      logic [31:0] replays;
+      wait_stopped(d, 32'hf);
+      ring_expect(d, REG_ERROR, '0);
+      ring_read(d, REG_REPLAYS, replays);
+      $display("DPU %0d: %0d core loads replayed while the host read their bank", d, replays - replays_before[d]);
+      if (replays == replays_before[d]) fail($sformatf("DPU %0d: no core load was replayed for the host", d));
+    end
     $display("%0d host responses checked", host_responses);
   endtask
 
@@ -1759,6 +1582,7 @@ module dpu_cluster_tb;
       bit dropped;
       bit write;
       int offset;
+      longint ticket;
       write = (k % 2) != 0;
 
       launch_dma_write(dpu);
@@ -1767,17 +1591,11 @@ module dpu_cluster_tb;
       // clk cycles before it, and raise the request one ring edge before it
       @(posedge ring_clk);
       target_time = $realtime + 10.0 * 2.0 * ring_half;
-      fork
-        begin
-          while ($realtime + (k + 2.5) * clk_period < target_time) @(posedge clk);
-          dram_wr_hold[dpu] <= 0;
-        end
-        watch_last_beat(dpu, last_beat_time);
-        begin
-          ring_access(write, dpu, write ? REG_PC + 1 : REG_ID, 32'(4 * (k + 2)), status, data, dropped, 9);
-          issue_time = ring_issue_time;
-        end
-      join
+      ticket = ring_submit(write, dpu, write ? REG_PC + 1 : REG_ID, 32'(4 * (k + 2)), 9);
+      while ($realtime + (k + 2.5) * clk_period < target_time) @(posedge clk);
+      dram_wr_hold[dpu] <= 0;
+      watch_last_beat(dpu, last_beat_time);
+      ring_collect(ticket, status, data, dropped, issue_time);
       offset = $rtoi((issue_time - last_beat_time) / clk_period + 0.5 + 1000.0) - 1000;
       if (!hits.exists(offset)) hits[offset] = 0;
       hits[offset]++;
@@ -1834,10 +1652,8 @@ module dpu_cluster_tb;
 
       launch_dma_write(dpu);
       clk_cycles(3);
-      fork
-        watch_last_beat(dpu, last_beat_time);
-        dram_wr_hold[dpu] <= 0;
-      join
+      dram_wr_hold[dpu] <= 0;
+      watch_last_beat(dpu, last_beat_time);
       if (k > 0) clk_cycles(k);
       issue_time = $realtime;
       host_write(8'(1 << dpu), addr, random128());
@@ -1915,6 +1731,7 @@ module dpu_cluster_tb;
     bit traffic_raised;
     longint host_before;
     longint ring_before;
+    longint ring_ticket;
 
     tap_load(IR_BIST_STATUS);
     seen_busy = 0;
@@ -1936,13 +1753,7 @@ module dpu_cluster_tb;
         host_first_accept_time = 1.0e12;
         ring_before = ring_accesses;
         host_write(8'b0001_0000, 12'h345, random128());
-        fork
-          begin
-            logic [31:0] data;
-            ring_read(2, REG_ID, data);
-            if (data !== id_value(2)) fail("ring read during BIST returned the wrong ID");
-          end
-        join_none
+        ring_ticket = ring_submit(0, 2, REG_ID, '0);
       end
       if (capture_time - start_time > 20000.0 * clk_period) begin
         fail("BIST not done within 20,000 clk cycles of the start");
@@ -1959,7 +1770,16 @@ module dpu_cluster_tb;
       if (ring_accesses != ring_before && ring_issue_time < last_not_done - 3.0 * 2.0 * tck_half)
         fail("ring request accepted during BIST");
       host_drain();
-      wait (!ring_lock);
+      if (traffic_raised) begin
+        logic [1:0] ring_status;
+        logic [31:0] ring_data;
+        bit ring_dropped;
+        real ring_issued;
+        ring_collect(ring_ticket, ring_status, ring_data, ring_dropped, ring_issued);
+        if (ring_dropped || ring_status !== RING_OK)
+          fail($sformatf("ring read during BIST: status %0d dropped %b", ring_status, ring_dropped));
+        if (ring_data !== id_value(2)) fail("ring read during BIST returned the wrong ID");
+      end
     end
 
     $display("BIST done %0.0f clk cycles after the start", (capture_time - start_time) / clk_period);
@@ -1969,7 +1789,7 @@ module dpu_cluster_tb;
   task automatic test_bist();
     int rows [6] = '{0, 1, 77, 128, 254, 255};
     real delays [9] = '{1.0, 19.0, 25.0, 45.0, 85.0, 100.0, 125.0, 165.0, 405.0};
-    int imem_words [5] = '{128, 255, 256, 300, 511};
+    int imem_words [5] = '{200, 255, 256, 300, 511};
     logic [99:0] status;
     logic [3:0] flags;
     real capture_time;
@@ -2014,7 +1834,7 @@ module dpu_cluster_tb;
     load_library(8'hff);
     for (int d = 0; d < 8; d++) begin
       ring_write(d, REG_PC, PC_DUMP);
-      ring_write(d, REG_PC + 1, 128 * 16);
+      ring_write(d, REG_PC + 1, 200 * 16);
       ring_write(d, REG_PC + 2, 300 * 16);
       ring_write(d, REG_START, 32'b111);
     end
@@ -2157,6 +1977,7 @@ module dpu_cluster_tb;
       logic [1:0] status;
       logic [31:0] data;
       logic [31:0] value;
+      real issue_time;
       bit dropped;
       bit ok;
       if (ring_background_pause) begin
@@ -2176,15 +1997,15 @@ module dpu_cluster_tb;
       resets_before = clk_resets_seen;
       case (random_below(3))
         0: begin
-          ring_access(0, d, REG_ID, '0, status, data, dropped);
+          ring_collect(ring_submit(0, d, REG_ID, '0), status, data, dropped, issue_time);
           if (!dropped && !(status === RING_OK && data === id_value(d)) &&
-              !(status === RING_RESET && data === '0 && reset_near(ring_issue_time)))
+              !(status === RING_RESET && data === '0 && reset_near(issue_time)))
             fail($sformatf("ring ID read of DPU %0d: status %0d data %h", d, status, data));
         end
         1: begin
-          ring_access(1, d, REG_PC + 8'(t), value, status, data, dropped);
+          ring_collect(ring_submit(1, d, REG_PC + 8'(t), value), status, data, dropped, issue_time);
           ok = !dropped && status === RING_OK && data === '0;
-          if (!dropped && !ok && !(status === RING_RESET && data === '0 && reset_near(ring_issue_time)))
+          if (!dropped && !ok && !(status === RING_RESET && data === '0 && reset_near(issue_time)))
             fail($sformatf("ring PC write of DPU %0d: status %0d data %h", d, status, data));
           if (ok) begin
             ring_pc_known[d] = value;
@@ -2196,9 +2017,9 @@ module dpu_cluster_tb;
           end
         end
         default: begin
-          ring_access(0, d, REG_PC + 8'(t), '0, status, data, dropped);
+          ring_collect(ring_submit(0, d, REG_PC + 8'(t), '0), status, data, dropped, issue_time);
           ok = !dropped && status === RING_OK;
-          if (!dropped && !ok && !(status === RING_RESET && data === '0 && reset_near(ring_issue_time)))
+          if (!dropped && !ok && !(status === RING_RESET && data === '0 && reset_near(issue_time)))
             fail($sformatf("ring PC read of DPU %0d: status %0d", d, status));
           if (ok && clk_resets_seen == resets_before) begin
             if (ring_pc_valid[d] && data !== ring_pc_known[d] && !(ring_pc_either[d] && data === ring_pc_other[d]))
@@ -2235,8 +2056,68 @@ module dpu_cluster_tb;
     tap_background_idle = 1;
   endtask
 
+  // Each kind of background traffic runs in a process of its own until
+  // background_stop is set
+  bit host_background_go;
+  bit ring_background_go;
+  bit tap_background_go;
+
+  always begin
+    wait (host_background_go);
+    host_background_go = 0;
+    host_background();
+  end
+
+  always begin
+    wait (ring_background_go);
+    ring_background_go = 0;
+    ring_background();
+  end
+
+  always begin
+    wait (tap_background_go);
+    tap_background_go = 0;
+    tap_background();
+  end
+
   // ---------------------------------------------------------------------
   // Test: reset
+
+  // The three resets together, each with its first access after release
+  bit together_clk_go;
+  bit together_ring_go;
+  bit together_tap_go;
+  int together_done;
+
+  always begin
+    wait (together_clk_go);
+    together_clk_go = 0;
+    rst_n = 0;
+    #(64.0 * clk_period);
+    rst_n = 1;
+    host_write(8'b1000_0000, 12'h7a1, random128());
+    host_read(7, 12'h7a1);
+    together_done++;
+  end
+
+  always begin
+    wait (together_ring_go);
+    together_ring_go = 0;
+    ring_rst_n = 0;
+    #(8.0 * 2.0 * ring_half);
+    ring_rst_n = 1;
+    ring_first_access(6);
+    together_done++;
+  end
+
+  always begin
+    wait (together_tap_go);
+    together_tap_go = 0;
+    tap_trst_pulse();
+    tap_after_trst();
+    tap_expect_idcode();
+    together_done++;
+  end
 
   task automatic check_after_clk_reset(int dpu, bit counters);
     ring_expect(dpu, REG_RUN, '0);
@@ -2324,11 +2205,9 @@ module dpu_cluster_tb;
     background_stop = 0;
     ring_background_pause = 0;
     tap_background_pause = 0;
-    fork
-      host_background();
-      ring_background();
-      tap_background();
-    join_none
+    host_background_go = 1;
+    ring_background_go = 1;
+    tap_background_go = 1;
     clk_cycles(1500);
 
     step("rst_n alone for 64 cycles during traffic");
@@ -2403,26 +2282,11 @@ module dpu_cluster_tb;
     pause_background();
     @(posedge clk);
     #(0.4 * clk_period);
-    fork
-      begin
-        rst_n = 0;
-        #(64.0 * clk_period);
-        rst_n = 1;
-        host_write(8'b1000_0000, 12'h7a1, random128());
-        host_read(7, 12'h7a1);
-      end
-      begin
-        ring_rst_n = 0;
-        #(8.0 * 2.0 * ring_half);
-        ring_rst_n = 1;
-        ring_first_access(6);
-      end
-      begin
-        tap_trst_pulse();
-        tap_after_trst();
-        tap_expect_idcode();
-      end
-    join
+    together_done = 0;
+    together_clk_go = 1;
+    together_ring_go = 1;
+    together_tap_go = 1;
+    wait (together_done == 3);
     host_settle();
     check_after_clk_reset(2, 1);
     check_after_clk_reset(3, 0);
@@ -2436,18 +2300,17 @@ module dpu_cluster_tb;
     for (int j = 0; j < 74; j++) begin
       logic [1:0] status;
       bit dropped;
-      fork
-        ring_access(0, j % 8, REG_ID, '0, status, data, dropped);
-        begin
-          @(posedge ring_clk);
-          @(posedge ring_clk);
-          clk_cycles(3 * j);
-          #(0.21 * clk_period);
-          rst_n = 0;
-          #(64.0 * clk_period);
-          rst_n = 1;
-        end
-      join
+      real issue_time;
+      longint ticket;
+      ticket = ring_submit(0, j % 8, REG_ID, '0);
+      @(posedge ring_clk);
+      @(posedge ring_clk);
+      clk_cycles(3 * j);
+      #(0.21 * clk_period);
+      rst_n = 0;
+      #(64.0 * clk_period);
+      rst_n = 1;
+      ring_collect(ticket, status, data, dropped, issue_time);
       if (dropped || !((status === RING_OK && data === id_value(j % 8)) || (status === RING_RESET && data === '0)))
         fail($sformatf("ring read cut by rst_n at step %0d: status %0d data %h dropped %b", j, status, data, dropped));
       if (status === RING_RESET) answered_reset++;
@@ -2465,20 +2328,19 @@ module dpu_cluster_tb;
       bit dropped;
       logic [31:0] value;
       logic [31:0] previous;
+      real issue_time;
+      longint ticket;
       int d;
       d = (j * 3) % 8;
       ring_read(d, REG_PC + 8'(THREADS - 3), previous);
       value = (random32() & 32'h1ffc) | 32'h4;
-      fork
-        ring_access(1, d, REG_PC + 8'(THREADS - 3), value, status, data, dropped);
-        begin
-          ring_cycles(2 + j);
-          #1.3;
-          ring_rst_n = 0;
-          #(8.0 * 2.0 * ring_half);
-          ring_rst_n = 1;
-        end
-      join
+      ticket = ring_submit(1, d, REG_PC + 8'(THREADS - 3), value);
+      ring_cycles(2 + j);
+      #1.3;
+      ring_rst_n = 0;
+      #(8.0 * 2.0 * ring_half);
+      ring_rst_n = 1;
+      ring_collect(ticket, status, data, dropped, issue_time);
       if (!dropped && (status !== RING_OK || data !== '0))
         fail($sformatf("ring write before ring_rst_n at step %0d: status %0d data %h", j, status, data));
       ring_read(d, REG_PC + 8'(THREADS - 3), data);
@@ -2503,16 +2365,13 @@ module dpu_cluster_tb;
   // ---------------------------------------------------------------------
   // Test: isa
 
-  // Every instruction kind and every fault cause in one DPU of each row,
-  // against the reference model
+  // Every instruction kind and every fault cause in every DPU, against the
+  // reference model
   task automatic test_isa();
-    int dpus [2] = '{1, 6};
     dpu_ref model [8];
 
-    load_library(8'b0100_0010);
-    foreach (dpus[i]) begin
-      int d;
-      d = dpus[i];
+    load_library(8'hff);
+    for (int d = 0; d < 8; d++) begin
       model[d] = new(3'(d), d);
       model[d].load_program(library_image);
       for (int w = 0; w < 256; w++) begin
@@ -2522,16 +2381,14 @@ module dpu_cluster_tb;
         host_write(8'(1 << d), {1'b0, WORD_ISA + 11'(w)}, data);
       end
     end
-    host_fence(8'b0100_0010);
+    host_fence(8'hff);
 
-    foreach (dpus[i]) thread_start(dpus[i], ALL_THREADS, PC_ISA);
-    foreach (dpus[i]) wait_stopped(dpus[i], ALL_THREADS);
+    for (int d = 0; d < 8; d++) thread_start(d, ALL_THREADS, PC_ISA);
+    for (int d = 0; d < 8; d++) wait_stopped(d, ALL_THREADS);
 
-    foreach (dpus[i]) begin
-      int d;
+    for (int d = 0; d < 8; d++) begin
       int halted;
       logic [31:0] data;
-      d = dpus[i];
       for (int t = 0; t < THREADS; t++) begin
         model[d].pc[t] = 13'(PC_ISA);
         model[d].running[t] = 1;
@@ -2556,6 +2413,10 @@ module dpu_cluster_tb;
       step($sformatf("DPU %0d working memory and DRAM", d));
       for (int w = 0; w < 256; w++)
         host_read_expect(d, {1'b0, WORD_ISA + 11'(w)}, model[d].wmem[WORD_ISA + 11'(w)]);
+      for (int w = 0; w < 2 * THREADS; w++) begin
+        host_read_expect(d, {1'b0, WORD_EACH + 11'(w)},
+                         {dram_pattern(BEAT_EACH_IN + 29'(2 * w + 1), d), dram_pattern(BEAT_EACH_IN + 29'(2 * w), d)});
+      end
       host_drain();
       for (int b = 0; b < 8; b++) begin
         logic [28:0] beat;
@@ -2563,6 +2424,20 @@ module dpu_cluster_tb;
         if (dram_peek(d, beat) !== model[d].dram_read(beat))
           fail($sformatf("DPU %0d DRAM beat %h: %h, the model wrote %h", d, beat, dram_peek(d, beat), model[d].dram_read(beat)));
       end
+      for (int b = 0; b < 4 * THREADS; b++) begin
+        if (dram_peek(d, BEAT_EACH_OUT + 29'(b)) !== dram_pattern(BEAT_EACH_IN + 29'(b), d))
+          fail($sformatf("DPU %0d DRAM beat %h: %h, expected the copy of beat %h", d, BEAT_EACH_OUT + 29'(b),
+                         dram_peek(d, BEAT_EACH_OUT + 29'(b)), BEAT_EACH_IN + 29'(b)));
+      end
+    end
+
+    // Nothing but the last thread keeps the DPU busy here
+    step("the last thread alone on every DPU");
+    for (int d = 0; d < 8; d++) thread_start(d, 32'(1) << (THREADS - 1), PC_COUNT);
+    for (int d = 0; d < 8; d++) begin
+      wait_stopped(d, 32'(1) << (THREADS - 1));
+      ring_expect(d, REG_CAUSE + 8'(THREADS - 1), CAUSE_NONE);
+      ring_expect(d, REG_ERROR, model[d].error_mask() & ~(32'(1) << (THREADS - 1)));
     end
   endtask
 
@@ -2601,9 +2476,7 @@ module dpu_cluster_tb;
     end
     host_write(8'hff, {1'b0, WORD_GO}, 128'h1);
     full_start = $realtime;
-    fork
-      host_background();
-    join_none
+    host_background_go = 1;
     for (int d = 0; d < 8; d++) wait_stopped(d, ALL_THREADS, 40000.0);
     background_stop = 1;
     host_drain();
@@ -2691,8 +2564,87 @@ module dpu_cluster_tb;
   // ---------------------------------------------------------------------
   // Run
 
+  // Each test runs in a process of its own once the resets are done. The
+  // simulator copies every task into its caller, so a process per test keeps
+  // each generated function small. Concurrent steps run as processes started
+  // by flags, because a fork in such a copy can break when the simulator
+  // splits a long function.
+  localparam int TEST_COUNT = 10;
+  localparam string TEST_NAMES [TEST_COUNT] = '{"workload", "broadcast", "refused", "ring", "ring_wake",
+                                                "tap", "bist", "idle", "reset", "isa"};
+  int test_index;
+  bit test_started;
+  bit test_finished;
+  real limit_ns;
+
+  always begin
+    wait (test_started && !test_finished && test_index == 0);
+    test_workload();
+    test_finished = 1;
+  end
+
+  always begin
+    wait (test_started && !test_finished && test_index == 1);
+    test_broadcast();
+    test_finished = 1;
+  end
+
+  always begin
+    wait (test_started && !test_finished && test_index == 2);
+    test_refused();
+    test_finished = 1;
+  end
+
+  always begin
+    wait (test_started && !test_finished && test_index == 3);
+    test_ring();
+    test_finished = 1;
+  end
+
+  always begin
+    wait (test_started && !test_finished && test_index == 4);
+    test_ring_wake();
+    test_finished = 1;
+  end
+
+  always begin
+    wait (test_started && !test_finished && test_index == 5);
+    test_tap();
+    test_finished = 1;
+  end
+
+  always begin
+    wait (test_started && !test_finished && test_index == 6);
+    test_bist();
+    test_finished = 1;
+  end
+
+  always begin
+    wait (test_started && !test_finished && test_index == 7);
+    test_idle();
+    test_finished = 1;
+  end
+
+  always begin
+    wait (test_started && !test_finished && test_index == 8);
+    test_reset();
+    test_finished = 1;
+  end
+
+  always begin
+    wait (test_started && !test_finished && test_index == 9);
+    test_isa();
+    test_finished = 1;
+  end
+
   initial begin
-    real limit_ns;
+    wait (limit_ns > 0.0);
+    #(limit_ns);
+    fail($sformatf("watchdog: test %s still running after %0.0f ns", test_name, limit_ns));
+    finish_bench();
+  end
+
+  initial begin
     errors = 0;
     cycle = 0;
     checks_on = 0;
@@ -2729,12 +2681,13 @@ module dpu_cluster_tb;
     host_pushed = 0;
     host_last_read = 0;
     host_answered = 0;
+    host_deadline = 0;
+    host_settle_target = -1;
     host_first_accept_time = 0;
     host_rsp_waiting = 0;
     host_rsp_seen = '0;
-    ring_lock = 0;
     ring_tickets = 0;
-    ring_serving = 0;
+    ring_served = 0;
     ring_outstanding = 0;
     ring_got = 0;
     ring_reset_edges = 0;
@@ -2744,13 +2697,27 @@ module dpu_cluster_tb;
     ring_rsp_seen = '0;
     ring_issue_time = 0;
     ring_accesses = 0;
+    tap_tickets = 0;
+    tap_served = 0;
     trst_count = 0;
+    release_clk_go = 0;
+    release_ring_go = 0;
+    release_tap_go = 0;
     background_stop = 1;
+    host_background_go = 0;
+    ring_background_go = 0;
+    tap_background_go = 0;
     ring_background_pause = 0;
     tap_background_pause = 0;
     ring_background_idle = 1;
     tap_background_idle = 1;
     host_background_mask = '0;
+    together_clk_go = 0;
+    together_ring_go = 0;
+    together_tap_go = 0;
+    together_done = 0;
+    test_started = 0;
+    test_finished = 0;
     foreach (ring_pc_valid[d]) begin
       ring_pc_valid[d] = 0;
       ring_pc_either[d] = 0;
@@ -2772,36 +2739,25 @@ module dpu_cluster_tb;
     foreach (test_name[i]) random_state = (random_state ^ 32'(test_name[i])) * 32'h0100_0193;
     if (random_state == 0) random_state = 1;
 
+    test_index = -1;
+    for (int i = 0; i < TEST_COUNT; i++) if (test_name == TEST_NAMES[i]) test_index = i;
     case (test_name)
       "workload": limit_ns = 150000.0;
       "bist": limit_ns = 250000.0;
       "reset": limit_ns = 200000.0;
       "ring_wake": limit_ns = 300000.0;
+      "isa": limit_ns = 250000.0;
       default: limit_ns = 100000.0;
     endcase
-    fork
-      begin
-        #(limit_ns);
-        fail($sformatf("watchdog: test %s still running after %0.0f ns", test_name, limit_ns));
-        finish_bench();
-      end
-    join_none
 
     reset_all();
     $display("test %s, THREADS %0d, clk %0.3f ns", test_name, THREADS, clk_period);
-    case (test_name)
-      "workload": test_workload();
-      "broadcast": test_broadcast();
-      "refused": test_refused();
-      "ring": test_ring();
-      "ring_wake": test_ring_wake();
-      "tap": test_tap();
-      "bist": test_bist();
-      "idle": test_idle();
-      "reset": test_reset();
-      "isa": test_isa();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    if (test_index < 0) begin
+      fail($sformatf("unknown test %s", test_name));
+    end else begin
+      test_started = 1;
+      wait (test_finished);
+    end
     clk_cycles(20);
     host_drain();
     if (host_expected.size() != 0) fail("host reads left unanswered");

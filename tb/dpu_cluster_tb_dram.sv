@@ -55,10 +55,6 @@ module dpu_cluster_tb_dram (
     return dram_pattern(beat, 32'(port));
   endfunction
 
-  function automatic void poke(logic [28:0] beat, logic [63:0] data);
-    store[beat] = data;
-  endfunction
-
   function automatic void complain(string message);
     errors++;
     $display("[%0t] ERROR: dram%0d %s", $time, port, message);
