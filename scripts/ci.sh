@@ -25,7 +25,7 @@ step() {
 # The sign-off command's own exit status decides: FAIL is 1, and OPEN or PARTIAL with nothing failed is 0.
 function_checks() {
     local level=$1
-    signoff run signoff/$level.toml --only lock,design,bench,mutants --out build/signoff/ci-$level > build/ci/function-$level.out 2>&1
+    signoff run signoff/$level.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-$level > build/ci/function-$level.out 2>&1
 }
 
 step lock signoff lock
