@@ -15,7 +15,11 @@ model: all
 $(BUILD):
 	mkdir -p $@
 
+# The model checker comes from the distribution's package when it is missing.
+RUMUR := $(shell command -v rumur 2>/dev/null)
+
 $(BUILD)/%.c: %.m | $(BUILD)
+	@if [ -z "$(RUMUR)" ]; then apt-get update -q && DEBIAN_FRONTEND=noninteractive apt-get install -y -q rumur; fi
 	rumur --threads $(THREADS) --output $@ $<
 
 $(BUILD)/%: $(BUILD)/%.c
