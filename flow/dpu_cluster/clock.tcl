@@ -1,41 +1,88 @@
-# Clock trees of the top, then timing repair against the built trees
+# Clock trees of the top, then repair in every mode at both corners against the built trees
 
 set out $::env(OUT)
+set build_dir $out
 set start $out/place.odb
 source [file join [file dirname [info script]] setup.tcl]
-read_sdc $::env(SDC)
+source flow/lib/flow.tcl
+source flow/lib/clock.tcl
+source [file join [file dirname [info script]] modes.tcl]
+cluster_read_modes
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# Trees
-# The clk tree feeds the partitions through their root gates in the central channel. The skew
-# limit keeps the tree builder from spending skew on timing, which the port budgets would pay.
-estimate_parasitics -placement
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-    -max_skew 30
-set_propagated_clock [all_clocks]
-
-# Port budgets follow the built tree, so the constraints are read again
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-estimate_parasitics -placement
-
-# Repair
-repair_timing -setup
-repair_timing -hold -hold_margin 10
-detailed_placement
-check_placement -verbose
-estimate_parasitics -placement
-
-# Timing at both corners
+set block [ord::get_db_block]
 set reports $out/reports
+file mkdir $reports
+set tree_report $reports/clock_tree.txt
+file delete $tree_report
+
+# Root clock gates
+# Each partition's gate stands in the channel right under (or over) the partition's clk pin, two
+# rows from its edge, so the gated branch into the partition is a few microns long. The clk port
+# sits at the channel's west mouth, so the trunk to the gates runs east along the channel.
+set row [[[lindex [$block getRows] 0] getSite] getHeight]
+set root_gates {}
+foreach gate [clock_gates $block] {
+    set partition ""
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            set partition [$iterm getInst]
+            set pin [$iterm getBBox]
+        }
+    }
+    if {$partition eq ""} continue
+    set x [expr {([$pin xMin] + [$pin xMax] - [[$gate getMaster] getWidth]) / 2}]
+    if {[$partition getOrient] eq "MX"} {
+        set y [expr {[[$partition getBBox] yMax] + 2 * $row}]
+    } else {
+        set y [expr {[[$partition getBBox] yMin] - 3 * $row}]
+    }
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    lappend root_gates $gate
+}
+puts "clock: [llength $root_gates] root gates at their partitions' clk pins"
+detailed_placement
+clock_fix $root_gates
+estimate_parasitics -placement
+
+# Trees
+# clk, ring_clk and tck are built together at the slow corner. The partitions' clock pins carry
+# their views' insertion delay (about 240 to 290 ps at the slow corner), and the tree balances the
+# top's flops against it. The skew limit keeps the builder from spending skew on timing, which the
+# port budgets would pay.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers -max_skew 30 -max_slew 55
+detailed_placement
+estimate_parasitics -placement
+clock_report $tree_report tree {clk ring_clk}
+
+# Port budgets follow the built tree, so every mode's constraints are read again
+set ::clock_tree_built 1
+cluster_reread_modes
+estimate_parasitics -placement
+
+# Repair in every mode at both corners
+# The margins cover the step from estimated to extracted wires. Every mode holds scan_en by case
+# analysis, so its buffer tree is repaired with that lifted.
+set cts_setup_margin 15
+set cts_hold_margin 20
+flow_repair_held_nets constraints/dpu_cluster $cluster_modes {scan_en scan_mode} -case_ports -slew_margin 10
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $cts_setup_margin
+repair_timing -hold -hold_margin $cts_hold_margin
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# Reports
+clock_report $tree_report repaired {clk ring_clk}
+flow_scene_summary clock
 report_clock_skew > $reports/clock_skew.rpt
-report_clock_latency > $reports/clock_latency.rpt
-report_worst_slack -max > $reports/clock_summary.rpt
-report_worst_slack -min >> $reports/clock_summary.rpt
-report_tns >> $reports/clock_summary.rpt
 report_checks -path_delay max -group_path_count 10 > $reports/clock_setup.rpt
 report_checks -path_delay min -group_path_count 10 > $reports/clock_hold.rpt
 report_cell_usage > $reports/clock_cells.rpt
+report_design_area > $reports/clock_area.rpt
 
 # Save
 write_db $out/clock.odb

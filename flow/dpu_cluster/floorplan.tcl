@@ -73,6 +73,14 @@ dict for {index inst} $partitions {
     $inst setPlacementStatus FIRM
 }
 
+# Scan flops
+# The top's own flops become scan flops. The TAP and the reset synchronizers keep theirs: they have
+# asynchronous clears, which no scan flop has, and the reset distribution registers drive the
+# partitions' resets, which scan_mode bypasses in test.
+source flow/lib/scan.tcl
+source [file join [file dirname [info script]] scan.tcl]
+cluster_scan_swap scan_en SDFHx1 {u_tap.* u_reset.*}
+
 # Rows, taps
 # Row pieces under 14 um (the column channels and the east margin) are dropped, so no cell
 # lands where a tap cannot reach it.
@@ -134,11 +142,9 @@ foreach index {4 5 6 7} {
         if {![regexp {^(ring_out_|scan_out)} $pin] || $net eq "NULL"} continue
         set box [$iterm getBBox]
         set from_x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set loads {}
         set to_x ""
         foreach other [$net getITerms] {
             if {$other eq $iterm} continue
-            lappend loads $other
             set other_box [$other getBBox]
             if {[[[$other getInst] getMaster] isBlock]} {
                 set to_x [expr {([$other_box xMin] + [$other_box xMax]) / 2}]
@@ -151,19 +157,15 @@ foreach index {4 5 6 7} {
         set near [odb::dbInst_create $block $hop_master "chain_hop_${hop_buffers}_source"]
         set far [odb::dbInst_create $block $hop_master "chain_hop_${hop_buffers}_load"]
         set middle [odb::dbNet_create $block "chain_hop_${hop_buffers}_margin"]
-        set tail [odb::dbNet_create $block "chain_hop_${hop_buffers}_load"]
-        foreach load $loads {
-            $load disconnect
-            $load connect $tail
-        }
-        foreach bterm [$net getBTerms] {
-            $bterm disconnect
-            $bterm connect $tail
-        }
-        [$near findITerm A] connect $net
+        # The source pin moves to a new net, and the loads and any port keep the old one. A port
+        # moved onto a new net would leave its name on an inner net, which reads back as the port.
+        set head [odb::dbNet_create $block "chain_hop_${hop_buffers}_in"]
+        $iterm disconnect
+        $iterm connect $head
+        [$near findITerm A] connect $head
         [$near findITerm Y] connect $middle
         [$far findITerm A] connect $middle
-        [$far findITerm Y] connect $tail
+        [$far findITerm Y] connect $net
         if {$index % 2} {
             set near_y [expr {$core_margin + (2 + $hop_buffers % 2) * $row}]
             set far_y [expr {$core_margin + (4 + $hop_buffers % 2) * $row}]

@@ -9,7 +9,8 @@ read_lef $::env(VIEWS)/dpu.lef
 read_def $::env(DEF)
 
 # Cells and partitions only: no supply wires, tracks or taps
-save_image -resolution 0.25 \
+set resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 0.25}]
+save_image -resolution $resolution \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     -display_option {Tracks/Pref false} \

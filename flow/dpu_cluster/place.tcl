@@ -6,6 +6,18 @@ source [file join [file dirname [info script]] setup.tcl]
 read_sdc $::env(SDC)
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# First partition on the scan chains, the one that the scan inputs reach
+set block [ord::get_db_block]
+set first_partition ""
+foreach iterm [[[$block findBTerm "scan_in\[0\]"] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        set first_partition [$iterm getInst]
+    }
+}
+if {$first_partition eq ""} {
+    error "scan: no partition takes scan_in\[0\]"
+}
+
 # Port buffers
 buffer_ports -inputs -outputs
 
@@ -13,7 +25,6 @@ buffer_ports -inputs -outputs
 # The channel is limited by its wires, not by its area: the column logic fills about a tenth of
 # it. Three free sites on each side of every movable cell of a column spread the logic, and so the
 # pins that compete with the through wires for M2, over about twice the width.
-set block [ord::get_db_block]
 set padded {}
 foreach group [$block getGroups] {
     if {![string match channel_column* [$group getName]]} continue
@@ -50,6 +61,13 @@ foreach inst [$block getInsts] {
 # The rows are mostly empty, so a modest density keeps each stage's cells near its partitions.
 global_placement -timing_driven -density 0.55 -pad_left 1 -pad_right 1
 
+# Scan segments, by place
+source flow/lib/scan.tcl
+source [file join [file dirname [info script]] scan.tcl]
+set reports $out/reports
+file mkdir $reports
+cluster_scan_stitch 16 SDFHx1 DLLx1 $first_partition scan_in $reports/scan_segments.txt
+
 # The channel regions have served. Repair and clock buffers join no group, and the legalizer
 # would push them out of every region, so the regions go before repair.
 foreach group [$block getGroups] {
@@ -69,7 +87,8 @@ foreach inst [$block getInsts] {
 estimate_parasitics -placement
 
 # Repair and legalize
-repair_design
+# scan_en and scan_mode are held by case analysis, so their buffer trees are built on request.
+repair_design -case_ports
 repair_timing -setup
 detailed_placement
 improve_placement
@@ -77,8 +96,6 @@ check_placement -verbose
 estimate_parasitics -placement
 
 # Timing, func at the slow corner with OCV
-set reports $out/reports
-file mkdir $reports
 report_design_area > $reports/place_area.rpt
 report_cell_usage > $reports/place_cells.rpt
 report_worst_slack -max > $reports/place_summary.rpt
