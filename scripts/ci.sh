@@ -40,6 +40,8 @@ step flow-dpu make place-dpu
 step check-floorplan-dpu make check-floorplan-dpu
 step equiv-dpu make equiv-dpu
 step early-dpu make early-dpu
+# The top is synthesized against the partition's own views, so the partition goes on to them
+step views-dpu make final-dpu
 step flow-dpu_cluster make synth-dpu_cluster
 step early-dpu_cluster make early-dpu_cluster
 
