@@ -32,8 +32,10 @@ it. Bench runs are named as ``bench/run`` (``dpu`` is the partition's bench,
        every DPU idle and the link and ring empty; a refused start shows in the
        TAP status.
      - ``cluster/bist`` (start after every gate has closed, passes; start while
-       busy, refused). The final-netlist BIST simulation with a planted fault
-       is open.
+       busy, refused); the BIST netlist simulation (``make bist-sim``), which
+       passes clean and names the DPU and macro of a planted fault, run on the
+       placed partition netlist under the top's synthesized netlist. The run
+       on both final netlists is open.
    * - R2
      - ``rst_n`` asserted after 100 of 256 beats of a DRAM read: the bank
        still owes 156 beats, which land in a later transfer.
@@ -107,8 +109,8 @@ it. Bench runs are named as ``bench/run`` (``dpu`` is the partition's bench,
      - high
      - Each column stage delays the commands so that every collar receives
        them in the same cycle.
-     - ``cluster/bist`` (a full pass). One fault planted in each of the 96
-       macros is open.
+     - ``cluster/bist`` (a full pass); ``make bist-sim``, where a fault
+       planted in each of the 96 macros in turn sets exactly its own bit
    * - S3
      - All 16 threads run and the host polls a flag every 16 cycles, in step
        with thread 5's store. The host wins every time and the flag is never
@@ -134,8 +136,9 @@ it. Bench runs are named as ``bench/run`` (``dpu`` is the partition's bench,
      - In shift mode the two clocks are one clock in phase, with a stated
        maximum skew at the pins; lockup crossings are timed in the shift
        constraints, and the scan description states the phase requirement.
-     - Shift-mode constraints; the scan shift simulation on the final netlist
-       (open)
+     - Shift-mode constraints, timed in the partition's sign-off (setup
+       +712 ps, hold +15 ps in shift); the scan shift simulation of the
+       partition. The shift simulation on the routed top is open
    * - S6
      - A ``dma`` of length 0 has no last word or beat, so its thread sleeps
        forever, the DPU never idles and BIST is refused.
