@@ -91,7 +91,7 @@ var
   host_expect_data: array[seq_t] of word_t;
 
 
--- helpers
+-- functions
 
 function host_presented(): boolean;
 begin

@@ -103,7 +103,7 @@ var
   dma_cycles: 0..MAX_DMA_CYCLES+1;
 
 
--- helpers
+-- functions
 
 function word_ready(): boolean;
 begin
