@@ -66,7 +66,8 @@
    "+test=dma",
    "+test=ring",
    "+test=bist",
-   "+test=reset"
+   "+test=reset",
+   "+test=dma_store"
   ]
  },
  "spec": "doc/interface.rst",

@@ -2290,6 +2290,258 @@ module dpu_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // dma_store: back-to-back 2 KB transfers of thread 0 while the other fifteen
+  // threads store to the banks that the engine reads or writes
+
+  // Beats held up on the DRAM port
+  longint unsigned write_gaps = 0;
+  longint unsigned read_refusals = 0;
+  bit write_open = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      write_open = 0;
+    end else begin
+      if (write_open && dram_wr_valid !== 1'b1) write_gaps++;
+      if (dram_rd_valid === 1'b1 && dram_rd_ready !== 1'b1) read_refusals++;
+      if (dram_cmd_valid && dram_cmd_ready && dram_cmd_write) write_open = 1;
+      if (dram_wr_valid && dram_wr_ready && dram_wr_last) write_open = 0;
+    end
+  end
+
+  // Transfers use working memory words 0 to 383, and each store thread has
+  // twelve rows above them
+  function automatic int unsigned store_region(int t);
+    return 32'h1800 + 32'h600 * (t - 1);
+  endfunction
+
+  // Pick cycles of every thread by the dispatch rules, counted from the START
+  // write with the round robin at thread 0. Thread 0 runs `code` and is next
+  // picked `duration` cycles after each dma pick, and the others never stop.
+  int planned[THREADS][$];
+
+  function automatic void plan_picks(dpu_prog code, int duration, int cycles);
+    int last[THREADS];
+    int wake;
+    int pointer;
+    int next;
+    bit running;
+    foreach (last[t]) begin
+      last[t] = -100;
+      planned[t].delete();
+    end
+    wake = -1;
+    pointer = 0;
+    next = 0;
+    running = 1;
+    for (int c = 0; c < cycles; c++) begin
+      int chosen;
+      chosen = (c == wake) ? 0 : -1;
+      for (int k = 0; k < THREADS && chosen < 0; k++) begin
+        int t;
+        t = (pointer + k) % THREADS;
+        if (c - last[t] > 10 && (t != 0 || (running && wake < 0))) chosen = t;
+      end
+      if (chosen < 0) continue;
+      planned[chosen].push_back(c);
+      last[chosen] = c;
+      pointer = (chosen + 1) % THREADS;
+      if (chosen == 0) begin
+        logic [31:0] instruction;
+        instruction = code.code[next];
+        next++;
+        wake = -1;
+        if (instruction == enc_halt()) running = 0;
+        else if (instruction[6:0] == 7'b0001011 && instruction[14:12] == 3'b000) wake = c + duration;
+      end
+    end
+  endfunction
+
+  // Store stream of thread t over its planned picks. With stride 0 every
+  // store goes to `bank`. Otherwise the target moves on one bank every
+  // `stride` cycles. The store in the first cycle of a step aims at it and
+  // the others at banks four or more ahead, so that neighbours never share a bank.
+  function automatic dpu_prog store_program(int t, int bank, int stride, int phase);
+    dpu_prog code;
+    int used[8];
+    used = '{default: 0};
+    code = programs.new_program();
+    code.li(15, store_region(t));
+    for (int i = 2; i < planned[t].size(); i++) begin
+      int target;
+      int unsigned offset;
+      target = bank;
+      if (stride != 0) begin
+        int step;
+        int slot;
+        step = (planned[t][i] + phase) / stride;
+        slot = (planned[t][i] + phase) % stride;
+        target = (step + (slot == 0 ? 0 : 3 + slot)) % 8;
+      end
+      offset = 128 * ((used[target] / 4) % 12) + 16 * target + 4 * (used[target] % 4);
+      used[target]++;
+      code.emit(enc_sw(1 + i % 14, 15, offset));
+    end
+    code.emit(enc_halt());
+    return code;
+  endfunction
+
+  int store_rounds = 0;
+  int store_distances[$];
+
+  // Thread 15 halts alone first, so that the round robin starts at thread 0.
+  // Thread 0 then moves three 2 KB blocks back to back, alone or with the
+  // store streams, and store_distances gets the two pick-to-pick distances.
+  task automatic store_round(bit to_dram, bit stores, int bank, int stride, int phase, int duration, string label);
+    dpu_prog code;
+    dpu_prog primer;
+    int unsigned stream_base[THREADS];
+    logic [31:0] addresses[3];
+    logic [31:0] replays_before;
+    logic [31:0] replays_after;
+    logic [15:0] mask;
+    longint unsigned gaps;
+    longint unsigned refusals;
+    int first;
+    int cycles;
+
+    foreach (addresses[k]) addresses[k] = 32'h5000_0000 + 32'h2000 * store_rounds + 32'h800 * k;
+    store_rounds++;
+    programs.next = 0;
+    primer = programs.new_program();
+    primer.emit(enc_halt());
+    place(primer);
+    code = programs.new_program();
+    code.li(1, addresses[0]);
+    code.li(3, addresses[1]);
+    code.li(4, addresses[2]);
+    code.li(2, dma_desc(0, 128, to_dram));
+    code.li(6, dma_desc(128, 128, to_dram));
+    code.li(7, dma_desc(256, 128, to_dram));
+    code.emit(enc_dma(1, 2));
+    code.emit(enc_dma(3, 6));
+    code.emit(enc_dma(4, 7));
+    code.emit(enc_halt());
+    place(code);
+    stream_base[0] = code.base;
+    cycles = 16 * code.code.size() + 3 * duration + 64;
+    plan_picks(code, duration, cycles);
+    mask = 16'h0001;
+    if (stores) begin
+      mask = 16'hffff;
+      for (int t = 1; t < THREADS; t++) begin
+        dpu_prog stream;
+        stream = store_program(t, bank, stride, phase);
+        place(stream);
+        stream_base[t] = stream.base;
+      end
+    end
+    sync_imem();
+
+    thread_pc[15] = primer.base;
+    start_threads(16'h8000);
+    void'(model.run());
+    wait_idle(2000, {label, ", primer"});
+
+    foreach (stream_base[t]) thread_pc[t] = stream_base[t];
+    ring_read(REG_REPLAYS, replays_before);
+    gaps = write_gaps;
+    refusals = read_refusals;
+    first = dram.log_cycle.size();
+    start_threads(mask);
+    void'(model.run());
+    wait_idle(4 * cycles + 2000, label);
+    ring_read(REG_REPLAYS, replays_after);
+    gaps = write_gaps - gaps;
+    refusals = read_refusals - refusals;
+
+    store_distances.delete();
+    if (dram.log_cycle.size() - first != 3) begin
+      fail($sformatf("%s: %0d DRAM commands, expected 3", label, dram.log_cycle.size() - first));
+    end else begin
+      for (int k = 0; k < 3; k++) begin
+        if (dram.log_write[first + k] != to_dram || dram.log_addr[first + k] != 29'(addresses[k] >> 3) || dram.log_len[first + k] != 8'd255)
+          fail($sformatf("%s: command %0d write %b address %h length %0d, expected write %b address %h length 256", label, k,
+                         dram.log_write[first + k], dram.log_addr[first + k], dram.log_len[first + k] + 1, to_dram, 29'(addresses[k] >> 3)));
+        if (k != 0) store_distances.push_back(int'(dram.log_cycle[first + k] - dram.log_cycle[first + k - 1]));
+      end
+    end
+    check_threads(mask);
+    check_wmem(0, WMEM_WORDS);
+    check_dram();
+    if (store_distances.size() == 2)
+      $display("%s: %0d then %0d cycles pick to pick, %0d write beat gaps, %0d read beats refused, %0d replays",
+               label, store_distances[0], store_distances[1], gaps, refusals, replays_after - replays_before);
+  endtask
+
+  task automatic test_dma_store();
+    string names[3];
+    int counts[3];
+    int alone[2];
+    int worst[2][3];
+    int worst_variant[2][3];
+    int figure;
+    int samples;
+    watchdog_us = 4000;
+    init_wmem(0, WMEM_WORDS);
+    names = '{"one bank", "engine order, stride 2", "engine order, stride 3"};
+    counts = '{8, 16, 24};
+    figure = 0;
+    samples = 0;
+
+    // Stores held on one bank meet the engine on one word in eight at most. A stream that follows its
+    // word order can make every word lose its bank once, the most the rules allow, so it is the worse.
+    for (int direction = 1; direction >= 0; direction--) begin
+      string way;
+      way = direction ? "out" : "in";
+
+      // Alone, to set the plan's sleep and for comparison
+      store_round(direction, 0, 0, 0, 0, 266, $sformatf("dma_store %s, alone", way));
+      alone[direction] = 0;
+      foreach (store_distances[i]) if (store_distances[i] > alone[direction]) alone[direction] = store_distances[i];
+      if (alone[direction] == 0) alone[direction] = 266;
+
+      // Variants are banks for the first pattern and phases for the others.
+      // Stride 3 follows an engine that slips a cycle at each lost word.
+      for (int group = 0; group < 3; group++) begin
+        worst[direction][group] = 0;
+        worst_variant[direction][group] = 0;
+        for (int variant = 0; variant < counts[group]; variant++) begin
+          string label;
+          label = (group == 0) ? $sformatf("dma_store %s, %s %0d", way, names[group], variant)
+                               : $sformatf("dma_store %s, %s, phase %0d", way, names[group], variant);
+          store_round(direction, 1, variant, (group == 0) ? 0 : group + 1, variant, alone[direction], label);
+          foreach (store_distances[i]) begin
+            samples++;
+            if (store_distances[i] > worst[direction][group]) begin
+              worst[direction][group] = store_distances[i];
+              worst_variant[direction][group] = variant;
+            end
+          end
+        end
+        if (worst[direction][group] > figure) figure = worst[direction][group];
+      end
+    end
+
+    // Worst of each pattern, with the first bank or phase that gave it
+    $display("2 KB DMA under stores, worst cycles pick to pick:");
+    $display("  alone: out %0d, in %0d", alone[1], alone[0]);
+    for (int group = 0; group < 3; group++) begin
+      int out_cycles;
+      int in_cycles;
+      string unit;
+      out_cycles = worst[1][group];
+      in_cycles = worst[0][group];
+      if (group == 0) unit = "bank";
+      else unit = "phase";
+      $display("  %s: out %0d (%s %0d), in %0d (%s %0d)", names[group], out_cycles, unit, worst_variant[1][group], in_cycles, unit, worst_variant[0][group]);
+    end
+    if (samples == 0) fail("no back-to-back 2 KB transfers measured under stores");
+    $display("FIGURE dma_store_cycles %0d", figure);
+    if (figure > 270) fail($sformatf("2 KB DMA under stores takes %0d cycles, limit 270", figure));
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run selection
 
   initial begin
@@ -2368,7 +2620,13 @@ module dpu_tb;
 
   initial begin
     wait (test_started);
-    if (!(test_name inside {"isa", "random", "host", "dma", "ring", "bist", "reset", "workload", "ipc"})) begin
+    if (test_name == "dma_store") test_dma_store();
+    test_finished |= (test_name == "dma_store");
+  end
+
+  initial begin
+    wait (test_started);
+    if (!(test_name inside {"isa", "random", "host", "dma", "ring", "bist", "reset", "workload", "ipc", "dma_store"})) begin
       fail($sformatf("unknown test %s", test_name));
       test_finished = 1;
     end
