@@ -88,7 +88,8 @@
    "+test=bist",
    "+test=idle",
    "+test=reset",
-   "+test=isa"
+   "+test=isa",
+   "+test=bist_reset"
   ]
  },
  "spec": "doc/interface.rst",

@@ -2562,6 +2562,225 @@ module dpu_cluster_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // Test: bist_reset
+
+  // Nothing but the TAP runs for the first QUIET_IDLE_CYCLES after each
+  // reset, so that a start caused by the reset would be accepted and run
+  // rather than refused. Host and ring traffic follow, and a run holds both
+  // off for about 2,700 cycles, far past the limits below.
+  localparam int QUIET_CYCLES = 4000;
+  localparam int QUIET_IDLE_CYCLES = 2000;
+  localparam int QUIET_HOST_CYCLES = 400;
+  localparam real QUIET_RING_NS = 1500.0;
+  localparam int QUIET_HOST_DPU = 3;
+  localparam int QUIET_RING_DPU = 6;
+
+  bit quiet_stop = 0;
+  bit quiet_host_go = 0;
+  bit quiet_ring_go = 0;
+  bit quiet_host_idle = 1;
+  bit quiet_ring_idle = 1;
+  int quiet_host_rounds;
+  int quiet_ring_rounds;
+  longint quiet_host_longest;
+  real quiet_ring_longest;
+
+  always begin : quiet_host_watch
+    longint start;
+    logic [11:0] addr;
+    wait (quiet_host_go);
+    quiet_host_go = 0;
+    quiet_host_idle = 0;
+    while (!quiet_stop) begin
+      addr = {1'b0, WORD_HOST} + 12'(quiet_host_rounds % 32);
+      start = cycle;
+      host_write(8'(1 << QUIET_HOST_DPU), addr, random128());
+      host_read(QUIET_HOST_DPU, addr);
+      host_drain();
+      if (cycle - start > quiet_host_longest) quiet_host_longest = cycle - start;
+      if (cycle - start > QUIET_HOST_CYCLES)
+        fail($sformatf("host write and read of DPU %0d took %0d cycles, as if BIST held the link off",
+                       QUIET_HOST_DPU, cycle - start));
+      quiet_host_rounds++;
+      clk_cycles(40);
+    end
+    quiet_host_idle = 1;
+  end
+
+  always begin : quiet_ring_watch
+    real start;
+    wait (quiet_ring_go);
+    quiet_ring_go = 0;
+    quiet_ring_idle = 0;
+    while (!quiet_stop) begin
+      start = $realtime;
+      ring_expect(QUIET_RING_DPU, REG_ID, id_value(QUIET_RING_DPU));
+      if ($realtime - start > quiet_ring_longest) quiet_ring_longest = $realtime - start;
+      if ($realtime - start > QUIET_RING_NS)
+        fail($sformatf("ring ID read of DPU %0d took %0.0f ns, as if BIST held the ring off",
+                       QUIET_RING_DPU, $realtime - start));
+      quiet_ring_rounds++;
+      ring_cycles(4);
+    end
+    quiet_ring_idle = 1;
+  end
+
+  // BIST_STATUS must read expected at every poll up to QUIET_CYCLES after
+  // the release
+  task automatic quiet_window(string reset_name, longint release_cycle, logic [2:0] expected, bit host_on);
+    logic [3:0] flags;
+    real capture_time;
+    longint first_poll;
+    int polls;
+    bit traffic;
+
+    quiet_host_rounds = 0;
+    quiet_ring_rounds = 0;
+    quiet_host_longest = 0;
+    quiet_ring_longest = 0.0;
+    traffic = 0;
+    polls = 0;
+    first_poll = 0;
+    while (cycle < release_cycle + QUIET_CYCLES) begin
+      if (!traffic && cycle >= release_cycle + QUIET_IDLE_CYCLES) begin
+        traffic = 1;
+        quiet_host_go = host_on;
+        quiet_ring_go = 1;
+      end
+      bist_poll(flags, capture_time);
+      if (polls == 0) first_poll = cycle - release_cycle;
+      polls++;
+      if (flags[2:0] !== expected)
+        fail($sformatf("BIST_STATUS %b %0d cycles after the release of %s, expected %b", flags,
+                       cycle - release_cycle, reset_name, expected));
+    end
+    $display("%0d BIST_STATUS polls from %0d to %0d cycles after the release of %s", polls, first_poll,
+             cycle - release_cycle, reset_name);
+
+    quiet_stop = 1;
+    wait (quiet_host_idle && quiet_ring_idle);
+    quiet_stop = 0;
+    $display("%0d host round trips (longest %0d cycles), %0d ring reads (longest %0.0f ns)",
+             quiet_host_rounds, quiet_host_longest, quiet_ring_rounds, quiet_ring_longest);
+    if (quiet_ring_rounds == 0 || (host_on && quiet_host_rounds == 0))
+      fail($sformatf("no host or ring round trip after the release of %s", reset_name));
+  endtask
+
+  // Rows 0 and 255 of every bank; March C- leaves zeros in them
+  function automatic logic [11:0] mark_address(int i);
+    return i < 8 ? 12'(i) : 12'h7f8 + 12'(i - 8);
+  endfunction
+
+  task automatic mark_memory(output logic [127:0] marks [8][16]);
+    for (int d = 0; d < 8; d++) begin
+      for (int i = 0; i < 16; i++) begin
+        marks[d][i] = random128() | 128'h1;
+        host_write(8'(1 << d), mark_address(i), marks[d][i]);
+      end
+    end
+    host_fence(8'hff);
+  endtask
+
+  task automatic check_marks(logic [127:0] marks [8][16], bit erased);
+    for (int d = 0; d < 8; d++) begin
+      for (int i = 0; i < 16; i++) host_read_expect(d, mark_address(i), erased ? '0 : marks[d][i]);
+    end
+    host_drain();
+  endtask
+
+  task automatic bist_expect_pass(string name);
+    logic [99:0] status;
+    real start_time;
+    bist_start();
+    start_time = $realtime;
+    bist_run_to_done(start_time, status);
+    if (status[2:0] !== 3'b001 || status[99:3] !== '0)
+      fail($sformatf("BIST_STATUS after %s: flags %b, fail bits %h", name, status[3:0], status[99:4]));
+    shadow.delete();
+  endtask
+
+  task automatic test_bist_reset();
+    logic [127:0] marks [8][16];
+    logic [99:0] status;
+    longint release_cycle;
+    logic bit_out;
+
+    step("BIST to done from the TAP");
+    bist_expect_pass("the first run");
+
+    // The TAP's start toggle is 1 here, and the clk side refills from it
+    step("rst_n alone after the run");
+    tap_load(IR_BIST_STATUS);
+    clk_reset_pulse();
+    quiet_window("rst_n", cycle, 3'b000, 1);
+    mark_memory(marks);
+
+    // trst_n flips the toggle back to 0, here with the TAP in Shift-DR
+    step("trst_n alone");
+    tap_move(1);
+    tap_move(0);
+    tap_move(0);
+    repeat (3) tap_step(0, 1, bit_out);
+    @(negedge tck);
+    #6.2;
+    tap_trst_pulse();
+    release_cycle = cycle;
+    tap_after_trst();
+    tap_expect_idcode();
+    tap_load(IR_BIST_STATUS);
+    quiet_window("trst_n", release_cycle, 3'b000, 1);
+    check_marks(marks, 0);
+
+    step("ring_rst_n alone");
+    @(posedge ring_clk);
+    #2.1;
+    ring_rst_n = 0;
+    #(8.0 * 2.0 * ring_half);
+    ring_rst_n = 1;
+    quiet_window("ring_rst_n", cycle, 3'b000, 1);
+    check_marks(marks, 0);
+
+    step("a start after the three resets runs and passes");
+    clk_cycles(100);
+    bist_expect_pass("the start after the resets");
+
+    // The toggle is 1 again. A run started by this trst_n would end with the
+    // same status as the one before, so the IDCODE scan is left out to poll
+    // while it would still be busy. Only the ring is used until the next
+    // rst_n, because the run has cleared the memories.
+    step("trst_n alone with the second run's done set");
+    clk_cycles(200);
+    @(posedge tck);
+    #11.3;
+    tap_trst_pulse();
+    release_cycle = cycle;
+    tap_after_trst();
+    tap_load(IR_BIST_STATUS);
+    quiet_window("trst_n", release_cycle, 3'b001, 0);
+    bist_read_all(status);
+    if (status[2:0] !== 3'b001 || status[99:3] !== '0)
+      fail($sformatf("BIST_STATUS after trst_n: flags %b, fail bits %h, expected the second run's", status[3:0],
+                     status[99:4]));
+
+    step("the second run cleared the marked words");
+    clk_reset_pulse();
+    clk_cycles(10);
+    check_marks(marks, 1);
+    mark_memory(marks);
+
+    step("a last start after trst_n runs and passes");
+    clk_cycles(100);
+    bist_expect_pass("the last start");
+    clk_reset_pulse();
+    clk_cycles(10);
+    check_marks(marks, 1);
+    host_write(8'b0010_0000, 12'h456, random128());
+    host_read(5, 12'h456);
+    host_drain();
+    ring_expect(5, REG_ID, id_value(5));
+  endtask
+
+  // ---------------------------------------------------------------------
   // Run
 
   // Each test runs in a process of its own once the resets are done. The
@@ -2569,9 +2788,9 @@ module dpu_cluster_tb;
   // each generated function small. Concurrent steps run as processes started
   // by flags, because a fork in such a copy can break when the simulator
   // splits a long function.
-  localparam int TEST_COUNT = 10;
+  localparam int TEST_COUNT = 11;
   localparam string TEST_NAMES [TEST_COUNT] = '{"workload", "broadcast", "refused", "ring", "ring_wake",
-                                                "tap", "bist", "idle", "reset", "isa"};
+                                                "tap", "bist", "idle", "reset", "isa", "bist_reset"};
   int test_index;
   bit test_started;
   bit test_finished;
@@ -2634,6 +2853,12 @@ module dpu_cluster_tb;
   always begin
     wait (test_started && !test_finished && test_index == 9);
     test_isa();
+    test_finished = 1;
+  end
+
+  always begin
+    wait (test_started && !test_finished && test_index == 10);
+    test_bist_reset();
     test_finished = 1;
   end
 
@@ -2747,6 +2972,7 @@ module dpu_cluster_tb;
       "reset": limit_ns = 200000.0;
       "ring_wake": limit_ns = 300000.0;
       "isa": limit_ns = 250000.0;
+      "bist_reset": limit_ns = 200000.0;
       default: limit_ns = 100000.0;
     endcase
 
