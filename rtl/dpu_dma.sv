@@ -391,6 +391,9 @@ module dpu_dma
   logic [127:0] push_word;
   logic [1:0]   buffer_count_next;
 
+  // A slot is freed when its high half is loaded into the beat register, not
+  // when that beat is accepted. With the bypass, this keeps one lost bank
+  // cycle on a read from stalling the write beats.
   assign push = to_dram ? dma_wm_rvalid : beat_high;
   assign pop = to_dram ? wr_high_load : granted;
   assign push_word = to_dram ? dma_wm_rdata : {dram_rd_data, low_half};
