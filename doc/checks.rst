@@ -87,12 +87,12 @@ A run passes when all of the following hold:
 * The longest chain is at most 5% longer than the shortest.
 * The chain lengths add up to the number of scan flops in the netlists.
 
-At the cluster, chain ``k`` must run through the top's segment and then chain
-``k`` of DPU 0, 1, 2, 3, 7, 6, 5 and 4. The bench also watches each DPU's own
-``scan_out`` pins. Every DPU runs the same netlist, so the edge at which they
-become known must grow by the same step from one DPU to the next in that order,
-the last DPU must end at the cluster's ``scan_out``, and what the first DPU's
-edge holds beyond one step is the top's segment. The runner counts the top's
+At the cluster, chain ``k`` must run through chain ``k`` of DPU 0, 1, 2, 3, 7,
+6, 5 and 4 and then through the top's segment. The bench also watches each
+DPU's own ``scan_out`` pins. Every DPU runs the same netlist, so the edge at
+which they become known must grow by the same step from one DPU to the next in
+that order, starting with one step at DPU 0, and what the chain holds beyond
+the last DPU is the top's segment. The runner counts the top's
 flops. While the top has plain flops, it reports its segments as not stitched,
 and with ``SCAN_TOP_SEGMENT=required`` it fails. The TAP's and the reset
 synchronizers' flops, which have an asynchronous clear, are not scanned by

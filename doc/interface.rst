@@ -827,8 +827,9 @@ within 0.5 ns at the cluster pins. The chains cross between them through
 lockup latches, which are timed in shift mode. The TAP and the reset
 synchronizers are not scanned. ``tck`` is not used in shift.
 
-Each cluster chain ``k`` runs from ``scan_in[k]`` through a segment of the
-top's flip-flops, then chain ``k`` of DPU 0, 1, 2, 3, 7, 6, 5 and 4, to
-``scan_out[k]``. Each DPU chain and top segment ends in a lockup latch. Chain
+Each cluster chain ``k`` runs from ``scan_in[k]`` through chain ``k`` of
+DPU 0, 1, 2, 3, 7, 6, 5 and 4, then through a segment of the top's flip-flops,
+to ``scan_out[k]``. Each DPU chain ends in a lockup latch, and each top segment
+starts with one. Chain
 lengths and the order by placement are in the scan description of the
 hand-off.

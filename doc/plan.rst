@@ -322,11 +322,13 @@ Scan
 Scan uses SDFHx1 flip-flops, which have no asynchronous reset, so every
 register except the reset synchronizers and the TAP resets synchronously. The
 payload registers of the host link's stages have no reset at all. The
-cluster has 16 chains. Chain ``k`` starts with a segment of the top's
-flip-flops and then runs through chain ``k`` of DPU 0, 1, 2, 3, 7, 6, 5 and 4,
-so all chains have the same length and each hop is between neighbours. A
-lockup latch ends every DPU chain and every top segment, because each DPU's
-clock is a branch of its own, and sits wherever a chain crosses from one clock
+cluster has 16 chains. Chain ``k`` runs through chain ``k`` of DPU 0, 1, 2,
+3, 7, 6, 5 and 4 and ends in a segment of the top's flip-flops, so all chains
+have the same length and each hop is between neighbours. The segment comes
+last, so every partition input is wired as in the RTL and only the
+``scan_out`` ports differ from it. A lockup latch ends every DPU chain and
+starts every top segment, because each DPU's clock is a branch of its own, and
+sits wherever a chain crosses from one clock
 gate's branch or domain to another inside a level. No chain ends on a
 synchronizer's first stage.
 

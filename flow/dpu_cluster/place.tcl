@@ -6,17 +6,7 @@ source [file join [file dirname [info script]] setup.tcl]
 read_sdc $::env(SDC)
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# First partition on the scan chains, the one that the scan inputs reach
 set block [ord::get_db_block]
-set first_partition ""
-foreach iterm [[[$block findBTerm "scan_in\[0\]"] getNet] getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-        set first_partition [$iterm getInst]
-    }
-}
-if {$first_partition eq ""} {
-    error "scan: no partition takes scan_in\[0\]"
-}
 
 # Port buffers
 buffer_ports -inputs -outputs
@@ -66,7 +56,7 @@ source flow/lib/scan.tcl
 source [file join [file dirname [info script]] scan.tcl]
 set reports $out/reports
 file mkdir $reports
-cluster_scan_stitch 16 SDFHx1 DLLx1 $first_partition scan_in $reports/scan_segments.txt
+cluster_scan_stitch 16 SDFHx1 DLLx1 scan_out $reports/scan_segments.txt
 
 # The channel regions have served. Repair and clock buffers join no group, and the legalizer
 # would push them out of every region, so the regions go before repair.

@@ -274,13 +274,13 @@ module scan_shift_tb;
   // Chain order through the partitions
   // Every DPU runs the same netlist, so chain k is equally long in each of them. The edge at which a DPU's
   // scan output first becomes known then grows by that length from one DPU to the next in chain order, and
-  // what the first DPU's edge holds beyond it is the top's segment.
+  // what the chain holds beyond the last DPU is the top's segment.
   task automatic check_order(int k);
     int span;
     int top_segment;
     string order = "";
     span = dpu_known[CHAIN_ORDER[1]][k] - dpu_known[CHAIN_ORDER[0]][k];
-    top_segment = dpu_known[CHAIN_ORDER[0]][k] - span;
+    top_segment = lengths[k] - dpu_known[CHAIN_ORDER[DPUS-1]][k];
     for (int p = 0; p < DPUS; p++) begin
       order = {order, $sformatf(" %0d", dpu_known[CHAIN_ORDER[p]][k])};
     end
@@ -293,8 +293,8 @@ module scan_shift_tb;
         errors++;
       end
     end
-    if (span <= 0 || top_segment < 0 || dpu_known[CHAIN_ORDER[DPUS-1]][k] != lengths[k]) begin
-      $error("chain %0d: the partitions are not in the order 0 1 2 3 7 6 5 4 ahead of scan_out", k);
+    if (span <= 0 || top_segment < 0 || dpu_known[CHAIN_ORDER[0]][k] != span) begin
+      $error("chain %0d: the partitions are not in the order 0 1 2 3 7 6 5 4 from scan_in", k);
       errors++;
     end
   endtask
