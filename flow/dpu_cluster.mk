@@ -10,7 +10,8 @@ DPU_CLUSTER_CONSTRAINTS := $(sort $(wildcard constraints/dpu_cluster/*.sdc)) /op
 DPU_CLUSTER_RTL := rtl/dpu_pkg.sv rtl/clock_gate.sv rtl/sync_bit.sv rtl/reset_sync.sv \
     $(sort $(wildcard rtl/cluster_*.sv)) rtl/dpu_cluster.sv rtl/dpu.sv
 DPU_CLUSTER_SETUP := flow/dpu_cluster/setup.tcl flow/lib/kit.tcl
-DPU_CLUSTER_FLOW_LIB := flow/lib/flow.tcl flow/lib/clock.tcl flow/lib/scan.tcl flow/dpu_cluster/scan.tcl flow/dpu_cluster/modes.tcl
+DPU_CLUSTER_FLOW_LIB := flow/lib/flow.tcl flow/lib/clock.tcl flow/lib/scan.tcl flow/dpu_cluster/scan.tcl flow/dpu_cluster/modes.tcl \
+    flow/dpu_cluster/channel.tcl
 DPU_CLUSTER_CORNERS := slow fast typ
 
 # The top takes at most four threads; the partition's runs need the rest.
@@ -85,7 +86,7 @@ $(DPU_CLUSTER_BUILD)/%.png: $(DPU_CLUSTER_BUILD)/%.odb flow/dpu_cluster/image.tc
 # Global route and the central channel's fill
 $(DPU_CLUSTER_BUILD)/groute.sha256: $(DPU_CLUSTER_BUILD)/place.odb FORCE
 	$(call content_stamp,"$$($(PNR) --version)" threads=$(THREADS),$(DPU_CLUSTER_BUILD)/place.sha256 \
-	    $(DPU_CLUSTER_CONSTRAINTS) $(DPU_CLUSTER_SETUP) flow/dpu_cluster/groute.tcl)
+	    $(DPU_CLUSTER_CONSTRAINTS) $(DPU_CLUSTER_SETUP) flow/dpu_cluster/channel.tcl flow/dpu_cluster/groute.tcl)
 
 $(DPU_CLUSTER_BUILD)/groute.odb: $(DPU_CLUSTER_BUILD)/groute.sha256
 	$(DPU_CLUSTER_ENV) $(PNR_RUN) $(PNR_LOG) $(DPU_CLUSTER_BUILD)/groute.log flow/dpu_cluster/groute.tcl > /dev/null
@@ -149,6 +150,11 @@ $(DPU_CLUSTER_BUILD)/6_final.gds: $(DPU_CLUSTER_BUILD)/6_final.def $(DPU_CLUSTER
 runs/dpu_cluster-layout.png: $(DPU_CLUSTER_BUILD)/6_final.def flow/dpu_cluster/image.tcl
 	DEF=$(DPU_CLUSTER_BUILD)/6_final.def IMAGE=$@ RESOLUTION=1.0 $(DPU_CLUSTER_IMAGE)
 
+# Gcells that the last global route left over the router's capacity, on the final layout's outline
+runs/dpu_cluster-congestion.png: $(DPU_CLUSTER_BUILD)/6_final.def flow/lib/congestion_png.py
+	python3 flow/lib/congestion_png.py $(DPU_CLUSTER_BUILD)/6_final.def \
+	    $(DPU_CLUSTER_BUILD)/reports/route_congestion_repair.rpt $@ 0.5
+
 # Power sources for sign-off: the floorplan's bumps, written into the configuration's [power] table.
 # The file is rewritten on every call, from the floorplan that the final layout was built on.
 signoff/dpu_cluster.toml: $(DPU_CLUSTER_BUILD)/floorplan.odb flow/lib/power_sources.py FORCE
@@ -176,5 +182,5 @@ groute-dpu_cluster: $(DPU_CLUSTER_BUILD)/groute.odb
 clock-dpu_cluster: $(DPU_CLUSTER_BUILD)/clock.odb
 eco-dpu_cluster: $(DPU_CLUSTER_BUILD)/eco.odb
 route-dpu_cluster: $(DPU_CLUSTER_BUILD)/route.odb
-final-dpu_cluster: $(DPU_CLUSTER_BUILD)/6_final.gds runs/dpu_cluster-layout.png
+final-dpu_cluster: $(DPU_CLUSTER_BUILD)/6_final.gds runs/dpu_cluster-layout.png runs/dpu_cluster-congestion.png
 signoff-dpu_cluster: $(DPU_CLUSTER_BUILD)/signoff.txt

@@ -34,6 +34,8 @@ global_route -end_incremental -congestion_report_file $reports/route_congestion_
 check_placement
 estimate_parasitics -global_routing
 flow_scene_summary groute_repair
+source [file join [file dirname [info script]] channel.tcl]
+cluster_channel_report $reports/route_channel.rpt
 
 # Fill
 # Decaps first, in every flavour, so that each gap takes the implant of its neighbours
