@@ -5,10 +5,10 @@ CHECKS_THREADS := 4
 CHECKS_TIMEOUT ?= 1800
 
 # Netlists
-# The partition's placed netlist has its chains stitched. Until the top's own segments are stitched in its
-# flow, the cluster checks run the partition's netlist in every DPU under the synthesized top.
-CHECKS_DPU_NETLIST ?= build/dpu/3_place.v
-CHECKS_CLUSTER_NETLIST ?= build/dpu_cluster/synth/dpu_cluster.v
+# The final netlists of both levels, with every chain stitched. The cluster checks run the partition's
+# netlist in every DPU under the top's.
+CHECKS_DPU_NETLIST ?= build/dpu/6_final.v
+CHECKS_CLUSTER_NETLIST ?= build/dpu_cluster/6_final.v
 SCAN_DPU_NETLIST ?= $(CHECKS_DPU_NETLIST)
 SCAN_CLUSTER_NETLIST ?= $(CHECKS_CLUSTER_NETLIST)
 RESET_DPU_NETLIST ?= $(CHECKS_DPU_NETLIST)
@@ -16,9 +16,9 @@ RESET_CLUSTER_NETLIST ?= $(CHECKS_CLUSTER_NETLIST)
 BIST_DPU_NETLIST ?= $(CHECKS_DPU_NETLIST)
 BIST_CLUSTER_NETLIST ?= $(CHECKS_CLUSTER_NETLIST)
 
-# With report the cluster scan check only says whether the top's segments are stitched, with required it
-# fails when they are not.
-SCAN_TOP_SEGMENT ?= report
+# With required the cluster scan check fails when the top's segments are not stitched, with report it
+# only says so (for the synthesized top).
+SCAN_TOP_SEGMENT ?= required
 
 # Cell models
 # The kit's models name only the RVT flavour, so the LVT and SLVT ones are renamed copies. The kit's dff.v

@@ -41,12 +41,14 @@ expected=$dpu_scan
 defines=
 if [ "$level" = dpu_cluster ]; then
     top_scan=$(count_cells SDFH "$cluster_netlist")
-    top_plain=$(count_cells DFFHQN "$cluster_netlist")
+    # The TAP's and the reset block's plain flops stay off the chains by design
+    top_kept=$(grep -cE '^ *DFFHQN[A-Za-z0-9]*_ASAP7_75t_[A-Z]+ +\\?u_(tap|reset)\.' "$cluster_netlist")
+    top_plain=$(( $(count_cells DFFHQN "$cluster_netlist") - top_kept ))
     top_async=$(count_cells DFFASRHQN "$cluster_netlist")
     expected=$((8 * dpu_scan + top_scan))
     defines=+define+CLUSTER
     echo "scan-shift-$level: top $cluster_netlist, $top_scan scan flops, $top_plain flops without scan," \
-        "$top_async asynchronous flops (TAP and reset synchronizers, not scanned)"
+        "$top_kept TAP and reset flops and $top_async asynchronous flops (TAP and reset synchronizers), not scanned"
     if [ "$top_scan" -gt 0 ] && [ "$top_plain" -eq 0 ]; then
         echo "scan-shift-$level: top segments stitched"
     else
