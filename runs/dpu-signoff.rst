@@ -10,7 +10,11 @@ netlist, in four modes at the slow, typical and fast corners::
 
 All runs below used the same RTL (19,015 cells from synthesis). The fourth
 was run with ``--record`` and wrote ``runs/signoff.csv``, and the fifth, by
-``make signoff-dpu`` on the same layout, held its figures to that record.
+``make signoff-dpu`` on the same layout, held its figures to that record. The
+sixth ran with ``--record`` on the frozen RTL (only a comment in the DMA engine
+changed, and synthesis gave the same netlist) and the testbench with the
+``dma_store`` run, on the same layout and GDS, and wrote the record again with
+``bench_dma_store_cycles`` added.
 
 Verdicts
 --------
@@ -22,6 +26,7 @@ Verdicts
     run 3: SIGNOFF FAIL dpu (not signed off): 27 passed; failed: mutants, record
     run 4: SIGNOFF PASS dpu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     run 5: SIGNOFF PASS dpu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    run 6: SIGNOFF PASS dpu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Failing items
 -------------
@@ -65,6 +70,8 @@ stands in the list of open items for the partition.
 
 Figures of the recorded run
 ---------------------------
+
+Runs 4 and 6 gave the same figures, since the layout is the same.
 
 .. list-table::
    :header-rows: 1
@@ -127,6 +134,7 @@ Not checked
 Paths through the SRAM macros, and the macros' power, rest on their
 typical-only views and are estimates. The DRC deck ran on 73 of the die's 361
 windows. LVS traced metal and vias to the cells' pins and extracted no device.
-Runs 4 and 5 took the testbench as it stood in the working tree at the time.
+Runs 4 and 5 took the testbench as it stood in the working tree at the time,
+and run 6 the committed one.
 Run 5 read a GDS streamed again, without time stamps, from the same DEF as
 run 4.

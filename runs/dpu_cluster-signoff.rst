@@ -1,31 +1,40 @@
 dpu_cluster: sign-off
 =====================
 
-The whole sign-off of the cluster top (``make signoff-dpu_cluster``, which runs
-``signoff run signoff/dpu_cluster.toml -j 4``) was run on the routed layout of
-*dpu_cluster: scan, clock trees and routing on the final partition views*, with
-the signed-off partition's LEF, timing views and GDS. The partition's own
-sign-off had ended in SIGNOFF PASS on the same GDS.
+The top's whole sign-off runs from the project's root on the routed layout
+(``build/dpu_cluster/6_final.def`` and the merged ``6_final.gds``), with the
+signed-off partition's LEF, timing views and GDS, in four modes at the slow,
+typical and fast corners::
 
-Six whole runs were started, and each of the first five was stopped once it
-had shown a fault, which was mended in the flow before the next. The first had
-no power sources yet, because make had not written them into the
-configuration. In the second the final netlist could not be read back (a net
-named like an instance). A run of rtl, structure and crossings alone then found
-the chain hops joining two drivers on the ``scan_out`` ports, and drafted the
-``[[crossing]]`` entries. In the third the south row of partitions lay below the
-die in the GDS, and in the fourth and fifth the static drop was 3.76% and 2.23%.
-The layout record gives the causes and fixes.
+    make signoff/dpu_cluster.toml                          # the bumps into [power]
+    signoff run signoff/dpu_cluster.toml -j 10 --record    # the recorded run
 
-Last run
---------
+The partition's own run (*DPU: sign-off runs*, run 6) had ended in SIGNOFF
+PASS on the same GDS and RTL before it.
 
-The sixth run, on the layout with the dense M8 and M9 grid, had judged every
-check but ``drc`` and the checks that follow it when this record was written.
-Its DRC runs on 617 windows of the merged GDS, eight partitions included, at
-about three to four windows a minute with four cores, so it needs some three
-hours. The run was stopped after 39 of the 617 windows, and the verdict was
-not reached.
+Earlier runs
+------------
+
+Six whole runs were started on the first routed layout, and each of the first
+five was stopped once it had shown a fault, which was mended in the flow before
+the next. The first had no power sources yet. In the second the final netlist
+could not be read back (a net named like an instance). A run of rtl, structure
+and crossings alone then found the chain hops joining two drivers on the
+``scan_out`` ports. In the third the south row of partitions lay below the die
+in the GDS, and in the fourth and fifth the static drop was 3.76% and 2.23%
+(*dpu_cluster: scan, clock trees and routing on the final partition views*).
+The sixth judged every check but drc and those after it, and was stopped in
+drc. It failed rtl and equiv on the 16 scan inputs of DPU 0, which the top's
+segments drove.
+
+Seventh run
+-----------
+
+The seventh run was taken on the layout with the top's segments at the chain
+end (*dpu_cluster: top segments at the chain end*) and the testbench with the
+``bist_reset`` run. It took 32 minutes at 10 cores, of which 1,898 s in drc::
+
+    SIGNOFF OPEN dpu_cluster (not signed off): 27 passed; open: mutants; not applicable: frozen, antenna, rebuilt, goals, faults, record
 
 .. list-table::
    :header-rows: 1
@@ -33,58 +42,85 @@ not reached.
    * - Result
      - Checks
    * - PASS
-     - lock, placement, size, structure, design, grid, crossings, power, macros,
-       parasitics, electrical, slack (96 of 96), corners, bench, coverage,
-       routing, lvs, ir, clocks, constrained, exceptions, sdc, gatesim
-   * - FAIL
-     - rtl, equiv
+     - lock, placement, size, structure, design, equiv, crossings, parasitics,
+       electrical, slack (96 of 96), corners, grid, bench (16 of 16), rtl,
+       macros, power, coverage, gatesim, routing, clocks, constrained,
+       exceptions, sdc, lvs, ir, drc, levels
    * - OPEN
      - mutants, on the pending list as a fault of the command
    * - N/A
-     - frozen, rebuilt, antenna
-   * - not reached
-     - drc, levels, goals, faults, record
+     - frozen, antenna, rebuilt, goals, faults, record (written by
+       ``--record``)
 
-The static drop passed at the bar::
+.. code-block:: text
 
-    PASS  ir           2 of 2 items passed, 743 s
-    VDD: worst-case IR drop 1.12e-02 V, 1.60 %
-    VSS: worst-case IR drop 1.05e-02 V, 1.50 %
+    PASS  drc          3 of 3 items passed, 1898 s
+            note: the deck ran on 617 of the die's 3081 windows; --seed draws others
+    PASS  ir           drop/VDD 1.5986 % (at most 1.6), 11.2 mV at g_dpu[1].u_dpu (311.661, 284.397)
+                       drop/VSS 1.5 % (at most 1.6), 10.5 mV at g_dpu[4].u_dpu (120.717, 93.447)
+    OPEN  mutants      with no mutant on, run test=workload of dpu_cluster_tb does not pass on the RTL as Yosys reads it:
+                       BENCH FAIL: 24 errors in test workload, after: [43124000] ERROR: ring read DPU 0 register 01:
+                       000000ff, expected 0000ffff under ffffffff
 
-VDD has no margin left, so any growth of the partitions' power or of the top's
-load will fail it.
+The mutants check was also run alone on sign-off 1.6d before the layout
+changed, and failed the same way, so its pending row stands.
 
-Failing items
--------------
+.. list-table:: Slack by mode and corner (ps)
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS
+     - Setup TT
+     - Setup FF
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - func, capture, bist
+     - +90.2
+     - +253.0
+     - +337.8
+     - +52.7
+     - +32.6
+     - +16.8
+   * - shift
+     - 0.0
+     - 0.0
+     - 0.0
+     - +52.7
+     - +32.6
+     - +16.8
+
+The shift figure of 0.0 is the segments' start latches, which take the hop from
+DPU 4 while they are open and pass the borrowed time on to the segment's first
+flop. The binding func setup path runs from ``host_req_dpu[3]`` to the west input
+stage, and the binding hold path from ``ring_req_data[4]`` to the ring master.
 
 .. list-table::
    :header-rows: 1
 
-   * - Check and item
-     - Figure
-     - Cause
-   * - rtl: macros
-     - 16 of 2,088 partition inputs differ
-     - ``g_dpu[0].u_dpu/scan_in[0..15]`` are driven by the top's scan segments,
-       not by the ``scan_in`` ports as in the RTL. With ``scan_en`` at 0 they
-       reach only scan inputs inside the partition, but ``[[inserted]]`` takes
-       only ports, so the rewired partition pins cannot be listed.
-   * - equiv: macros
-     - 16 of 2,088 partition inputs differ
-     - The same pins, against the synthesized netlist, which has no scan.
+   * - Figure
+     - Value
+   * - Die, core
+     - 786.078 x 380.16 um (298,835 um2), core 783.918 x 378.0 um
+   * - Top's placed cells, cell area
+     - 15,627 cells, 2,095.1 um2 (partitions 262,267 um2)
+   * - Power on the workload, typical
+     - 388.9 mW, of which 386.8 mW in the eight partitions
+   * - Clock latency, skew, port skew
+     - 613 ps at the slow corner, 53.9 ps, 21.4 ps
+   * - Clock slew at register pins
+     - 38.7 ps
+   * - Wire, vias
+     - 385.8 mm, 201,639
+   * - Router and DRC markers
+     - 0 and 0 (569,549 markers in rules that stock blocks break are not
+       judged)
 
-The two macro items follow from the chain order, which puts the top's segment
-ahead of DPU 0. A segment at the other end of each chain, between DPU 4 and the
-``scan_out`` ports, would leave every partition input as in the RTL, since
-``scan_out`` is already listed as inserted. That order was not tried.
+Not checked
+-----------
 
-Not run or not finished
------------------------
-
-DRC was not finished in any run, so the layout's DRC, and with it the checks
-levels, goals, faults and record, are unjudged. The runs before the last one
-show that the router's own check and the sign-off routing check found no
-marker. The slack figures by mode and corner are in the run's report, which is
-written only at the end of a run, so this record gives the flow's own figures
-instead (the layout record). The mutants check fails before any mutant runs,
-for the reason in the pending list of the testbench, and is counted as open.
+The DRC deck ran on a fifth of the die's windows. LVS traced metal and vias to
+the cells' and partitions' pins and extracted no device. The static drop on VDD
+passes with 0.0014 points to spare, so any growth in the partitions' power
+will fail it. The slack check times the partitions by their Liberty views,
+not flat; flat timing is *dpu_cluster: flat timing*.

@@ -1,5 +1,6 @@
 name,figure,value
 dpu,bench_dma_2kb_cycles,267
+dpu,bench_dma_store_cycles,267
 dpu,bench_ipc_permille,1000
 dpu,bench_replay_permille,60
 dpu,cell_area_um2,3328.42
@@ -15,3 +16,20 @@ dpu,setup_slack_ns,0.064278
 dpu,synth_cells,19015
 dpu,timed_endpoints,35102
 dpu,wire_length_um,477661
+dpu_cluster,bench_cycles,47860
+dpu_cluster,bench_full_load_cycles,3493
+dpu_cluster,bench_full_load_end_ns,49382
+dpu_cluster,bench_full_load_start_ns,45015
+dpu_cluster,cell_area_um2,2095.12
+dpu_cluster,core_area_um2,296321
+dpu_cluster,die_area_um2,298835
+dpu_cluster,excepted_endpoints,9000
+dpu_cluster,exceptions,30
+dpu_cluster,hold_slack_ns,0.016751
+dpu_cluster,max_delays_ns,51.25
+dpu_cluster,period_ns,1.25
+dpu_cluster,power_mw,388.907
+dpu_cluster,setup_slack_ns,0
+dpu_cluster,synth_cells,8902
+dpu_cluster,timed_endpoints,32164
+dpu_cluster,wire_length_um,385803
