@@ -91,6 +91,16 @@ sign-off command's markers. Area is the standard cells' area unless noted.
      - 0
      - 3,328
      - DPU: sign-off runs
+   * - dpu
+     - sign-off run 6, recorded, frozen RTL
+     - sign-off, PASS
+     - +64.3
+     - 0
+     - +15.0
+     - 0
+     - 0
+     - 3,328
+     - DPU: sign-off runs
    * - dpu_cluster
      - first placement
      - global route
@@ -123,3 +133,83 @@ sign-off command's markers. Area is the standard cells' area unless noted.
      - -
      - -
      - the same record and the records after it
+   * - dpu_cluster
+     - first routed top
+     - final
+     - +113.3
+     - 0
+     - +18.7
+     - 869
+     - -
+     - 2,200
+     - dpu_cluster: scan, clock trees and routing on the final partition views
+   * - dpu_cluster
+     - whole sign-off, runs 1 to 6
+     - sign-off, stopped
+     - -
+     - -
+     - -
+     - -
+     - not reached
+     - -
+     - dpu_cluster: sign-off
+   * - dpu_cluster
+     - segments at the chain end, hop bound 1,250 ps
+     - placement
+     - -11.9
+     - -11.9
+     - +19.8
+     - -
+     - -
+     - -
+     - dpu_cluster: top segments at the chain end
+   * - dpu_cluster
+     - top M7 straps every 5.4 um
+     - global route
+     - -
+     - -
+     - -
+     - 1,852
+     - -
+     - -
+     - the same record
+   * - dpu_cluster
+     - placement without annealing
+     - global route
+     - -
+     - -
+     - -
+     - 1,104
+     - -
+     - -
+     - the same record
+   * - dpu_cluster
+     - segments at the chain end
+     - final
+     - +90.8
+     - 0
+     - +17.8
+     - 513
+     - -
+     - 2,095
+     - the same record
+   * - dpu_cluster
+     - whole sign-off, run 7, recorded
+     - sign-off, OPEN (mutants)
+     - +90.2
+     - 0
+     - +16.8
+     - 513
+     - 0
+     - 2,095
+     - dpu_cluster: sign-off
+   * - dpu_cluster
+     - flat timing of both levels
+     - final
+     - +103
+     - 0
+     - -15 (shift, fast)
+     - -
+     - -
+     - -
+     - dpu_cluster: flat timing

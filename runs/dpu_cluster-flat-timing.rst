@@ -1,0 +1,74 @@
+dpu_cluster: flat timing
+========================
+
+``make flat-timing`` reads the top's final netlist and each partition's final
+netlist under its instance, with the parasitics of both levels' sign-off runs
+(each partition's SPEF read once a copy with its instance path), and times
+every mode at the slow and the fast corner in a session of its own, under the
+top's constraints. It compares each figure with the top's own sign-off run,
+which times the partitions by their Liberty views. Both runs are those of
+*dpu_cluster: sign-off* (seventh run) and *DPU: sign-off runs* (run 6).
+
+.. list-table:: Worst slack, flat and in the top's run (ps)
+   :header-rows: 1
+
+   * - Mode
+     - Setup slow
+     - Setup fast
+     - Hold slow
+     - Hold fast
+   * - func, bist
+     - +103 (top +90)
+     - +346 (+338)
+     - +50 (+53)
+     - +14 (+17)
+   * - capture
+     - +22 (+90)
+     - +346 (+338)
+     - +50 (+53)
+     - +14 (+17)
+   * - shift
+     - 0 (0)
+     - 0 (0)
+     - +17 (+53)
+     - **-15** (+17)
+
+The check fails on hold in shift at the fast corner::
+
+    TARGET flat_hold/shift/fast -0.015 0 FAIL
+
+Hold in func and bist is 3 ps worse flat than by the views, about the margin
+that the closing notes of the sign-off command give for a block inside its top.
+Setup in capture is 68 ps worse flat. Its binding path runs from ``rst_n``,
+which scan mode takes straight to every register, to DPU 7's working memory
+write-back register, a path that the partition's view shows only to its pin.
+
+The status chain meets with room. Its worst hop, from DPU 5's last fail bit to
+DPU 4's first along the south row, has +153.4 ps at the slow corner in func.
+
+Hold in shift
+-------------
+
+The ten worst shift hold paths all run inside a partition, from a clk register
+of the ring stop to a ring_clk register (for example
+``g_dpu[4].u_dpu/u_ring_stop.rsp_rdata[28]`` to ``answer_data[28]``, -14.5 ps).
+In shift the two clocks are one, so the path is timed. At the fast corner the
+top delivers ring_clk to the partition's pin at 249.9 ps and clk at 216.1 ps,
+34 ps later, while the partition's own run, with both pins ideal, leaves these
+paths 15 ps. At the slow corner ring_clk reaches the pins 5 to 29 ps before clk,
+and the same paths pass.
+
+These paths end on D pins, which ``scan_en`` deselects for the whole of shift,
+and the chains' own crossings between the clocks go through lockup latches with
+half a cycle of margin. The scan shift simulation of the final netlists passes.
+The miss therefore costs no pattern, but the check stays failed and the item is
+in the pending list. Either the top's ring_clk tree is balanced to clk at the
+partitions' pins at both corners, or both levels' shift constraints cut the D
+pins of scan flops with the scan enable as proof. Neither was done here.
+
+Not checked
+-----------
+
+The flat sessions take the top's constraints alone. The SRAM macros carry the
+partition's 10% derate on their typical view. The script notes 85 drivers with no
+parasitics in the flat sessions, which were not looked into.
