@@ -50,9 +50,9 @@ run on the final netlists, for example::
      - every check fails on its damaged input
 
 Each per-check variable defaults to ``CHECKS_DPU_NETLIST``
-(``build/dpu/3_place.v``, the placed partition with its chains stitched) or
-``CHECKS_CLUSTER_NETLIST`` (``build/dpu_cluster/synth/dpu_cluster.v``, the
-synthesized top). Outputs go to ``build/checks/``, one folder per check with
+(``build/dpu/6_final.v``, the routed partition) or ``CHECKS_CLUSTER_NETLIST``
+(``build/dpu_cluster/6_final.v``, the routed top), and the cluster checks put
+the partition's netlist in every DPU. Outputs go to ``build/checks/``, one folder per check with
 its file list and simulation log. A check fails when a netlist is missing, when
 the simulation ends with an error or gives no verdict, and when it runs longer
 than ``CHECKS_TIMEOUT`` (1,800 s). The simulator runs on four threads.
@@ -98,32 +98,33 @@ and with ``SCAN_TOP_SEGMENT=required`` it fails. The TAP's and the reset
 synchronizers' flops, which have an asynchronous clear, are not scanned by
 design and are counted apart.
 
-.. list-table:: Chain lengths with the placed partition netlist
+.. list-table:: Chain lengths on the final netlists
    :header-rows: 1
 
    * - Level
      - Length (flops)
      - Chains
    * - ``dpu``
-     - 212
+     - 213
      - 0, 1, 3, 5, 7, 8, 10, 12, 14
    * - ``dpu``
-     - 213
+     - 214
      - 2, 4, 6, 9, 11, 13, 15
    * - ``dpu_cluster``
-     - 1,696
+     - 1,851 and 1,852
      - 0, 1, 3, 5, 7, 8, 10, 12, 14
    * - ``dpu_cluster``
-     - 1,704
+     - 1,859 and 1,860
      - 2, 4, 6, 9, 11, 13, 15
 
-The partition's chains hold its 3,399 scan flops and 22 lockup latches, and
-each length matches the stitching report of the placement. Every cluster chain
-is eight partition chains long, with an empty top segment, and the run reports
-the top's segments as not stitched, because the synthesized top has no scan
-flops yet. The same lengths came out of the partition's clock tree and ECO
-netlists (``4_cts.v`` and ``5_eco.v``). The partition's run takes about a
-second and the cluster's under 10 s.
+The partition's chains hold its 3,415 scan flops and 22 lockup latches. Every
+cluster chain runs through eight partition chains and then the top's segment
+of 147 or 148 flops, and the chains hold all 29,675 scan flops of the cluster,
+0.49% apart. The TAP's and the reset block's eight plain flops and 120 flops
+with an asynchronous clear are counted apart. On the placed partition netlist
+under the synthesized top, earlier, every chain was eight partition chains
+long with an empty top segment. The partition's run takes about a second and
+the cluster's about 3 s.
 
 What the check leaves out:
 
@@ -133,8 +134,6 @@ What the check leaves out:
   latches are covered by timing in the shift mode.
 * Capture is not simulated, and the order of the flops inside a chain is not
   checked, only their number and polarity.
-* The top's own segments have not been simulated, because they are not
-  stitched yet.
 
 Four-state reset
 ----------------
@@ -180,7 +179,8 @@ The run lasts 1,000 ``clk`` cycles after the release (1.25 us, 125 ``ring_clk``
 and 31 ``tck`` cycles). It passes when no sample breaks these rules, the host
 read returns the word written and the ring read returns the DPU's ID. It
 passed on the partition's synthesized, placed, clock tree and ECO netlists, alone and in
-every DPU under the synthesized top, each run in under 3 s.
+every DPU under the synthesized top, and on both final netlists, each run in
+under 3 s.
 
 What the check leaves out:
 
@@ -223,7 +223,7 @@ macro by its instance path (for example
 compares that with its own path. The word, the bit and the stuck value change
 from macro to macro, so the sweep covers both values and bits across the word.
 
-.. list-table:: BIST runs on the placed partition netlist under the synthesized top
+.. list-table:: BIST runs on both final netlists
    :header-rows: 1
 
    * - Simulation
@@ -235,15 +235,15 @@ from macro to macro, so the sweep covers both values and bits across the word.
      - 1, no fault
      - pass, 96 fail bits 0
      - 2,984
-     - 2 to 8 s
+     - 3 s
    * - Fault models
      - 98: no fault, each of the 96 macros, no fault
      - pass, each fault set exactly its own bit
      - 2,984 to 2,985
-     - 28 to 44 s
+     - 32 s
 
-The same results came from the partition's clock tree and ECO netlists
-(``4_cts.v`` and ``5_eco.v``).
+The same results came earlier from the placed partition netlist and its clock
+tree and ECO netlists under the synthesized top.
 
 What the check leaves out:
 

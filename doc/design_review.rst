@@ -33,9 +33,8 @@ it. Bench runs are named as ``bench/run`` (``dpu`` is the partition's bench,
        TAP status.
      - ``cluster/bist`` (start after every gate has closed, passes; start while
        busy, refused); the BIST netlist simulation (``make bist-sim``), which
-       passes clean and names the DPU and macro of a planted fault, run on the
-       placed partition netlist under the top's synthesized netlist. The run
-       on both final netlists is open.
+       passes clean in 2,984 cycles and names the DPU and macro of a fault
+       planted in each of the 96 macros in turn, on both final netlists
    * - R2
      - ``rst_n`` asserted after 100 of 256 beats of a DRAM read: the bank
        still owes 156 beats, which land in a later transfer.
@@ -77,13 +76,16 @@ it. Bench runs are named as ``bench/run`` (``dpu`` is the partition's bench,
        DMA keeps a two-word buffer on each side of the working memory.
      - ``dpu/ipc`` (``ipc_permille`` at least 1000), ``dpu/workload``
        (``dma_2kb_cycles`` at most 270 in both directions, with stores on the
-       DMA's banks)
+       DMA's banks), ``dpu/dma_store``
    * - R7
      - About 414 east-west wires in a central channel of about 385 tracks.
      - medium
      - Serial BIST results, enables decoded per column, an 8-bit ring, scan
        hops between neighbours, and a track budget in the plan.
-     - The plan's channel track budget; the top's global route (open)
+     - The plan's channel track budget; the top's last global route fills
+       the channel to 63.1% at worst, but leaves 513 tracks over the router's
+       capacity on 507 gcell edges under the grid's via stacks, so this stays
+       open (*dpu_cluster: top segments at the chain end*)
    * - R8
      - ``cells`` at twice the estimate lets the size check pass at three times
        the estimate.
@@ -137,8 +139,8 @@ it. Bench runs are named as ``bench/run`` (``dpu`` is the partition's bench,
        maximum skew at the pins; lockup crossings are timed in the shift
        constraints, and the scan description states the phase requirement.
      - Shift-mode constraints, timed in the partition's sign-off (setup
-       +712 ps, hold +15 ps in shift); the scan shift simulation of the
-       partition. The shift simulation on the routed top is open
+       +712 ps, hold +15 ps in shift); the scan shift simulation of both
+       final netlists
    * - S6
      - A ``dma`` of length 0 has no last word or beat, so its thread sleeps
        forever, the DPU never idles and BIST is refused.
@@ -157,20 +159,24 @@ it. Bench runs are named as ``bench/run`` (``dpu`` is the partition's bench,
        synchronized beside the toggle, blocks a change that ``trst_n``
        causes. The interface document now states that neither reset starts a
        run.
-     - Open: a run of the cluster bench with BIST followed by each reset,
-       checking that no second run starts
+     - ``cluster/bist_reset`` (BIST, then ``rst_n``, ``trst_n`` and
+       ``ring_rst_n`` one at a time with no second run, host and ring traffic
+       normal, and a genuine start afterwards passing)
    * - C2
      - A 2 KB memory-to-DRAM transfer while other threads store to its banks:
        the write-side buffer has no slack, so each store that takes the bank
        from the engine's read costs a beat cycle. A cycle model of the rules
        gave 280 cycles with every other thread storing to the same bank.
      - high
-     - Open. The fix is a third word in the write-side buffer, or freeing a
-       slot when a word's high half moves into the beat register. The
-       workload run measures 267 cycles with stores on the DMA's banks, which
-       is not this worst case.
-     - Open: a directed DMA run in the memory-to-DRAM direction under a store
-       stream on the engine's current bank
+     - Not a fault of the RTL. The write-side buffer frees a slot when the
+       word's high half is loaded into the beat register, and read data that
+       finds the buffer empty goes straight to the beat register, so a read
+       that loses one bank cycle still arrives in time for its low beat. The
+       cycle model held the slot one cycle longer. Only a loss on the first
+       read of a command costs a cycle.
+     - ``dpu/dma_store`` (2 KB back to back in both directions, with stores
+       on one bank and in the engine's word order): 266 cycles out and 267
+       in
    * - C3
      - Thread A starts a 2 KB DMA in cycle 0 and thread B in cycle 1; B's
        transfer waits for A's, so its thread sleeps about 525 cycles, which a
@@ -202,8 +208,10 @@ it. Bench runs are named as ``bench/run`` (``dpu`` is the partition's bench,
        leaves nothing for the top's wire between partitions (up to 370 um in
        the south row).
      - low
-     - Open: give each side 35% of the period, leaving 375 ps for the top.
-     - The top's flat timing, once both levels are routed
+     - The budgets were left as they are. Flat timing of both routed levels
+       shows the worst status hop, from DPU 5 to DPU 4 along the south row,
+       with +153.4 ps at the slow corner.
+     - *dpu_cluster: flat timing*
    * - C7
      - ``trst_n`` rising in the setup window of a ``tck`` edge releases the TAP
        on the third edge, so holding ``tms`` high for two edges is not enough.
