@@ -64,7 +64,20 @@ half a cycle of margin. The scan shift simulation of the final netlists passes.
 The miss therefore costs no pattern, but the check stays failed and the item is
 in the pending list. Either the top's ring_clk tree is balanced to clk at the
 partitions' pins at both corners, or both levels' shift constraints cut the D
-pins of scan flops with the scan enable as proof. Neither was done here.
+pins of scan flops with the scan enable as proof.
+
+We tried a third way in one partition build: 45 ps of hold uncertainty between
+clk and ring_clk in the partition's shift constraints, so that its repair would
+leave room for the top's skew. The uncertainty also covers the ``scan_in``
+ports, which the constraints time on clk, into the ring stop's ring_clk flops.
+Hold repair put four buffers on that path, and its setup in func, bounded at
+1,250 ps, fell from +64.3 ps in the partition's sign-off to +6.0 ps, while shift hold at the
+fast corner still read -0.1 ps at the flow's extraction::
+
+    6_final slow          setup WNS     6.0 TNS       0.0  hold WNS    41.3 TNS       0.0
+    6_final shift_fast    setup WNS   798.1 TNS       0.0  hold WNS    -0.1 TNS      -0.1
+
+The change was taken back and the partition rebuilt as signed off.
 
 Not checked
 -----------
