@@ -44,9 +44,9 @@ Lines from the global routes, in the order of the table:
 
 .. code-block:: text
 
-    [INFO GRT-9011] Tightest area (119.7, 74.1) (122.0, 76.4) um: 123% of what detailed routing can fill; 10.0% of the die is above 100%.
-    [INFO GRT-9011] Tightest area (118.6, 95.8) (120.8, 98.0) um: 121% of what detailed routing can fill; 14.9% of the die is above 100%.
-    [INFO GRT-9011] Tightest area (95.8, 82.1) (98.0, 84.4) um: 121% of what detailed routing can fill; 13.4% of the die is above 100%.
+    tightest area (119.7, 74.1) (122.0, 76.4) um at 123% of the detailed router's capacity, 10.0% of the die above 100%
+    tightest area (118.6, 95.8) (120.8, 98.0) um at 121% of the detailed router's capacity, 14.9% of the die above 100%
+    tightest area (95.8, 82.1) (98.0, 84.4) um at 121% of the detailed router's capacity, 13.4% of the die above 100%
 
 Every variant routed globally without overflow in the end, and none was
 clearly better: the wider gaps shortened the wire by 2% and gained 22 ps of

@@ -106,7 +106,7 @@ setup and +15.9 ps of hold.
 
 Before its setup repair the placement missed at three ends, the worst the
 retired-instruction counter ``u_csr.retired_count[29]``; sizing alone closed
-them, and the repair then rebuilt 172 cones of logic (``RSZ-9903``) on its way
+them, and the repair then rebuilt 172 cones of logic on its way
 to +98.5 ps.
 
 The placed count holds 22,749 standard cells (3,399 scan flops, 22 lockup
@@ -150,9 +150,8 @@ Congestion
 
 .. code-block:: text
 
-    [INFO GRT-9041] The design will route, but it is crowded: one in ten such dies
-    stayed open. ... The tightest area, (119.7, 80.9) (122.0, 83.2) um, asks for 123%
-    of what detailed routing fills with ease; 10% of the die asks for over 100%
+    routable but crowded; tightest area (119.7, 80.9) (122.0, 83.2) um at 123% of the
+    detailed router's capacity, 10% of the die above 100%
 
 A global route of the placed database on M2 to M6 cleared its overflow after
 six rounds and used 20.9% of the tracks (M3 25%, M6 27%). The crowded places

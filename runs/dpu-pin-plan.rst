@@ -45,7 +45,7 @@ database on M2 to M6; both routes ended without overflow.
 .. code-block:: text
 
     3_place: setup WNS 87.6 ps TNS 0.0 ps (slow), hold WNS 14.3 ps TNS 0.0 ps (fast)
-    [INFO GRT-9011] Tightest area (73.0, 67.3) (75.2, 69.5) um: 121% of what detailed routing can fill; 11.6% of the die is above 100%.
+    tightest area (73.0, 67.3) (75.2, 69.5) um at 121% of the detailed router's capacity, 11.6% of the die above 100%
 
 The worst path is now a host port path, from ``host_rsp_ready`` (500 ps
 outside) through the response buffer's occupancy sum in the host interface

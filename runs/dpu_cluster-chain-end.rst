@@ -89,7 +89,7 @@ cut the east-west capacity of M4 and M6 over the whole channel height. The trial
 with twice the M7 straps doubled the overflow, which confirms it, and that
 change was taken back. Without the annealing step of placement the DRAM ports'
 buffers crowded the north margin, so the step stays. The router reports
-(laypnr's GRT-9010) that every over-full edge still has free tracks, and the
+that every over-full edge still has free tracks, and the
 detailed router ends with no marker.
 
 The channel's fill by tracks, 63.1% at worst, is under the plan's 80%, but the

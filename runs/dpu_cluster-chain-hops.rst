@@ -29,7 +29,7 @@ repair, the wires broke the slew limit by up to 820 ps. Once repair could
 buffer them, the south margin overflowed under partition 4, where the 5 to 4
 and 4 to west hops overlap below its 68 DRAM pins in 15 um::
 
-    [INFO GRT-9011] Tightest area (100.3, 0.0) (102.6, 2.3) um: 103% of what detailed routing can fill
+    tightest area (100.3, 0.0) (102.6, 2.3) um at 103% of the detailed router's capacity
 
 The hops from partitions 7 and 5 now take the south margin and those from 6 and
 4 the north one, so that no two hops share a margin anywhere. The 4 to west hop

@@ -82,7 +82,7 @@ help. The last row is the current state: 32 of 76 cuts are above 80% and 9
 above 100%, and the router reports 0.9% of the die above capacity, all in the
 channel::
 
-    [INFO GRT-9011] Tightest area (386.5, 194.9) (388.7, 197.2) um: 124% of what detailed routing can fill; 0.9% of the die is above 100%.
+    tightest area (386.5, 194.9) (388.7, 197.2) um at 124% of the detailed router's capacity, 0.9% of the die above 100%
 
 Open
 ----

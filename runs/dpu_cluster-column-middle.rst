@@ -8,7 +8,7 @@ With the link leaving every stage from registers, the overflow gathered in a
 stripe two gcells wide that spans the whole height of the channel, one in each
 of columns 0, 1 and 2, at about 82 um from the column's west edge::
 
-    [INFO GRT-9011] Tightest area (110.6, 188.1) (112.9, 190.4) um: 98% of what detailed routing can fill
+    tightest area (110.6, 188.1) (112.9, 190.4) um at 98% of the detailed router's capacity
     comment: capacity:16 usage:17 congestion:1     bbox = (305.5200, 188.6700) - (306.0900, 189.2400)
 
 Two things meet there. The handshake, BIST and clock pins of the partition sit
@@ -152,9 +152,9 @@ are given.
 
 That route ends with::
 
-    [INFO GRT-9038] Overflow: 451 tracks on 451 gcell edges, 116 edges short of tracks.
-    [INFO GRT-9010] 335 gcell edges exceed the adjusted capacity by 335 tracks; all have free tracks.
-    [INFO GRT-9011] Tightest area (109.4, 192.7) (111.7, 194.9) um: 98% of what detailed routing can fill; 0.0% of the die is above 100%.
+    overflow 451 tracks on 451 gcell edges, 116 edges short of tracks
+    335 gcell edges over the derated capacity by 335 tracks, every one with free tracks
+    tightest area (109.4, 192.7) (111.7, 194.9) um at 98% of the detailed router's capacity, 0.0% of the die above 100%
 
 Placement meets timing at the slow corner with OCV, the worst path being the
 ``rst_n`` pin through the scan bypass to ``dram7_cmd_valid`` (+39.9 ps), and

@@ -22,8 +22,8 @@ reset path of the placement record, and its tightest routing is at the mouth of
 the channel::
 
     -122.50 Path Group: clk | Startpoint: u_reset.clk_stage_n$_DFF_P_ | Endpoint: dram7_cmd_valid
-    [INFO GRT-9038] Overflow: 2728 tracks on 2515 gcell edges, 134 edges short of tracks.
-    [INFO GRT-9011] Tightest area (28.5, 191.5) (30.8, 193.8) um: 113% of what detailed routing can fill; 0.1% of the die is above 100%.
+    overflow 2728 tracks on 2515 gcell edges, 134 edges short of tracks
+    tightest area (28.5, 191.5) (30.8, 193.8) um at 113% of the detailed router's capacity, 0.1% of the die above 100%
 
 Cause
 -----

@@ -8,7 +8,7 @@ After the lean stages the channel's mouth, where the west strip meets column 0,
 still ran over::
 
     cut 31.0: 723 crossings
-    [INFO GRT-9011] Tightest area (29.6, 184.7) (31.9, 187.0) um: 111% of what detailed routing can fill
+    tightest area (29.6, 184.7) (31.9, 187.0) um at 111% of the detailed router's capacity
 
 About 170 gates stood in the first 10 um of the channel. They were the west
 stage's input FIFO read multiplexer, which synthesis had merged with column 0's
@@ -67,6 +67,6 @@ The mouth now routes with one track of overflow west of x = 40 um, and
 placement meets timing. The total overflow rose, most of it in the middle of
 columns 0 to 2, which the next record takes up::
 
-    [INFO GRT-9011] Tightest area (305.5, 185.8) (307.8, 188.1) um: 103% of what detailed routing can fill
+    tightest area (305.5, 185.8) (307.8, 188.1) um at 103% of the detailed router's capacity
 
 Not checked: as in the previous record.

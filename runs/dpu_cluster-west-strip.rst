@@ -104,8 +104,8 @@ alternating margins. The overflow of the middle rows moved between the
 channel's stripes and the south margin under partition 4 as the placement
 changed. The padding still pays and stays. The current route ends with::
 
-    [INFO GRT-9038] Overflow: 17 tracks on 17 gcell edges, 0 edges short of tracks.
-    [INFO GRT-9011] Tightest area (110.6, 192.7) (112.9, 194.9) um: 89% of what detailed routing can fill; 0.0% of the die is above 100%.
+    overflow 17 tracks on 17 gcell edges, 0 edges short of tracks
+    tightest area (110.6, 192.7) (112.9, 194.9) um at 89% of the detailed router's capacity, 0.0% of the die above 100%
 
 All 17 tracks lie in the channel, 9 in column 0 (one at the mouth, the rest at
 x = 106 to 112 um) and 8 in column 2 (x = 424 to 435 and 533 um), nearly all
