@@ -10,6 +10,8 @@ EQUIV := eqcheck
 
 # Synthesis: tools/synth.tcl takes KEY=VALUE words (top, out, sdc, files, blackbox, libs, lefs, threads).
 SYNTH_RUN = $(SYNTH) tools/synth.tcl threads=$(THREADS)
+# Lines of the synthesis log shown after each run: its timing notes and errors
+SYNTH_LOG_LINES := FLOW-04[0-2]|ERROR
 
 # Layout: one session a stage, from the project's root, with its own log.
 PNR_RUN = $(PNR) -exit -no_splash -threads $(THREADS)
