@@ -197,8 +197,8 @@ workload's power, which is full load (``checks.ir`` in ``report.json``, items
 ``drop/VDD`` and ``drop/VSS``). Static drop is linear in the current, so
 ``ir_sum.py`` multiplies each by 1.25. The partition's and the top's drops are
 then added for each rail, because the partition's supply pins sit on the top's
-grid. The sum must stay under 3%, and each level is held to its share, 1.0%
-in the partition and 2.0% at the top. The sum adds each level's worst point,
+grid. The sum must stay under 3%, and each level is held to its share, 0.75%
+in the partition and 2.25% at the top. The sum adds each level's worst point,
 which may lie in different places, so it is an upper bound.
 
 Clock-path slew

@@ -6,10 +6,11 @@ kit = "asap7"
 cells = 52000
 
 # The specification allows 3% static drop per rail at 1.25 times full load.
-# The partition takes 1.0% of it and the cluster top 2.0%. The workload run
-# is full load, so the bar at that run is 1.0 / 1.25.
+# The partition takes 0.75% of it and the cluster top 2.25%, split by the drops
+# measured on the first routed layouts of both levels. The workload run is full
+# load, so the bar at that run is 0.75 / 1.25.
 [limits]
-ir_drop_pct = 0.8
+ir_drop_pct = 0.6
 
 [routing]
 top_layer = "M6"
@@ -48,3 +49,9 @@ min = 1000
 [[goal]]
 figure = "bench_dma_2kb_cycles"
 max = 270
+
+# Outline at RTL freeze: a near-square core at 54% utilization of the
+# synthesized cells and macros, 180.954 x 181.17 um
+[[goal]]
+figure = "die_area_um2"
+max = 32784

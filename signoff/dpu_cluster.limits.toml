@@ -5,10 +5,11 @@ kit = "asap7"
 # Planned size of the top's own logic: twice the specification's estimate of 14,000 cells
 cells = 28000
 
-# The top's share of the 3% static drop at 1.25 times full load is 2.0%.
-# The workload run is full load, so the bar at that run is 2.0 / 1.25.
+# The top's share of the 3% static drop at 1.25 times full load is 2.25%,
+# the partition's 0.75%. The workload run is full load, so the bar at that
+# run is 2.25 / 1.25.
 [limits]
-ir_drop_pct = 1.6
+ir_drop_pct = 1.8
 
 [routing]
 top_layer = "M7"
@@ -61,3 +62,10 @@ name = ["ring_req_*", "ring_rsp_*"]
 modes = ["func", "capture", "bist"]
 input_pct = [0.0, 45.0]
 output_pct = [0.0, 45.0]
+
+# Outline at RTL freeze: two rows of four partitions at a 190.944 um column
+# pitch with 10 um channels, an 11.88 um central channel and a 30.24 um west
+# strip, 786.078 x 380.16 um
+[[goal]]
+figure = "die_area_um2"
+max = 298836

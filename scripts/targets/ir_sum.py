@@ -35,8 +35,9 @@ def main():
     parser.add_argument("--top", required=True, help="report.json of the top's sign-off run")
     parser.add_argument("--scale", type=float, default=1.25, help="load over the sign-off workload's")
     parser.add_argument("--limit", type=float, default=3.0, help="the sum must stay under this, in percent")
-    parser.add_argument("--partition-share", type=float, default=1.0, help="the partition's share, in percent")
-    parser.add_argument("--top-share", type=float, default=2.0, help="the top's share, in percent")
+    parser.add_argument("--partition-share", type=float, default=0.75, help="the partition's share, in percent")
+    parser.add_argument("--top-share", type=float, default=2.25, help="the top's share, in percent")
+    parser.add_argument("--margin", type=float, default=10.0, help="margin kept under each share, in percent of it")
     args = parser.parse_args()
 
     verdict = Verdict()
@@ -52,6 +53,9 @@ def main():
             scaled = value * args.scale
             verdict.item(f"ir_drop/{level}/{net}", f"{scaled:.3f}", f"{share:g}", scaled <= share,
                          f"{value:.3f}% at the workload, times {args.scale:g}, from {path}")
+            kept = share * (1 - args.margin / 100)
+            verdict.item(f"ir_margin/{level}/{net}", f"{scaled:.3f}", f"{kept:.4g}", scaled <= kept,
+                         f"{args.margin:g}% under the share of {share:g}%")
 
     if len(levels) < 2:
         verdict.cannot("ir_drop/sum", f"{args.limit:g}", "the drop of both levels is needed for the sum")
