@@ -22,7 +22,7 @@ $(DPU_SYNTH)/inputs.sha256: FORCE
 
 $(DPU_SYNTH)/dpu.v: $(DPU_SYNTH)/inputs.sha256
 	$(SYNTH_RUN) top=dpu out=$(DPU_SYNTH) sdc=$(DPU_SDC) files="$(DPU_RTL)" > $(DPU_SYNTH)/synth.log 2>&1; \
-	    status=$$?; grep -E 'FLOW-04[0-2]|ERROR' $(DPU_SYNTH)/synth.log; exit $$status
+	    status=$$?; grep -E '$(SYNTH_LOG_LINES)' $(DPU_SYNTH)/synth.log; exit $$status
 
 # Floorplan: die, macros, scan flops, taps, grid and pins
 $(DPU_BUILD)/floorplan.sha256: $(DPU_SYNTH)/dpu.v FORCE

@@ -60,7 +60,7 @@ $(DPU_CLUSTER_SYNTH)/dpu_cluster.v: $(DPU_CLUSTER_SYNTH)/inputs.sha256
 	$(SYNTH_RUN) top=dpu_cluster out=$(DPU_CLUSTER_SYNTH) sdc=$(DPU_CLUSTER_SDC) files="$(DPU_CLUSTER_RTL)" \
 	    blackbox=dpu libs=$(DPU_CLUSTER_VIEWS)/dpu_slow.lib lefs=$(DPU_CLUSTER_VIEWS)/dpu.lef \
 	    > $(DPU_CLUSTER_SYNTH)/synth.log 2>&1; \
-	    status=$$?; grep -E 'FLOW-04[0-2]|ERROR' $(DPU_CLUSTER_SYNTH)/synth.log; exit $$status
+	    status=$$?; grep -E '$(SYNTH_LOG_LINES)' $(DPU_CLUSTER_SYNTH)/synth.log; exit $$status
 
 # Floorplan: partitions, rows and taps, pins, channel regions, power grid and bumps
 $(DPU_CLUSTER_BUILD)/floorplan.sha256: $(DPU_CLUSTER_SYNTH)/dpu_cluster.v FORCE

@@ -15,10 +15,9 @@ the south edge*).
 Synthesis
 ---------
 
-.. code-block:: text
-
-    Note: [FLOW-040] 18910 cells, 3399 of them registers, area 16945.7; the clock of
-    1250 ps is missed by 7 ps, by an estimate of the layout
+Synthesis reported 18,910 cells, 3,399 of them registers, with an area of
+16,945.7 um2, and the 1,250 ps clock missed by 7 ps by its estimate of the
+layout.
 
 The netlist holds 18,898 standard cells and the 12 macros: 18,458 RVT, 229 LVT
 and 211 SLVT cells (1.1% SLVT). The miss of 7 ps that synthesis names, from

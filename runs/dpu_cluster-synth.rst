@@ -72,7 +72,7 @@ asynchronous clear and the partition has none.
    * - Worst slack by synthesis's own estimate
      - -306 ps
      - -108 ps
-   * - Slack by synthesis's estimate of the layout (FLOW-040)
+   * - Slack by synthesis's estimate of the layout
      - +21 ps
      - -3 ps
    * - Asynchronous-clear flip-flops
