@@ -102,8 +102,14 @@ module cluster_ring_master (
         answer_flag <= ring_in_data[7];
         answer_status <= ring_in_data[1:0];
         answer_data <= '0;
-      end else if (receive_index <= 3'd4) begin
-        answer_data[8 * (receive_index - 3'd1) +: 8] <= ring_in_data;
+      end else begin
+        case (receive_index)
+          3'd1: answer_data[7:0] <= ring_in_data;
+          3'd2: answer_data[15:8] <= ring_in_data;
+          3'd3: answer_data[23:16] <= ring_in_data;
+          3'd4: answer_data[31:24] <= ring_in_data;
+          default: ;
+        endcase
       end
       if (ring_in_last) begin
         receive_index <= 3'd0;
@@ -126,8 +132,14 @@ module cluster_ring_master (
       final_flag = ring_in_data[7];
       final_status = ring_in_data[1:0];
       final_data = '0;
-    end else if (receive_index <= 3'd4) begin
-      final_data[8 * (receive_index - 3'd1) +: 8] = ring_in_data;
+    end else begin
+      case (receive_index)
+        3'd1: final_data[7:0] = ring_in_data;
+        3'd2: final_data[15:8] = ring_in_data;
+        3'd3: final_data[23:16] = ring_in_data;
+        3'd4: final_data[31:24] = ring_in_data;
+        default: ;
+      endcase
     end
   end
 
