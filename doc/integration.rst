@@ -1,0 +1,706 @@
+Swamphen-DPU integration notes
+==============================
+
+The cluster ``dpu_cluster`` is one hard block, and chip integration places 32
+copies of it on the logic die under the DRAM stack, with each DPU under its own
+DRAM bank. Inside the block eight copies of the partition ``dpu`` sit in two
+rows of four. The top's own logic (host link, register ring master, TAP, scan
+mode control, memory BIST sequencer and idle control) lies in a strip along
+the west edge and in the channels between the partitions. Each DRAM port leaves
+on the die edge right next to its partition, every other port leaves on the
+west edge, and the supply comes in only through bumps spread over the whole
+block.
+
+Figures come from the final layout of commit ``262d136`` and the sign-off runs
+on it (sign-off 1.6d), unless a table names another run. The ports themselves
+are specified in *Swamphen-DPU interface* and the structure in *Swamphen-DPU
+plan*.
+
+The block
+---------
+
+Outline and placement
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Outline, from the top's final DEF and the partition's LEF
+   :header-rows: 1
+
+   * - Item
+     - Size (um)
+     - Source
+   * - Die
+     - 786.078 x 380.16 (298,835 um2)
+     - DEF ``DIEAREA``
+   * - Core
+     - 783.918 x 378.0, 1.08 in from every die edge
+     - sign-off report, placement check
+   * - Partition ``dpu``
+     - 180.954 x 181.17
+     - ``dpu.lef``, ``SIZE``
+   * - West strip
+     - 30.24
+     - DEF, partition origins
+   * - Column pitch, channel between columns
+     - 190.944, 9.99
+     - DEF, partition origins
+   * - East margin
+     - 2.052
+     - DEF, partition origins
+   * - Central channel between the rows
+     - 11.88 (y from 184.14 to 196.02)
+     - DEF, partition origins
+   * - North and south DRAM edge margins
+     - 2.97 each
+     - DEF, partition origins
+
+DPUs 0 to 3 form the north row in R0, so their DRAM edge is the die's north
+edge. DPUs 4 to 7 form the south row, mirrored about the x axis (MX, ``FS`` in
+the DEF), so their DRAM edge faces south, and DPU ``d + 4`` sits right under
+DPU ``d``. The register ring therefore runs east along the north row and back
+west along the south row (master, 0, 1, 2, 3, 7, 6, 5, 4, master).
+
+.. list-table:: Partition placement, from the top's final DEF (origins are the lower left corner of the placed outline)
+   :header-rows: 1
+
+   * - Instance
+     - Row
+     - Origin (um)
+     - Orientation
+   * - ``g_dpu[0].u_dpu``, ``g_dpu[1].u_dpu``, ``g_dpu[2].u_dpu``, ``g_dpu[3].u_dpu``
+     - north
+     - x 30.24, 221.184, 412.128, 603.072, y 196.02
+     - R0
+   * - ``g_dpu[4].u_dpu``, ``g_dpu[5].u_dpu``, ``g_dpu[6].u_dpu``, ``g_dpu[7].u_dpu``
+     - south
+     - x 30.24, 221.184, 412.128, 603.072, y 2.97
+     - MX
+
+Routing layers
+~~~~~~~~~~~~~~
+
+The partitions own M1 to M6 over their whole outline, and the top routes its
+signals on M2 to M7 around and over them. Over the partitions the top uses
+only M7, which is where the south row's ring and scan hops cross them on their
+way to the die margins. M8 and M9 carry only the supply grid. The block uses
+every layer up to M9, so chip-level signals should be routed around it.
+
+.. list-table:: Layer use, from the layout scripts and the sign-off's routing check
+   :header-rows: 1
+
+   * - Layers
+     - Use
+   * - M1 to M6
+     - Inside each partition, its cells, SRAM macros, signals and its supply
+       grid, which ends in M6 pins (``dpu.lef`` obstructs M1 to M6 over the
+       whole partition)
+   * - M2 to M7
+     - The top's signals (clock nets on M4 to M7). The sign-off finds no net
+       above M7.
+   * - M7, M8, M9
+     - The top's supply grid. M7 straps are 0.544 um wide at a 10.8 um pitch,
+       M8 straps 1.6 um at 5.4 um and M9 straps 1.6 um at 5.556 um (50/9 um).
+   * - M9
+     - Bump landing (see Supply)
+
+Views
+~~~~~
+
+``make handoff`` builds the views below. The scan chains are described under
+``doc/scan/``, and the test procedures are in *Swamphen-DPU scan test*,
+*Swamphen-DPU memory BIST* and *Swamphen-DPU TAP instructions*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Corners or modes
+     - Notes
+   * - Layout database
+     - 
+     - The place-and-route tool's own format. Other tools should start from
+       the DEF.
+   * - DEF
+     - 
+     - Pins, partition placement and routing, the input of the pin table below
+   * - GDS
+     - 
+     - Merged with the partitions' layout and the cells. The SRAM macros are
+       the kit's fake memories, which have no layout, so their cells are
+       empty.
+   * - LEF
+     - 
+     - Abstract with pins and obstructions, for chip floorplanning
+   * - Liberty
+     - slow, typical, fast
+     - Timing model of the block at its ports
+   * - Netlist
+     - 
+     - Routed netlist, with each partition an instance of ``dpu``
+   * - SPEF
+     - SS, TT, FF
+     - From the sign-off's extraction at each corner
+   * - SDC
+     - func, shift, capture, bist
+     - The block's own constraints, with the port budgets below
+
+Timing the whole cluster flat also needs the partition's netlist and SPEF, as
+*Swamphen-DPU target measurements* describes in its section "Flat timing".
+
+Pins
+----
+
+The block has 1,802 signal pins and no supply pins. The table below groups
+them by port and edge. It is the output of our small script
+``scripts/integration/pins_by_side.py`` on the top's final DEF::
+
+    python3 scripts/integration/pins_by_side.py build/dpu_cluster/6_final.def --rst
+
+Positions along the north and south edges are x, and along the west edge y,
+from the die's lower left corner. Pitch is the smallest distance between the
+centres of two pins of the group on one layer. Every pin shape touches the die
+edge. On M4 and M5 it is 0.024 um along the edge and 0.084 um deep, on M6
+0.032 um along the edge and 0.069 um deep.
+
+.. list-table:: Pins by edge, from the top's final DEF
+   :header-rows: 1
+
+   * - Group
+     - Side
+     - Layer
+     - Span along the edge (um)
+     - Smallest pitch (um)
+     - Pins
+   * - ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``
+     - west
+     - M4 (2), M6 (3)
+     - 78.736 to 78.992
+     - M4 0.096, M6 0.128
+     - 5
+   * - ``scan_out*``
+     - west
+     - M4 (10), M6 (6)
+     - 79.020 to 79.884
+     - M4 0.096, M6 0.128
+     - 16
+   * - ``scan_mode``, ``scan_en``
+     - west
+     - M4 (1), M6 (1)
+     - 79.888 to 79.980
+     - 
+     - 2
+   * - ``host_rsp_*``
+     - west
+     - M4 (77), M6 (57)
+     - 177.708 to 185.004
+     - M4 0.096, M6 0.128
+     - 134
+   * - ``rst_n``
+     - west
+     - M4
+     - 190.188
+     - 
+     - 1
+   * - ``clk``
+     - west
+     - M4
+     - 190.956
+     - 
+     - 1
+   * - ``host_req_*``
+     - west
+     - M4 (86), M6 (65)
+     - 195.084 to 203.280
+     - M4 0.096, M6 0.128
+     - 151
+   * - ``ring_req_*``
+     - west
+     - M4 (25), M6 (21)
+     - 300.176 to 304.140
+     - M4 0.096, M6 0.128
+     - 46
+   * - ``ring_rsp_*``
+     - west
+     - M4 (19), M6 (17)
+     - 301.452 to 308.752
+     - M4 0.096, M6 0.128
+     - 36
+   * - ``ring_rst_n``
+     - west
+     - M4
+     - 301.548
+     - 
+     - 1
+   * - ``scan_in*``
+     - west
+     - M4 (9), M6 (7)
+     - 301.584 to 302.480
+     - M4 0.096, M6 0.128
+     - 16
+   * - ``ring_clk``
+     - west
+     - M4
+     - 302.508
+     - 
+     - 1
+   * - ``dram0_*``
+     - north
+     - M5
+     - 89.868 to 191.820
+     - 0.096
+     - 174
+   * - ``dram1_*``
+     - north
+     - M5
+     - 280.812 to 382.764
+     - 0.096
+     - 174
+   * - ``dram2_*``
+     - north
+     - M5
+     - 471.756 to 573.708
+     - 0.096
+     - 174
+   * - ``dram3_*``
+     - north
+     - M5
+     - 662.700 to 764.652
+     - 0.096
+     - 174
+   * - ``dram4_*``
+     - south
+     - M5
+     - 89.868 to 191.820
+     - 0.096
+     - 174
+   * - ``dram5_*``
+     - south
+     - M5
+     - 280.812 to 382.764
+     - 0.096
+     - 174
+   * - ``dram6_*``
+     - south
+     - M5
+     - 471.756 to 573.708
+     - 0.096
+     - 174
+   * - ``dram7_*``
+     - south
+     - M5
+     - 662.700 to 764.652
+     - 0.096
+     - 174
+
+Each DRAM pin sits on the die edge straight out from the partition's own pin,
+on the same layer, so DRAM port ``N`` lies over DPU ``N`` and its pins repeat
+from column to column at the 190.944 um pitch. The south row is mirrored about
+x only, so ``dram4_*`` to ``dram7_*`` have the same x positions as ``dram0_*``
+to ``dram3_*``. The positions follow the partition's own DRAM pins, so the
+spacing is uneven (174 pins over about 102 um). The exact place of every pin
+is in the LEF and the DEF.
+
+On the west edge the pins alternate between M4 and M6. From north to south they
+run in the order of the data flow: the ring and scan inputs near the north
+end, the host requests just above the central channel, ``clk`` and ``rst_n`` at
+the channel, the host responses below it, and the TAP and scan outputs near
+the south end.
+
+Supply
+------
+
+Bumps
+~~~~~
+
+The block has one supply (VDD and VSS), and it is fed only from bumps on M9.
+Each net has a bump every 50 um in x and in y. VDD bumps sit on odd multiples
+of 25 um and VSS bumps on even multiples, in both directions, so the two grids
+are offset by 25 um in x and y and every bump's nearest neighbours, 35.4 um
+away on the diagonals, belong to the other net. A bump is placed only where its
+16 um pad lies wholly inside the die. For example, the south-west corner has
+VDD at (25, 25) and VSS at (50, 50), and no bump row fits at y = 375.
+
+.. list-table:: Bumps, from the floorplan's grid script and ``power_sources.toml``
+   :header-rows: 1
+
+   * - Net
+     - Bump centres (um)
+     - Bumps
+     - Feed points in sign-off
+   * - VDD
+     - x 25 to 775, y 25 to 325, every 50
+     - 112 (16 x 7)
+     - 1,680
+   * - VSS
+     - x 50 to 750, y 50 to 350, every 50
+     - 105 (15 x 7)
+     - 1,575
+
+The M9 straps are placed so that three straps of the bump's own net lie under
+each pad. Sign-off feeds every bump at 15 points, five along each of those
+straps at 4 um steps. ``flow/lib/power_sources.py`` copies those points into
+the top's sign-off configuration.
+
+Supply current
+~~~~~~~~~~~~~~
+
+Sign-off states the drop in percent and in mV (1.5986% is 11.2 mV), which
+puts the supply at 0.7 V, the ASAP7 typical corner. Currents below are power
+over 0.7 V.
+
+.. list-table:: Supply power and current at 0.7 V, typical corner, func mode
+   :header-rows: 1
+
+   * - Load
+     - Power (mW)
+     - Current (mA)
+     - Source
+   * - Full load
+     - 388.9
+     - 555.6
+     - top's sign-off run, power check (``test=workload``)
+   * - of which the eight partitions
+     - 386.8 (8 x 48.35)
+     - 552.6
+     - the same, each partition from its own sign-off's workload
+   * - of which the top's own cells
+     - 2.1
+     - 3.0
+     - the same
+   * - 1.25 times full load
+     - 486.1
+     - 694.5
+     - full load times 1.25
+   * - Full load, per VDD bump (mean)
+     - 
+     - 4.96
+     - full load over 112 bumps
+   * - Idle, standard cells only
+     - 1.731
+     - 2.47
+     - ``make idle-power`` on the final netlists
+
+At full load each partition counts with the power of its own workload run, in
+which every thread runs and DMA streams, and the top's cells with the activity
+of the cluster bench's workload run. At idle every thread is halted, the DMA
+engines and the host link are quiet, and each DPU's clock is stopped at its
+root gate while ``clk``, ``ring_clk`` and ``tck`` keep running. Of the
+1.731 mW at idle the top takes 1.439 mW and the eight partitions 0.292 mW.
+
+The figures have three known gaps. The SRAM macros' power is only what their
+views state, and it is 43.9 of each partition's 48.35 mW, so full load is an
+estimate. The idle run leaves the SRAM macros out entirely, so idle is a lower
+bound. Glitch power is left out of both, because the activity comes from
+simulations without cell delays.
+
+Static drop
+~~~~~~~~~~~
+
+The specification allows a static drop of 3% per rail at 1.25 times full load.
+The partition's supply pins sit on the top's grid, so the two levels' drops
+add, and the 3% is split 2.25% to the top and 0.75% to the partition. Static
+drop is linear in the current, and sign-off runs at full load, so each bar at
+sign-off is its share over 1.25.
+
+.. list-table:: Static drop, from both sign-off runs' ir check and ``make ir-sum``
+   :header-rows: 1
+
+   * - Level
+     - Share at 1.25 x full load
+     - Bar at full load
+     - Full load, VDD / VSS
+     - 1.25 x full load, VDD / VSS
+   * - Top
+     - 2.25%
+     - 1.8%
+     - 1.599% / 1.50%
+     - 1.998% / 1.875%
+   * - Partition
+     - 0.75%
+     - 0.6%
+     - 0.355% / 0.222%
+     - 0.444% / 0.278%
+   * - Sum
+     - 3%
+     - 2.4%
+     - 1.954% / 1.722%
+     - 2.442% / 2.153%
+
+The worst points are at (311.661, 284.397) in DPU 1 for VDD and at
+(120.717, 93.447) in DPU 4 for VSS. The sum adds each level's worst point, and
+those may lie in different places, so it is an upper bound. Sign-off takes the
+supply as ideal at the feed points, so the figures cover the block's grid from
+the bumps down to the cells and nothing above the bumps. The sign-off runs
+above judged the levels against the earlier bars of 1.6% at the top and 0.8%
+in the partition.
+
+Clocks
+------
+
+The block takes three clocks on the west edge and builds its own trees from
+those pins. In func, capture and bist the three clocks are asynchronous to one
+another. Inside, every crossing goes through a two-flop synchronizer or holds
+its data still under a synchronized handshake, so the chip may derive them
+from unrelated sources.
+
+.. list-table:: Clocks, from the top's SDC and the pin table
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - func, capture, bist
+     - shift
+   * - ``clk``
+     - west, M4, y 190.956
+     - 800 MHz (1.25 ns)
+     - 100 MHz (10 ns), in phase with ``ring_clk``
+   * - ``ring_clk``
+     - west, M4, y 302.508
+     - 100 MHz (10 ns), asynchronous to ``clk`` and ``tck``
+     - 100 MHz (10 ns), in phase with ``clk``
+   * - ``tck``
+     - west, M6, y 78.992
+     - 25 MHz (40 ns), asynchronous to ``clk`` and ``ring_clk``
+     - 25 MHz, not used
+
+In shift mode the tester drives ``clk`` and ``ring_clk`` as one clock, so the
+chip must bring them to the block's pins in phase. The scan chains cross
+between the two through lockup latches, which the shift constraints time as
+synchronous paths. The two must rise within 50 ps of each other at the pins,
+either way (*Swamphen-DPU plan*, "Shift clocks at the pins"). ``scan_en`` must
+change only while both clocks are low, because inside the block it switches the
+partitions' ``ring_clk`` pins to ``clk``'s net for shift.
+
+The constraints put 35 ps of setup and 8 ps of hold uncertainty on every
+clock. The port budgets below count from the clock's mean arrival at the
+block's port registers, so the chip needs the block's insertion delay to
+balance its own trees.
+
+.. list-table:: Clock arrival at the port registers, from the top's sign-off run (clocks check and report figures)
+   :header-rows: 1
+
+   * - Clock
+     - Mean arrival SS / TT / FF (ps)
+     - Largest offset of a port register from the mean, SS (ps)
+     - Limit on the offset (ps)
+   * - ``clk``
+     - 613 / 466 / 382
+     - 11.7 (21.4 in shift)
+     - 62.5 (500 in shift)
+   * - ``ring_clk``
+     - 562 / 437 / 365
+     - 1.7
+     - 500
+   * - ``tck``
+     - 126 / 91 / 72
+     - 3.7
+     - 2,000
+
+Resets
+------
+
+Every reset is active low and may be asserted asynchronously at the block's
+pins. Inside, each is released through two flip-flops on its own clock, and
+``rst_n`` and ``ring_rst_n`` then reach the partitions through one more
+register stage. The minimum lengths come from *Swamphen-DPU interface*, section
+"Clocks and resets".
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Assertion
+     - Release
+     - Minimum length
+   * - ``rst_n``
+     - ``clk``
+     - asynchronous
+     - synchronous to ``clk``
+     - 64 ``clk`` cycles (80 ns)
+   * - ``ring_rst_n``
+     - ``ring_clk``
+     - asynchronous
+     - synchronous to ``ring_clk``
+     - 8 ``ring_clk`` cycles (80 ns)
+   * - ``trst_n``
+     - ``tck``
+     - asynchronous (the TAP resets at once)
+     - synchronized to ``tck`` by two flip-flops
+     - 2 ``tck`` cycles (80 ns)
+
+The resets carry no port budget. The constraints bound each one from its pin
+to the first registers inside (1.25 ns for ``rst_n``, 10 ns for ``ring_rst_n``,
+40 ns for ``trst_n``) and cut its hold check.
+
+Three rules follow for the chip:
+
+* ``tms`` must stay high for three rising edges of ``tck`` after ``trst_n``
+  rises, because the release is synchronized. This is stricter than IEEE
+  1149.1.
+* A BIST run loses the memories' contents, so the block must see ``rst_n``
+  before functional use after a run.
+* In scan mode (``scan_mode`` high) the reset pins bypass the synchronizers,
+  and the tester must hold them still through capture.
+
+What a reset of one domain alone does at the other ports is tabled in the
+interface document. For chip integration the main point is the DRAM bank
+ports (see below).
+
+Port budgets
+------------
+
+Each budget counts from the mean arrival of the port's clock at the block's
+port registers (the table in Clocks). For example, a host input has 625 ps
+after the clock edge at the block's port registers, so if the host's launching
+register sees ``clk`` at the same time, the host's clock-to-output and its wire
+to the pin must fit in 625 ps. Every minimum
+delay is 0, so an input must not change before the clock edge at the port
+registers, and an output may change from that edge on.
+
+.. list-table:: Port budgets, from the top's SDC and ``signoff/dpu_cluster.limits.toml``
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - Clock
+     - Delay, max / min
+     - Modes
+   * - ``host_req_valid``, ``host_req_dpu``, ``host_req_op``,
+       ``host_req_addr``, ``host_req_data``, ``host_rsp_ready``
+     - in
+     - ``clk``
+     - 625 ps / 0
+     - every mode
+   * - ``host_req_ready``, ``host_rsp_valid``, ``host_rsp_data``,
+       ``host_rsp_dpu``, ``host_rsp_error``
+     - out
+     - ``clk``
+     - 625 ps / 0
+     - every mode
+   * - ``dramN_cmd_ready``, ``dramN_wr_ready``, ``dramN_rd_valid``,
+       ``dramN_rd_data``, ``dramN_rd_last``
+     - in
+     - ``clk``
+     - 500 ps / 0
+     - every mode
+   * - ``dramN_cmd_valid``, ``dramN_cmd_write``, ``dramN_cmd_addr``,
+       ``dramN_cmd_len``, ``dramN_wr_valid``, ``dramN_wr_data``,
+       ``dramN_wr_last``, ``dramN_rd_ready``
+     - out
+     - ``clk``
+     - 500 ps / 0
+     - every mode
+   * - ``ring_req_valid``, ``ring_req_write``, ``ring_req_dpu``,
+       ``ring_req_addr``, ``ring_req_data``, ``ring_rsp_ready``
+     - in
+     - ``ring_clk``
+     - 4.5 ns (45% of 10 ns) / 0
+     - every mode
+   * - ``ring_req_ready``, ``ring_rsp_valid``, ``ring_rsp_data``,
+       ``ring_rsp_status``
+     - out
+     - ``ring_clk``
+     - 4.5 ns / 0
+     - every mode
+   * - ``tms``, ``tdi``
+     - in
+     - ``tck``
+     - 10 ns / 0
+     - every mode
+   * - ``tdo``
+     - out
+     - ``tck``
+     - 10 ns / 0
+     - every mode
+   * - ``scan_in*``, ``scan_mode``, ``scan_en``
+     - in
+     - ``clk``
+     - 4 ns (40% of 10 ns) / 0
+     - shift
+   * - ``scan_out*``
+     - out
+     - ``clk``
+     - 4 ns / 0
+     - shift
+
+``tdo`` changes on the falling edge of ``tck``. Outside shift the scan inputs
+are only bounded by a 10 ns maximum delay and ``scan_out`` is not timed. The
+host, DRAM and ring budgets are the same absolute times in shift as in func.
+
+Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output drives
+4 fF, as the SDC sets them. The SDC sets no input transition, so the driver
+sets the slew at the inputs. Inside the block, sign-off holds every pin to
+320 ps of slew and 23.04 fF (electrical check).
+
+Host link
+---------
+
+The host link carries at most one 128-bit transfer every two cycles in each
+direction, 6.4 GB/s each way at 800 MHz. Each channel stage holds one transfer
+and takes the next only when it is empty, so its ready is a register of its
+own. No requirement sets the link's rate, and a second entry in every stage
+would double the channel's registers.
+
+At the pins this shows as follows. After every accepted request
+``host_req_ready`` is low for at least one cycle, and after every response
+taken ``host_rsp_valid`` is low for at least one cycle, even with
+``host_rsp_ready`` held high. The host side must therefore not count on
+back-to-back transfers. ``host_req_ready`` and ``host_rsp_valid`` are made from
+registers only, with no path from the block's inputs in the same cycle.
+``host_req_ready`` is also low during ``rst_n`` and while a BIST run holds the
+link off. Reads keep the full rate while a DPU answers within about seven
+cycles of taking the read.
+
+The rest of the host protocol (target mask, broadcast writes, refused reads
+and response order) is in *Swamphen-DPU interface*, section "Host link".
+
+DRAM bank ports
+---------------
+
+Each DRAM port ``dramN_*`` is DPU ``N``'s bank port, unchanged. It has three
+valid/ready channels on ``clk``: commands (``dramN_cmd_*``), write beats
+(``dramN_wr_*``) and read beats (``dramN_rd_*``). Data moves in 64-bit beats,
+at most one beat per cycle on each data channel (6.4 GB/s each way). A command
+names the DRAM address of its first beat and a length of 1 to 256 beats. The
+DPU sends at most one read command and one write command before their data is
+complete. Write beats follow their command in order, with ``dramN_wr_last``
+on the last beat, and read beats must come back in order, with
+``dramN_rd_last`` on the last. The DPU takes read beats at one per cycle,
+except while its working memory buffer is full after a bank conflict, when it
+lowers ``dramN_rd_ready``.
+
+While ``rst_n`` is asserted the block drops every command and beat in flight.
+Chip integration must make the bank side do the same, dropping the outstanding
+command and its beats and sending nothing further for it. Otherwise a bank
+that still owes beats of a read cut by the reset delivers them into a later
+transfer. Within four cycles of the assertion of ``rst_n`` at the pin,
+``dramN_cmd_valid``, ``dramN_wr_valid`` and ``dramN_rd_ready`` fall, and they
+stay low until the reset is released. A transfer that completes in those first
+cycles is dropped like any other in flight.
+
+Sign-off state and open items
+-----------------------------
+
+The partition signs off, with SIGNOFF PASS in every mode and corner (28
+checks). The top's whole sign-off ends in SIGNOFF OPEN. Of its checks 27 pass,
+DRC included, and only the mutants check is open, as a fault of the sign-off
+command. Two of the passes carry caveats that matter for the chip. The DRC deck
+ran on 617 of the die's 3,081 windows, and since the kit has no LVS deck, the
+LVS check traces metal and vias to the cells' pins without extracting devices.
+
+Open items, from ``signoff/pending`` and the README:
+
+* The top's mutants check cannot run. With no mutant on, the command's mutant
+  netlist reads the ring master's part-select as 0, so every run fails. With
+  the ring master simulated as written, the same draw catches 27 of 30 and 19
+  of 20.
+* Flat timing misses hold by 15 ps in shift at the fast corner, on D-pin paths
+  from ``clk`` to ``ring_clk`` registers inside the partitions' ring stops,
+  where the top's ``ring_clk`` arrives 34 ps after ``clk``. The scan enable
+  deselects those pins in shift, and the scan shift simulation passes.
+* The top's last global route leaves 513 tracks over the router's derated
+  capacity, in stripes under the grid's via stacks across the central
+  channel. The channel is 63.1% full at worst, and detailed routing ends with
+  no marker.
+* The top's static drop on VDD at full load, 1.599%, sits at the 1.6% bar that
+  its sign-off run applied.
