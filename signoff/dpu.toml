@@ -63,9 +63,11 @@ name = ["ring_in_*", "ring_out_*", "ring_rst_n"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 
+# A scan input changes no earlier than 40% of the period: the tester drives the cluster's scan inputs
+# there, and every hop between partitions leaves a lockup latch that opens at the falling edge.
 [[timing.port]]
 name = "scan_in*"
-input_pct = [0.0, 65.0]
+input_pct = [40.0, 65.0]
 
 [[timing.port]]
 name = "scan_out*"

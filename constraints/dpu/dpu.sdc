@@ -67,8 +67,10 @@ set_output_delay {*}$on_ring_clk -min 0 $ring_outputs
 # Scan chains (clk)
 # A chain leaves through the end lockup latch, which opens at the falling edge (50%). The sender then
 # gets 10% to its pin, the wire to the neighbour 5% and the neighbour 35% to its first SI pin, so
-# 65% in and 40% out.
+# 65% in and 40% out. No scan input changes before 40% of the period, where the tester drives the
+# cluster's scan inputs, since every other hop leaves a lockup latch at 50%. That earliest arrival
+# keeps the hold of the first SI pin clear of the skew budget between clk and ring_clk in shift.
 set_input_delay {*}$on_clk -max [expr {0.65 * $clk_period}] [get_ports scan_in*]
-set_input_delay {*}$on_clk -min 0 [get_ports scan_in*]
+set_input_delay {*}$on_clk -min [expr {0.40 * $clk_period}] [get_ports scan_in*]
 set_output_delay {*}$on_clk -max [expr {0.40 * $clk_period}] [get_ports scan_out*]
 set_output_delay {*}$on_clk -min 0 [get_ports scan_out*]
