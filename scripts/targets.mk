@@ -171,6 +171,18 @@ bad-flat-timing:
 	    --partition-spef "$(TARGETS_DPU_SPEF_SLOW)" "$(TARGETS_DPU_SPEF_FAST)" \
 	    --mode func=tests/cases/targets_flat_uncertainty.sdc --top-report tests/cases/targets_top_report.json)
 
+# The partition's parasitics without one loaded net: flat timing must fail on the driver with none
+bad-flat-parasitics:
+	@mkdir -p $(TARGETS_BAD)
+	tests/cases/spef_drop_net.py $(TARGETS_DPU_SPEF_SLOW) $(TARGETS_BAD)/dpu_slow_dropped.spef
+	tests/cases/spef_drop_net.py $(TARGETS_DPU_SPEF_FAST) $(TARGETS_BAD)/dpu_fast_dropped.spef
+	$(call target_must_fail,flat-parasitics,flat_parasitics/func/slow,python3 scripts/targets/flat_timing.py \
+	    --tool "$(TARGETS_STA)" --threads $(TARGETS_THREADS) --logs $(TARGETS_BAD)/flat-parasitics \
+	    --top-netlist $(TARGETS_DPU_CLUSTER_NETLIST) --partition-netlist $(TARGETS_DPU_NETLIST) \
+	    --top-spef "$(TARGETS_DPU_CLUSTER_SPEF_SLOW)" "$(TARGETS_DPU_CLUSTER_SPEF_FAST)" \
+	    --partition-spef $(TARGETS_BAD)/dpu_slow_dropped.spef $(TARGETS_BAD)/dpu_fast_dropped.spef \
+	    --mode func=constraints/dpu_cluster/func.sdc --top-report $(TARGETS_DPU_CLUSTER_REPORT))
+
 bad-idle-power:
 	$(call target_must_fail,idle-power,idle_power/cluster,python3 scripts/targets/idle_power.py \
 	    --idle tests/cases/targets_idle_instances.tsv --full-top tests/cases/targets_idle_full_top.tsv \
@@ -180,7 +192,8 @@ bad-ir-sum:
 	$(call target_must_fail,ir-sum,ir_drop/sum/VDD,python3 scripts/targets/ir_sum.py \
 	    --partition tests/cases/targets_ir_partition.json --top tests/cases/targets_ir_top_large.json)
 
-targets-bad-inputs: bad-slvt-share bad-hold-buffers bad-clock-tree bad-clock-slew bad-flat-timing bad-idle-power bad-ir-sum
+targets-bad-inputs: bad-slvt-share bad-hold-buffers bad-clock-tree bad-clock-slew bad-flat-timing bad-flat-parasitics \
+    bad-idle-power bad-ir-sum
 
 # Every target of a level, all of them under make -k
 targets-dpu: slvt-share-dpu hold-buffers-dpu clock-tree-dpu clock-slew-dpu
@@ -192,4 +205,4 @@ clock-tree-dpu clock-tree-dpu_cluster clock-slew-dpu clock-slew-dpu_cluster bad-
 .PHONY: slvt-share-dpu slvt-share-dpu_cluster slvt-share hold-buffers-dpu hold-buffers-dpu_cluster hold-buffers \
     clock-tree-dpu clock-tree-dpu_cluster clock-tree clock-slew-dpu clock-slew-dpu_cluster clock-slew \
     flat-timing idle-power ir-sum targets-dpu targets-dpu_cluster targets-bad-inputs bad-slvt-share \
-    bad-hold-buffers bad-clock-tree bad-clock-slew bad-flat-timing bad-idle-power bad-ir-sum
+    bad-hold-buffers bad-clock-tree bad-clock-slew bad-flat-timing bad-flat-parasitics bad-idle-power bad-ir-sum

@@ -53,8 +53,17 @@ def main():
                 found[match[1]] = float(match[4]) / 1000
             elif match := re.match(r"CROSSING (\w+) (\w+) (\w+) \d+ (\S+) (\S+) (\S+)$", line):
                 crossings[match[1]].append((float(match[4]) / 1000, match[2], match[3], match[5], match[6]))
+            elif match := re.match(r"PARASITICS (\d+) (\d+)$", line):
+                found["parasitics"] = (int(match[1]), int(match[2]))
+            elif line.startswith("UNANNOTATED "):
+                print(f"{label}: no parasitics on the timed driver {line.split()[1]}")
             elif line.startswith("note: "):
                 print(line)
+        parasitics = found.pop("parasitics", None)
+        if parasitics is not None:
+            unloaded, missing = parasitics
+            verdict.item(f"flat_parasitics/{label}", str(missing), "0", missing == 0)
+            print(f"{label}: {unloaded} outputs that drive nothing get an empty pi model")
         if status != 0 or len(found) != 2 or not any(line.startswith("DONE ") for line in lines):
             relay(verdict, f"flat_timing/{label}", "0", (status or 1, lines))
             continue

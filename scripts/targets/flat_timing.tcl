@@ -34,10 +34,55 @@ if {$partition_spef ne ""} {
 if {$top_spef eq "" || $partition_spef eq ""} {
     puts "note: $mode $corner: no parasitics for [expr {$top_spef eq "" ? "the top" : "the partition"}]"
 } else {
-    with_output_to_variable annotation {report_parasitic_annotation}
-    if {[regexp {Found (\d+) unannotated drivers} $annotation -> count] && $count > 0} {
-        puts "note: $mode $corner: $count drivers have no parasitics"
+    # Every driver needs parasitics. An output that drives nothing, such as the carry of an adder cell
+    # whose carry is unused, has no wire and no entry in the SPEF, so it gets an empty pi model. Any
+    # other driver without parasitics is reported, and the run fails on it.
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set annotation [sta::redirect_string_end]
+    if {![regexp {Found (\d+) unannotated drivers} $annotation -> count]} {
+        error "flat timing: no annotation report"
     }
+    set unloaded 0
+    set missing 0
+    set partial 0
+    set section ""
+    foreach line [split $annotation \n] {
+        if {[regexp {Found \d+ unannotated drivers} $line]} {
+            set section whole
+            continue
+        }
+        if {[regexp {Found (\d+) partially unannotated drivers} $line -> partial]} {
+            set section partial
+            continue
+        }
+        set name [string trim $line]
+        if {$name eq ""} continue
+        # A driver whose wire is annotated on one side of a partition's boundary only
+        if {$section eq "partial"} {
+            puts "UNANNOTATED $name"
+            incr missing
+            continue
+        }
+        set pin [get_pins $name]
+        set net [get_nets -quiet -of_objects $pin]
+        set loads {}
+        if {$net ne ""} {
+            set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+            lappend loads {*}[get_ports -quiet -of_objects $net]
+        }
+        if {[llength $loads] == 0} {
+            sta::set_pi_model $name 0 0 0
+            incr unloaded
+        } else {
+            puts "UNANNOTATED $name"
+            incr missing
+        }
+    }
+    if {$section ne "partial"} {
+        error "flat timing: the annotation report has no count of partly annotated drivers"
+    }
+    puts "PARASITICS $unloaded $missing"
 }
 
 # Constraints of the mode
