@@ -57,6 +57,61 @@ detailed_placement
 estimate_parasitics -placement
 clock_report $tree_report tree {clk ring_clk}
 
+# Shift clock of the partitions' ring_clk pins
+# In shift the tester drives clk and ring_clk as one clock, but two trees from two pins share no
+# wire, so OCV and their unlike stages put the pins up to 50 ps apart at one corner or the other.
+# Each partition's ring_clk pin is therefore fed through a mux beside its pins, which scan_en turns
+# to the net of the partition's clk pin. In shift the two pins then share that net, and ring_clk
+# follows clk by one mux delay at every corner; in every other mode the mux passes ring_clk.
+set db [ord::get_db]
+set mux_master [$db findMaster AO22x2_ASAP7_75t_L]
+set inverter_master [$db findMaster INVx1_ASAP7_75t_L]
+set shift_cells {}
+foreach partition [$block getInsts] {
+    if {![[$partition getMaster] isBlock]} continue
+    set name [string trim [regsub -all {[^A-Za-z0-9]+} [$partition getName] _] _]
+    set clk_net [[$partition findITerm clk] getNet]
+    set ring_iterm [$partition findITerm ring_clk]
+    set ring_net [$ring_iterm getNet]
+    set scan_en_net [[$partition findITerm scan_en] getNet]
+
+    set inverter [odb::dbInst_create $block $inverter_master ${name}_shift_select_inverter]
+    set select_n [odb::dbNet_create $block ${name}_shift_select_n]
+    [$inverter findITerm A] connect $scan_en_net
+    [$inverter findITerm Y] connect $select_n
+
+    set mux [odb::dbInst_create $block $mux_master ${name}_shift_clock_mux]
+    set shift_net [odb::dbNet_create $block ${name}_shift_ring_clk]
+    $shift_net setSigType CLOCK
+    [$mux findITerm A1] connect $clk_net
+    [$mux findITerm A2] connect $scan_en_net
+    [$mux findITerm B1] connect $ring_net
+    [$mux findITerm B2] connect $select_n
+    $ring_iterm disconnect
+    $ring_iterm connect $shift_net
+    [$mux findITerm Y] connect $shift_net
+
+    # Beside the ring_clk pin, in the row of the root gate
+    set pin [$ring_iterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax] - [$mux_master getWidth]) / 2}]
+    if {[$partition getOrient] eq "MX"} {
+        set y [expr {[[$partition getBBox] yMax] + 2 * $row}]
+        set inverter_y [expr {$y + $row}]
+    } else {
+        set y [expr {[[$partition getBBox] yMin] - 3 * $row}]
+        set inverter_y [expr {$y - $row}]
+    }
+    $mux setLocation $x $y
+    $mux setPlacementStatus PLACED
+    $inverter setLocation $x $inverter_y
+    $inverter setPlacementStatus PLACED
+    lappend shift_cells $mux
+}
+puts "clock: [llength $shift_cells] shift muxes at the partitions' ring_clk pins"
+detailed_placement
+clock_fix $shift_cells
+estimate_parasitics -placement
+
 # Port budgets follow the built tree, so every mode's constraints are read again
 set ::clock_tree_built 1
 cluster_reread_modes
@@ -77,6 +132,7 @@ estimate_parasitics -placement
 
 # Reports
 clock_report $tree_report repaired {clk ring_clk}
+clock_shift_pins $reports/clock_shift_pins.txt
 flow_scene_summary clock
 report_clock_skew > $reports/clock_skew.rpt
 report_checks -path_delay max -group_path_count 10 > $reports/clock_setup.rpt

@@ -29,6 +29,7 @@ read_spef $out/6_final.spef
 cluster_reread_modes
 file delete $reports/6_final.tree.txt
 clock_report $reports/6_final.tree.txt extracted {clk ring_clk}
+clock_shift_pins $reports/6_final.shift_pins.txt
 clock_slew_report $reports/6_final.clock_slew.txt
 flow_scene_summary 6_final
 report_design_area > $reports/6_final.area.rpt

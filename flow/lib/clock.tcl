@@ -190,3 +190,33 @@ proc clock_worst_slew {pins scene} {
     }
     list $worst $where
 }
+
+# Arrival of clk and ring_clk at each partition's pins in the shift scenes, and how far ring_clk
+# follows clk there: by the midpoints, and at worst for hold. Both pins hang on one net in shift, so
+# hold credits the variation up to that net, and the worst is ring_clk late against clk late.
+proc clock_shift_pins {file} {
+    set report [open $file w]
+    set block [ord::get_db_block]
+    foreach scene {shift_slow shift_fast} {
+        foreach partition [$block getInsts] {
+            if {![[$partition getMaster] isBlock]} continue
+            set arrivals {}
+            foreach pin {clk ring_clk} {
+                set name "[$partition getName]/$pin"
+                with_output_to_variable text {report_arrival -scene $scene -digits 3 [get_pins $name]}
+                if {![regexp {\(clk \^\) r (\S+):(\S+)} $text -> early late]} {
+                    close $report
+                    error "clock: no rising clk edge at $name in $scene"
+                }
+                lappend arrivals $early $late
+            }
+            lassign $arrivals clk_early clk_late ring_early ring_late
+            set line [format "%-11s %-16s clk %6.1f:%6.1f ring_clk %6.1f:%6.1f follows by %5.1f, at worst %5.1f" \
+                $scene [$partition getName] $clk_early $clk_late $ring_early $ring_late \
+                [expr {($ring_early + $ring_late - $clk_early - $clk_late) / 2}] [expr {$ring_late - $clk_late}]]
+            puts $report $line
+            puts $line
+        }
+    }
+    close $report
+}
