@@ -32,6 +32,93 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
 
+# Supply of the central channel
+# Each via stack from an M7 strap down to a rail takes the link's horizontal tracks of M2, M4 and M6
+# around the rail, and stacks on every rail under every strap left stripes of overflow across the
+# column logic. The channel's cells draw about 3 mA in all, some 70 uA a rail over the die's width,
+# and a rail of M1 and M2 has about 28 ohm/um, so a rail fed every 32.4 um drops about 0.3 mV between
+# two feeds. Over the partitions' spans each strap therefore feeds every third rail, staggered from
+# one strap to the next (strap k feeds the rails r with k + r a multiple of 3), so every rail is fed
+# from every third strap of its net and each strap's stacks take a third of the tracks. Over the west
+# strip, the column channels and the east margin every strap feeds every rail.
+set south_top 0
+set north_bottom [[$block getDieArea] yMax]
+set partition_spans {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "MX"} {
+        set south_top [expr {max($south_top, [$box yMax])}]
+    } else {
+        set north_bottom [expr {min($north_bottom, [$box yMin])}]
+    }
+    lappend partition_spans [list [$box xMin] [$box xMax]]
+}
+set core_bottom [[$block getCoreArea] yMin]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+# Each net's M7 straps, numbered from the west
+foreach net_name {VDD VSS} {
+    set centers {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach wire [$swire getWires] {
+            if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M7"} {
+                lappend centers [list [$wire xMin] [$wire xMax]]
+            }
+        }
+    }
+    dict set straps $net_name [lsort -unique -integer -index 0 $centers]
+}
+
+# A stack is its vias from M2 up and the metal patches that pdngen puts between them on M3 to M6,
+# where the top's grid has no straps of its own.
+set stack_layers {M2 M3 M4 M5 M6}
+set patch_layers {M3 M4 M5 M6}
+set removed 0
+set kept 0
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia]} {
+                set via [$wire getBlockVia]
+                if {$via eq "NULL"} {
+                    set via [$wire getTechVia]
+                }
+                if {[[$via getBottomLayer] getName] ni $stack_layers} continue
+            } elseif {[[$wire getTechLayer] getName] ni $patch_layers} {
+                continue
+            }
+            set y [$wire yCenter]
+            if {$y <= $south_top || $y >= $north_bottom} continue
+            set x [$wire xCenter]
+            set over_partition 0
+            foreach span $partition_spans {
+                if {$x > [lindex $span 0] && $x < [lindex $span 1]} {
+                    set over_partition 1
+                }
+            }
+            set keep 1
+            if {$over_partition} {
+                set index [lsearch -exact [lmap strap [dict get $straps $net_name] {
+                    expr {$x >= [lindex $strap 0] && $x <= [lindex $strap 1]}
+                }] 1]
+                if {$index < 0} {
+                    error "grid: a stack at x [expr {$x / 1000.0}] um lies on no M7 strap of $net_name"
+                }
+                set rail [expr {round(double($y - $core_bottom) / $row_height)}]
+                set keep [expr {($index + $rail) % 3 == 0}]
+            }
+            if {$keep} {
+                incr kept
+            } else {
+                odb::dbSBox_destroy $wire
+                incr removed
+            }
+        }
+    }
+}
+puts "grid: central channel keeps $kept stack shapes and takes out $removed"
+
 # Bumps
 # One bump per net every 50 um, VDD on odd and VSS on even multiples of 25 um. Sign-off feeds each
 # net at points along every M9 strap of that net that lies wholly under the bump's 16 um pad.

@@ -13,18 +13,22 @@ buffer_ports -inputs -outputs
 
 # Column logic padding
 # The channel is limited by its wires, not by its area: the column logic fills about a tenth of
-# it. Three free sites on each side of every movable cell of a column spread the logic, and so the
-# pins that compete with the through wires for M2, over about twice the width.
-set padded {}
+# it. Free sites on each side of every movable cell of a column spread the logic, and so the pins
+# that compete with the through wires for M2. Column 0 holds three stages of the BIST command
+# delay besides its order FIFO, both drawn to the partitions' middle pins, so its cells get eight
+# sites and the other columns' five. With three sites everywhere, 99 gcell edges there were one or
+# two tracks over capacity at global route, and with five, 62.
 foreach group [$block getGroups] {
     if {![string match channel_column* [$group getName]]} continue
+    set padded {}
     foreach inst [$group getInsts] {
         if {[$inst getPlacementStatus] ne "FIRM"} {
             lappend padded [$inst getName]
         }
     }
+    set sites [expr {[$group getName] eq "channel_column0" ? 8 : 5}]
+    set_placement_padding -instances [get_cells $padded] -left $sites -right $sites
 }
-set_placement_padding -instances [get_cells $padded] -left 3 -right 3
 
 # Port buffers
 # A port's buffer joins the group of the cells that it serves, so that the host link's buffers

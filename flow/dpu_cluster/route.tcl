@@ -13,6 +13,10 @@ set reports $out/reports
 file mkdir $reports
 
 # Global route
+# The router writes a congestion report only where a gcell is over its capacity, so an empty one
+# stands for none, and no report of an earlier run is left behind.
+set congestion_reports [list $reports/route_congestion.rpt $reports/route_congestion_repair.rpt]
+file delete {*}$congestion_reports
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_report_file $reports/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
@@ -31,6 +35,11 @@ repair_timing -hold -hold_margin $route_hold_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
+foreach report $congestion_reports {
+    if {![file exists $report]} {
+        close [open $report w]
+    }
+}
 check_placement
 estimate_parasitics -global_routing
 flow_scene_summary groute_repair
