@@ -7,7 +7,8 @@ the RTL was being written (rows S1 to S6), and a third time after the
 architecture changed during layout (rows C1 to C8: single-entry link stages,
 the woken thread's pick priority, the south row's hops in the die margins, the
 per-column reset register, the settled working memory rules and the TAP's
-update edge). Each finding below names the case that fails, its
+update edge). Rows F1 to F6 are findings on the first full pass of both
+levels through layout and sign-off. Each finding below names the case that fails, its
 severity, the fix now in the specification, and the test or run that covers
 it. Bench runs are named as ``bench/run`` (``dpu`` is the partition's bench,
 ``cluster`` the top's).
@@ -226,3 +227,61 @@ it. Bench runs are named as ``bench/run`` (``dpu`` is the partition's bench,
      - Both documents name the exception.
      - Not a test matter; the four-state reset check shows no unknown control
        output
+   * - F1
+     - In shift ``clk`` and ``ring_clk`` are one clock, but the top built
+       them as two trees from two pins. At the fast corner DPU 0's
+       ``ring_clk`` pin saw its edge 34 ps after ``clk``, and flat timing
+       missed hold by 15 ps from a ring stop's ``clk`` register into its
+       ``ring_clk`` register, while the partition signed off alone. No budget
+       bounded the skew at the partition's pins.
+     - medium
+     - In shift each partition's ``ring_clk`` pin takes ``clk``'s net through
+       a mux beside its pins, so ``ring_clk`` follows ``clk`` by one mux
+       delay at every corner. The plan states the budgets (0 to 40 ps at the
+       partition's pins, 50 ps at the cluster's), and both levels' shift
+       constraints carry them as hold uncertainty between the clocks.
+     - *dpu_cluster: shift clocks at the partitions' pins*; flat timing
+       (``make flat-timing``)
+   * - F2
+     - Flat timing ran with 85 drivers that had no parasitics, so their nets
+       could have been timed as ideal wires.
+     - medium
+     - The 85 are carry outputs of adder cells that drive nothing, with no
+       wire and so no entry in the SPEF; they get an empty pi model. Any other
+       driver without parasitics, or with parasitics on one side of a
+       partition's boundary only, now fails the run.
+     - ``make flat-timing``; ``make bad-flat-parasitics`` (one net dropped
+       from the partition's SPEF) fails as it must
+   * - F3
+     - The top's mutants check stopped before its first mutant, so the
+       cluster bench had never been judged by mutants.
+     - medium
+     - The ring master selects an answer's byte by a ``case``, proved equal to
+       the frozen module. The check passes, and its survivors got bench runs
+       or a written reason.
+     - *dpu_cluster: the ring master's byte select and the top's mutants
+       check*
+   * - F4
+     - The grid's via stacks from every M7 strap to the rails took the link's
+       horizontal tracks in the central channel: 513 tracks over the
+       router's derated capacity in stripes under the stacks.
+     - medium
+     - The channel's rails are fed only where a strap crosses the west strip,
+       a column channel or the east margin, since the channel's cells draw a
+       few microamperes a rail. Column 0's logic, which carries three BIST
+       command stages and its order FIFO, is spread further.
+     - *dpu_cluster: supply of the central channel*
+   * - F5
+     - The top's static drop on VDD read 1.599% against a bar of 1.6%.
+     - low
+     - The drop was split again from the measured drops (0.75% partition,
+       2.25% top at 1.25 times full load), and ``make ir-sum`` holds each
+       level 10% under its share.
+     - ``make ir-sum`` on both sign-off runs
+   * - F6
+     - The host link carries one 128-bit transfer every two cycles, a limit
+       that chip integration sees but that only the plan stated.
+     - low
+     - The README and the integration notes state the rate.
+     - Not a test matter: the statement in the README and the integration
+       notes

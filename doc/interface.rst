@@ -795,7 +795,8 @@ DPU ``d``:
 A collar's chain order is ``bist_status_in``, macro 0, ..., macro 11,
 ``bist_status_out``. The cluster chains the collars in ring order (DPU 0, 1,
 2, 3, 7, 6, 5, 4) and the sequencer maps positions to DPU numbers. A run takes
-about 2,700 cycles from start to done. The memories' contents are lost, so the
+2,827 ``clk`` cycles from the start toggle to done (the *Swamphen-DPU memory
+BIST* document counts them). The memories' contents are lost, so the
 cluster is reset with ``rst_n`` before functional use.
 
 Idle and wake
@@ -813,7 +814,8 @@ for 16 cycles with no host request, ring access or BIST run pending for it. It
 opens for a host request that names the DPU before the request reaches it, for
 a ring access from issue to answer, for BIST, and while ``rst_n`` is asserted.
 A stopped clock is invisible at the ports: the request is answered as for a
-running DPU, a few cycles later.
+running DPU, in the same number of cycles, because the gate opens while the
+request is still in the channel.
 
 Scan
 ----
@@ -823,7 +825,9 @@ synchronizers (the partitions see ``rst_n`` and ``ring_rst_n`` straight from
 the pins) and forces every root clock enable on. ``scan_en`` opens every clock
 gate through its test enable and selects the scan path. In shift mode ``clk``
 and ``ring_clk`` are one 100 MHz clock from the tester: they must rise together
-within 0.5 ns at the cluster pins. The chains cross between them through
+within 50 ps at the cluster pins. Inside the cluster, every partition's
+``ring_clk`` is taken from its ``clk`` in shift (*Swamphen-DPU plan*, "Shift
+clocks at the pins"). The chains cross between them through
 lockup latches, which are timed in shift mode. The TAP and the reset
 synchronizers are not scanned. ``tck`` is not used in shift.
 

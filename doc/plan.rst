@@ -242,21 +242,24 @@ bit would be lost at each hop.
 
    * - Part
      - ``clk`` cycles
+   * - Start detection and hold-off of the host link and ring
+     - 53
+   * - Clock gates open, fail bits cleared
+     - 9
    * - March C-, 10 operations on each of 256 words
      - 2,560
-   * - Command delay (west stage, four columns, collar)
+   * - Drain of the last compare
+     - 8
+   * - Status chain, 96 shifts at one every second cycle
+     - 191
+   * - Last bit into the status register, done
      - 6
-   * - Macro read and compare pipeline
-     - 3
-   * - Status chain, 96 shifts
-     - 96
-   * - Done into ``tck`` (two ``tck`` cycles)
-     - 64
-   * - Total
-     - about 2,730
+   * - Total, from the start toggle to done
+     - 2,827
 
-The requirement is 20,000 cycles, so a run finishes with a factor of seven in
-hand.
+The phases are counted from the sequencer's RTL in the *Swamphen-DPU memory
+BIST* document. The requirement is 20,000 cycles, so a run finishes with a
+factor of seven in hand.
 
 Resets
 ~~~~~~
@@ -315,6 +318,39 @@ and its path is bounded by a maximum delay of one period of the faster clock
 with the hold check removed. In shift, ``clk`` and ``ring_clk`` are one tester
 clock and are timed together, so the scan paths between them through lockup
 latches are checked for setup and hold.
+
+Shift clocks at the pins
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+In shift every path between the two clocks is timed, the functional ones into
+the ring stops' synchronizers and word registers included, so the skew between
+the two clock pins counts for hold. Two trees that start at two pins share no
+wire, and 5% OCV on each of about 230 ps of top tree at the fast corner is
+already 23 ps, before the trees' unlike stages drift apart between corners.
+Inside the partitions we therefore take ``ring_clk`` from ``clk``'s net in
+shift. Beside each partition's pins a mux, switched by ``scan_en``, feeds the
+``ring_clk`` pin from the net of the ``clk`` pin in shift and from the
+``ring_clk`` tree in every other mode. The two pins then share that net, and
+``ring_clk`` follows ``clk`` by one mux delay at every corner.
+
+.. list-table:: Shift-mode skew budgets
+   :header-rows: 1
+
+   * - Where
+     - Budget
+     - Held by
+   * - Partition pins, ``ring_clk`` after ``clk``
+     - 0 to 40 ps at every corner
+     - The partition's shift constraints add 40 ps to hold from ``clk`` into
+       ``ring_clk``; the top's muxes deliver it
+   * - Cluster pins, between ``clk`` and ``ring_clk``
+     - 50 ps either way
+     - The top's shift constraints add 50 ps to hold between the two clocks;
+       in shift the cluster's ``ring_clk`` pin clocks only the top's own ring
+       registers
+
+The top's flow reports the arrival at both partition pins in shift after the
+tree and after extraction, and flat timing of both levels checks the result.
 
 Scan
 ~~~~
@@ -445,6 +481,26 @@ enables are decoded in each column, so neither adds wires here. The top's
 global route must show the channel under 80% full with no overflow; the run
 records give the measured fill.
 
+Supply in the central channel
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's grid runs M7 straps of each net every 10.8 um across the whole die.
+A via stack from a strap down to an M1 and M2 rail takes the horizontal tracks
+of M2, M4 and M6 around that rail, and with a stack on every rail under every
+strap, each strap became a stripe of overflow where it crossed a column's bit
+slices and control logic. The channel's cells need little current. The top's
+own cells draw about 2 mW at full load, some 3 mA, or about 70 uA in each rail
+over the die's width. A rail of M1 and M2 has about 28 ohm/um, so a rail fed
+every 32.4 um drops about 0.3 mV between two feeds.
+
+Over the partitions' spans each strap therefore feeds only every third rail,
+and the choice moves by one rail from one strap to the next. Every rail is
+then fed from every third strap of its net, 32.4 um apart, and each strap's
+stacks take a third of the tracks that they took before. Over the west strip,
+the column channels and the east margin every strap feeds every rail. The
+partitions take their current from the M7 straps through their M6 pins, never
+through the channel's rails, so this leaves their supply as it was.
+
 Budgets
 -------
 
@@ -470,9 +526,11 @@ IR drop
 ~~~~~~~
 
 The requirement allows a static drop of 3% per rail at 1.25 times full load.
-The partition takes 1.0% and the top 2.0%, since their drops add. Sign-off
-runs the workload at full load, so its bars are 0.8% in the partition and 1.6%
-at the top. Macros count 2.5 mW for each fakeram_256x128 and 1.2 mW for each
+The partition takes 0.75% and the top 2.25%, since their drops add. The split
+follows the drops measured on the first routed layouts, 0.44% in the partition
+and 2.0% at the top at 1.25 times full load, where the first split of 1.0% and
+2.0% had left the top no margin. Sign-off runs the workload at full load, so
+its bars are 0.6% in the partition and 1.8% at the top. Macros count 2.5 mW for each fakeram_256x128 and 1.2 mW for each
 fakeregfile_128x64, which is 27.4 mW per DPU and 219 mW for the cluster.
 
 Other targets

@@ -51,6 +51,51 @@ Result
             note: nothing fails under the pending row dpu_cluster:mutants in signoff 1.6d: remove the row if
                   its fault is mended
 
-The pending row ``dpu_cluster:mutants`` and its stand-in are gone. The three
-survivors are followed up in the bench; the design review's table (F3) and the
-bench's pending list say what came of each.
+The pending row ``dpu_cluster:mutants`` and its stand-in are gone. Over the
+draw, 28 of 30 mutants and 19 of 20 in control logic are caught, and the check
+proves the others equivalent. The partition's own check, with its bench
+unchanged, catches 27 of 30 and 19 of 20 (survivors 7, 9, 27 and 102).
+
+Survivors
+---------
+
+A survivor gets a better bench run wherever the mutant changes what the
+interface document fixes. For none of the seven did we find such a change, so
+no run was added. The reasoning for each, from the RTL and from scratch probes
+on copies of the bench (no probe became a bench run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - What the mutant changes
+   * - 12 (top), DPU 3's root gate never closes
+     - Power only. A host read after 200 idle cycles, with the gate closed, is
+       answered in exactly as many cycles as one 3 cycles after a write, for
+       every DPU, because the gate opens a stage ahead of the request; a ring
+       read takes 250.15 ns either way. The bench sees only the ports.
+   * - 21 (top), reset value of one bit of ``f2_pc``
+     - Nothing: the bit travels beside a cleared valid, and every use is gated
+       by that valid until the next pick overwrites it.
+   * - 100 (top), ``csr_req_addr`` sampled in every idle cycle
+     - Nothing: every use of the address is gated by the request's valid, and
+       in the cycle the request is seen it holds the same sample.
+   * - 7 (partition), working memory gate always open
+     - Power only: the extra edges reload registers that are already quiet.
+   * - 9 (partition), ``fetch_replay`` loses its reset
+     - Nothing for a legal reset: after the first edge of the 64-cycle minimum
+       the pick and the host write are 0, and the next edge clears it.
+   * - 27 (partition), the ring stop's ``ack`` falls one ``clk`` cycle late
+     - Nothing at the ports: the ring side reads that fall about ten
+       ``ring_clk`` cycles later. Bench logs with and without the mutant are
+       equal, cycle counts included.
+   * - 102 (partition), ``dram_rd_ready`` high while no read beat is owed
+     - Visible at the DRAM port, but the interface lets ready change freely,
+       and a bank that keeps the protocol sends no beat then. A probe counted
+       16,926 such cycles in the ``dma`` run and 152 in ``workload`` with the
+       mutant, and none without it.
+
+Survivor 102 stays a weakness of the specification: were ``dram_rd_ready``
+required low while no read beat is owed, a check of that rule in the DPU bench
+would catch it. The reasoning for 21, 100 and 9 rests on a reading of the RTL,
+not on a proof.
