@@ -3,33 +3,33 @@ dpu,bench_dma_2kb_cycles,267
 dpu,bench_dma_store_cycles,267
 dpu,bench_ipc_permille,1000
 dpu,bench_replay_permille,60
-dpu,cell_area_um2,3328.42
+dpu,cell_area_um2,3328.95
 dpu,core_area_um2,32005.9
 dpu,die_area_um2,32783.4
 dpu,excepted_endpoints,708
 dpu,exceptions,16
-dpu,hold_slack_ns,0.015005
+dpu,hold_slack_ns,0.018499
 dpu,max_delays_ns,1.25
 dpu,period_ns,1.25
-dpu,power_mw,48.3501
-dpu,setup_slack_ns,0.064278
+dpu,power_mw,48.3525
+dpu,setup_slack_ns,0.120175
 dpu,synth_cells,19015
 dpu,timed_endpoints,35102
-dpu,wire_length_um,477661
+dpu,wire_length_um,480149
 dpu_cluster,bench_cycles,47860
 dpu_cluster,bench_full_load_cycles,3493
 dpu_cluster,bench_full_load_end_ns,49382
 dpu_cluster,bench_full_load_start_ns,45015
-dpu_cluster,cell_area_um2,2095.12
+dpu_cluster,cell_area_um2,2117.44
 dpu_cluster,core_area_um2,296321
 dpu_cluster,die_area_um2,298835
-dpu_cluster,excepted_endpoints,9000
+dpu_cluster,excepted_endpoints,7800
 dpu_cluster,exceptions,30
-dpu_cluster,hold_slack_ns,0.016751
+dpu_cluster,hold_slack_ns,0.016565
 dpu_cluster,max_delays_ns,51.25
 dpu_cluster,period_ns,1.25
-dpu_cluster,power_mw,388.907
+dpu_cluster,power_mw,389.002
 dpu_cluster,setup_slack_ns,0
-dpu_cluster,synth_cells,8902
-dpu_cluster,timed_endpoints,32164
-dpu_cluster,wire_length_um,385803
+dpu_cluster,synth_cells,8893
+dpu_cluster,timed_endpoints,32166
+dpu_cluster,wire_length_um,384550
