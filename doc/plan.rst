@@ -378,20 +378,32 @@ The DPU
    :header-rows: 1
 
    * - Item
-     - Area (um2)
+     - Planned (um2)
+     - Measured (um2)
    * - 10 fakeram_256x128, 16.72 by 84 um each
+     - 14,045
      - 14,045
    * - 2 fakeregfile_128x64, 8.36 by 33.6 um each
      - 562
-   * - Standard cells, 26,000 at about 0.13 um2 each
-     - 3,400
-   * - Total
+     - 562
+   * - Standard cells
+     - 3,400 (26,000 cells at about 0.13 um2)
+     - 2,635 at synthesis (19,015 cells); 3,329 placed with scan, trees and
+       repair (23,938 cells)
+   * - Total at synthesis
      - 18,000
+     - 17,242
    * - Core at 54%
      - 33,400
+     - 32,006 (178.794 x 179.01 um)
 
-This gives a core of about 182 um square, with the macros 81% of the placed
-area. The DPU's north edge faces its DRAM bank.
+The plan took the requirement's estimate of 26,000 cells. With ``THREADS`` at
+16, the top of its accepted range, the partition places 23,938 cells, 92% of
+that, and the cluster 207,362 (eight partitions and the top's 15,858), 93% of
+the requirement's 222,000. The core was sized at the freeze from the measured
+area, a near-square of about 179 um, with the macros 85% of the placed area.
+Nothing was added to reach the estimate. The DPU's north edge faces its DRAM
+bank.
 
 * North band, 84 um high (the macro height): the eight working memory banks as
   four facing pairs. The left macro of each pair is mirrored (MY) with its pins

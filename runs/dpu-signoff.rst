@@ -138,3 +138,41 @@ Runs 4 and 5 took the testbench as it stood in the working tree at the time,
 and run 6 the committed one.
 Run 5 read a GDS streamed again, without time stamps, from the same DEF as
 run 4.
+
+Run 7: make signoff
+-------------------
+
+Run 7 was the partition's part of ``make signoff`` in a clean clone of commit
+``26958f4``, with ``--record``, on the layout rebuilt with the shift skew
+budget and the scan inputs' earliest arrival
+(*dpu_cluster: shift clocks at the partitions' pins*)::
+
+    SIGNOFF PASS dpu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 6
+     - Run 7
+   * - Setup, slow corner, func
+     - +64.3 ps
+     - +120.2 ps (``u_regfile.rs2_value[1]`` to ``u_execute.ma_result[31]``)
+   * - Hold, fast corner
+     - +15.0 ps
+     - +18.5 ps
+   * - Placed cells, cell area
+     - 23,950, 3,328.4 um2
+     - 23,938, 3,328.9 um2
+   * - Static drop VDD / VSS (bar 0.8% in run 6, 0.6% in run 7)
+     - 0.36% / 0.22%
+     - 0.318% / 0.261%
+   * - Clock skew, port skew, slew at register pins
+     - 32 ps, 27.9 ps, 40.4 ps
+     - 34.6 ps, 27.7 ps, 41.0 ps
+   * - Mutants caught, all / control
+     - 27 of 30 / 19 of 20
+     - 27 of 30 / 19 of 20
+
+The binding path is no longer the scan input's crossing: ``scan_in`` now
+arrives at 40% of the period at the earliest, so its hold needs no buffers.

@@ -94,13 +94,13 @@ Before and after
      - 0 (3 tracks on 3 edges before the repair's last reroute)
    * - Worst fill of the channel by tracks
      - 63.1%
-     - see the route stage's ``route_channel.rpt`` in the final run
+     - 59.5% (x 115.2 um)
    * - Static drop VDD / VSS at full load
      - 1.599% / 1.500% against 1.6%
      - 1.599% / 1.500% against 1.8%, 11% under the bar
-   * - Setup in func at the flow's extraction
-     - +90.2 ps (sign-off)
-     - +43.6 ps (flow)
+   * - Setup in func, the top's sign-off
+     - +90.2 ps (seventh run)
+     - +48.5 ps (eighth run, ``make signoff``)
 
 The congestion picture is ``runs/dpu_cluster-congestion.png``: with no edge
 over its capacity it shows only the outline.
@@ -108,7 +108,8 @@ over its capacity it shows only the outline.
 Not checked
 -----------
 
-The drops were read by ``--only power,ir`` runs on each layout, not by a whole
-run; the whole run of the final layout gives the figure that counts. The drop
+The attempts' drops were read by ``--only power,ir`` runs on each layout; the
+whole run of the kept layout (the eighth, in ``make signoff``) gave the same
+1.599% and 1.500%. The drop
 of the rails between two feeds was estimated by hand above, and sign-off's
 worst points stayed at the partitions' pins, so it was never the binding one.

@@ -6,7 +6,62 @@ netlist under its instance, with the parasitics of both levels' sign-off runs
 (each partition's SPEF read once a copy with its instance path), and times
 every mode at the slow and the fast corner in a session of its own, under the
 top's constraints. It compares each figure with the top's own sign-off run,
-which times the partitions by their Liberty views. Both runs are those of
+which times the partitions by their Liberty views.
+
+Release 1.0
+-----------
+
+In ``make signoff`` from a clean clone of commit ``26958f4`` every check
+passed:
+
+.. list-table:: Worst slack, flat and in the top's run (ps)
+   :header-rows: 1
+
+   * - Mode
+     - Setup slow
+     - Setup fast
+     - Hold slow
+     - Hold fast
+   * - func, capture, bist
+     - +30 (top +49)
+     - +317 (+327)
+     - +49 (+49)
+     - +17 (+17)
+   * - shift
+     - 0 (0)
+     - 0 (0)
+     - +49 (+49)
+     - +17 (+17)
+
+Hold in shift at the fast corner went from -15 ps to +17 ps. In shift each
+partition's ``ring_clk`` pin now takes the net of its ``clk`` pin through a mux
+(*dpu_cluster: shift clocks at the partitions' pins*), and the partition's
+shift constraints carry the 40 ps budget for it. Flat hold now equals the top's
+own figure in every mode. Setup in func is 19 ps worse flat than by the views, on
+the top's own input path from ``host_req_dpu[3]`` into the west stage, which
+is also the top's worst path in its own run. The port's input delay is counted
+from the mean clock arrival over the registers, and flat timing counts the
+partitions' registers in that mean too; we did not look further into the
+difference.
+
+Every driver has parasitics. The 85 drivers that the first runs reported
+without them are carry outputs of adder cells that drive nothing, so they have
+no wire and no entry in either SPEF. The sessions give them an empty pi model,
+and any other driver without parasitics, or with parasitics on one side of a
+partition's boundary only, fails the run::
+
+    TARGET flat_parasitics/func/slow 0 0 PASS
+    func/slow: 85 outputs that drive nothing get an empty pi model
+
+``make bad-flat-parasitics`` drops one loaded net (the partition's ``clk``
+net) from the partition's SPEF, and the check fails as it must::
+
+    flat-parasitics: TARGET flat_parasitics/func/slow 32 0 FAIL
+
+First run
+---------
+
+The first run, on commit ``262d136``, used the runs of
 *dpu_cluster: sign-off* (seventh run) and *DPU: sign-off runs* (run 6).
 
 .. list-table:: Worst slack, flat and in the top's run (ps)
@@ -83,5 +138,4 @@ Not checked
 -----------
 
 The flat sessions take the top's constraints alone. The SRAM macros carry the
-partition's 10% derate on their typical view. The script notes 85 drivers with no
-parasitics in the flat sessions, which were not looked into.
+partition's 10% derate on their typical view.

@@ -1,5 +1,5 @@
 dpu_cluster: shift clocks at the partitions' pins
-================================================
+=================================================
 
 In shift the tester drives ``clk`` and ``ring_clk`` as one clock, and both
 levels time every path between them. The partition signed off alone, but flat
@@ -82,10 +82,10 @@ Before and after
      - +13.1 to +14.6 ps, one net and a mux
    * - Flat hold in shift at the fast corner
      - -15 ps
-     - see *dpu_cluster: flat timing*
-   * - Partition's sign-off, setup in func
-     - +64.3 ps
-     - see *DPU: sign-off runs*
+     - +17 ps (*dpu_cluster: flat timing*, ``make signoff``)
+   * - Partition's sign-off, setup / hold
+     - +64.3 ps / +15.0 ps (run 6)
+     - +120.2 ps / +18.5 ps (run 7, ``make signoff``)
 
 Not checked
 -----------

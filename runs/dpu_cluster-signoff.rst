@@ -124,3 +124,52 @@ the cells' and partitions' pins and extracted no device. The static drop on VDD
 passes with 0.0014 points to spare, so any growth in the partitions' power
 will fail it. The slack check times the partitions by their Liberty views,
 not flat; flat timing is *dpu_cluster: flat timing*.
+
+Eighth run: make signoff
+------------------------
+
+The eighth run was the top's part of ``make signoff`` in a clean clone of
+commit ``26958f4``, with ``--record``, after the partition's run 7 had passed
+on the same GDS and RTL. The layout has the ring master's ``case`` form, the
+shift muxes at the partitions' ``ring_clk`` pins and the staggered supply
+stacks of the central channel. It took 44 minutes at 8 jobs, 2,663 s of them
+in drc::
+
+    SIGNOFF PASS dpu_cluster: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Seventh run
+     - Eighth run
+   * - Setup, slow corner, func
+     - +90.2 ps
+     - +48.5 ps (``host_req_dpu[3]`` into the west stage)
+   * - Hold, fast corner
+     - +16.8 ps
+     - +16.6 ps
+   * - Top's placed cells, cell area
+     - 15,627, 2,095.1 um2
+     - 15,858, 2,117.4 um2
+   * - Static drop VDD / VSS (bar 1.6% in the seventh run, 1.8% in the eighth)
+     - 1.599% / 1.50%
+     - 1.599% / 1.500%
+   * - Mutants
+     - open, the command's fault
+     - 28 of 30, 19 of 20
+   * - Clock latency, skew, port skew at the slow corner
+     - 613 ps, 53.9 ps, 21.4 ps
+     - 577 ps, 60.7 ps, 10.9 ps
+   * - Power on the workload, typical
+     - 388.9 mW
+     - 389.0 mW
+   * - Wire, vias
+     - 385.8 mm, 201,639
+     - 384.5 mm, 190,807
+   * - Router and DRC markers
+     - 0 and 0
+     - 0 and 0
+
+The drop is set by the partitions' feed and stays where it was, now 11% under
+the top's new bar. The DRC deck ran on 617 of the die's 3,081 windows.

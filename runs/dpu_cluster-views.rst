@@ -17,9 +17,35 @@ and every session reads the copies. A file that a sign-off run read (the DEF,
 the GDS and the partition's views) must have the sha256 that the run's report
 gives, because the parasitics in the folder come from that run.
 
-The trial ran on a copy of both levels and their sign-off runs (built
-at commit ``262d136``, the partition's sign-off PASS and the top's OPEN) into
-``build/trial/handoff``. It ran from an export of that commit with the
+Release 1.0
+-----------
+
+The hand-off of release 1.0 ran in the clean clone of commit ``26958f4``
+right after its ``make signoff`` (both levels SIGNOFF PASS), in 43.8 s. Both
+manifests record the tree as changed in 7 tracked files, which are the files
+that ``make signoff`` itself rewrites: the scan chain descriptions and the
+recorded figures. Every mode's SDC matched the one that sign-off wrote (0
+differences), and the view check passed at every corner::
+
+    slow: worst setup slack in func, this session 47.0 ps, sign-off 48.5 ps  ok
+    slow: worst hold slack in func, this session 47.0 ps, sign-off 48.7 ps  ok
+    typ: worst setup slack in func, this session 230.8 ps, sign-off 231.8 ps  ok
+    typ: worst hold slack in func, this session 31.7 ps, sign-off 31.7 ps  ok
+    fast: worst setup slack in func, this session 327.4 ps, sign-off 327.4 ps  ok
+    fast: worst hold slack in func, this session 16.6 ps, sign-off 16.6 ps  ok
+    views: PASS (0 failures, tolerance 2.0 ps)
+
+The most optimistic arc was 0.6 ps, the hold of ``host_req_data[44]`` at the
+slow corner. The LEF's outline equals the DEF's die (786.078 x 380.16 um), its
+410 west-edge pin shapes are on M4 and M6, and the 696 north and 696 south
+DRAM pins are on M5.
+
+First trial
+-----------
+
+The sections below describe the first trial, on a copy of both levels and
+their sign-off runs built at commit ``262d136`` (the partition's sign-off PASS
+and the top's OPEN), into ``build/trial/handoff``. It ran from an export of that commit with the
 hand-off's files added, because the working tree's constraints had changed
 since the sign-off runs (see *Mode constraints*). It took 50.2 s from an
 empty folder on four threads, and both manifests record the tree as clean.
@@ -275,4 +301,3 @@ Not checked
   both come from the same final session.
 * The LEF check covers outline, pin sides, layers and the DRAM pins' places,
   not obstructions, pin sizes or antenna data.
-* Only the layouts of commit ``262d136`` were handed off, not the rebuilt ones.

@@ -213,3 +213,123 @@ sign-off command's markers. Area is the standard cells' area unless noted.
      - -
      - -
      - dpu_cluster: flat timing
+   * - dpu
+     - shift budget 40 ps, scan_in min 0 (trial)
+     - sign-off, FAIL (hold)
+     - +120.2
+     - 0
+     - -5.8 (shift, fast)
+     - 0
+     - -
+     - -
+     - dpu_cluster: shift clocks at the partitions' pins
+   * - dpu
+     - sign-off run 7, make signoff, recorded
+     - sign-off, PASS
+     - +120.2
+     - 0
+     - +18.5
+     - 0
+     - 0
+     - 3,329
+     - DPU: sign-off runs
+   * - dpu_cluster
+     - ring master case form, mutants only
+     - sign-off, mutants PASS
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - dpu_cluster: the ring master's byte select and the top's mutants check
+   * - dpu_cluster
+     - shift muxes, stacks out beside the partitions
+     - final
+     - +147.0
+     - 0
+     - +14.4
+     - 99
+     - -
+     - -
+     - dpu_cluster: shift clocks at the partitions' pins; dpu_cluster: supply of the central channel
+   * - dpu_cluster
+     - column padding 5
+     - final
+     - +54.5
+     - 0
+     - +15.2
+     - 62
+     - -
+     - -
+     - dpu_cluster: supply of the central channel
+   * - dpu_cluster
+     - column 0 padding 8, grid check FAIL
+     - final
+     - +113.0
+     - 0
+     - +18.0
+     - 21
+     - -
+     - -
+     - the same record
+   * - dpu_cluster
+     - patches out too, IR 11.6% / 50.4%
+     - final
+     - +99.3
+     - 0
+     - +18.0
+     - 1
+     - -
+     - -
+     - the same record
+   * - dpu_cluster
+     - every third strap
+     - final
+     - +91.9
+     - 0
+     - +17.3
+     - 283
+     - -
+     - -
+     - the same record
+   * - dpu_cluster
+     - every third strap, none at the clk pins, IR 1.75%
+     - final
+     - +61.0
+     - 0
+     - +18.9
+     - 24
+     - -
+     - -
+     - the same record
+   * - dpu_cluster
+     - staggered stacks
+     - final
+     - +43.6
+     - 0
+     - +17.0
+     - 0
+     - -
+     - -
+     - the same record
+   * - dpu_cluster
+     - whole sign-off, run 8, make signoff, recorded
+     - sign-off, PASS
+     - +48.5
+     - 0
+     - +16.6
+     - 0
+     - 0
+     - 2,117
+     - dpu_cluster: sign-off; Sign-off of both levels and release 1.0
+   * - dpu_cluster
+     - flat timing of both levels, make signoff
+     - final
+     - +30
+     - 0
+     - +17
+     - -
+     - -
+     - -
+     - dpu_cluster: flat timing
