@@ -342,7 +342,7 @@ from the interface and the RTL.
 Checks
 ------
 
-Both checks run on the final netlists of commit ``262d136``, with the
+Both checks run on the final netlists of commit ``26958f4``, with the
 partition's netlist in every DPU, through the TAP pins at 25 MHz.
 
 ``make bist-sim`` polls BIST_STATUS four bits at a time and counts ``clk``

@@ -11,7 +11,7 @@ on the die edge right next to its partition, every other port leaves on the
 west edge, and the supply comes in only through bumps spread over the whole
 block.
 
-Figures come from the final layout of commit ``262d136`` and the sign-off runs
+Figures come from the final layout of commit ``26958f4`` and the sign-off runs
 on it (sign-off 1.6d), unless a table names another run. The ports themselves
 are specified in *Swamphen-DPU interface* and the structure in *Swamphen-DPU
 plan*.
@@ -343,7 +343,7 @@ the top's sign-off configuration.
 Supply current
 ~~~~~~~~~~~~~~
 
-Sign-off states the drop in percent and in mV (1.5986% is 11.2 mV), which
+Sign-off states the drop in percent and in mV (1.5987% is 11.2 mV), which
 puts the supply at 0.7 V, the ASAP7 typical corner. Currents below are power
 over 0.7 V.
 
@@ -355,28 +355,28 @@ over 0.7 V.
      - Current (mA)
      - Source
    * - Full load
-     - 388.9
-     - 555.6
+     - 389.0
+     - 555.7
      - top's sign-off run, power check (``test=workload``)
    * - of which the eight partitions
      - 386.8 (8 x 48.35)
      - 552.6
      - the same, each partition from its own sign-off's workload
    * - of which the top's own cells
-     - 2.1
-     - 3.0
+     - 2.2
+     - 3.1
      - the same
    * - 1.25 times full load
-     - 486.1
-     - 694.5
+     - 486.3
+     - 694.6
      - full load times 1.25
    * - Full load, per VDD bump (mean)
      - 
      - 4.96
      - full load over 112 bumps
    * - Idle, standard cells only
-     - 1.731
-     - 2.47
+     - 1.768
+     - 2.53
      - ``make idle-power`` on the final netlists
 
 At full load each partition counts with the power of its own workload run, in
@@ -384,7 +384,7 @@ which every thread runs and DMA streams, and the top's cells with the activity
 of the cluster bench's workload run. At idle every thread is halted, the DMA
 engines and the host link are quiet, and each DPU's clock is stopped at its
 root gate while ``clk``, ``ring_clk`` and ``tck`` keep running. Of the
-1.731 mW at idle the top takes 1.439 mW and the eight partitions 0.292 mW.
+1.768 mW at idle the top takes 1.493 mW and the eight partitions 0.275 mW.
 
 The figures have three known gaps. The SRAM macros' power is only what their
 views state, and it is 43.9 of each partition's 48.35 mW, so full load is an
@@ -417,21 +417,20 @@ sign-off is its share over 1.25.
    * - Partition
      - 0.75%
      - 0.6%
-     - 0.355% / 0.222%
-     - 0.444% / 0.278%
+     - 0.318% / 0.261%
+     - 0.397% / 0.326%
    * - Sum
      - 3%
      - 2.4%
-     - 1.954% / 1.722%
-     - 2.442% / 2.153%
+     - 1.917% / 1.761%
+     - 2.396% / 2.202%
 
 The worst points are at (311.661, 284.397) in DPU 1 for VDD and at
 (120.717, 93.447) in DPU 4 for VSS. The sum adds each level's worst point, and
 those may lie in different places, so it is an upper bound. Sign-off takes the
 supply as ideal at the feed points, so the figures cover the block's grid from
-the bumps down to the cells and nothing above the bumps. The sign-off runs
-above judged the levels against the earlier bars of 1.6% at the top and 0.8%
-in the partition.
+the bumps down to the cells and nothing above the bumps. Each level stays more
+than 10% under its bar.
 
 Clocks
 ------
@@ -681,26 +680,12 @@ cycles is dropped like any other in flight.
 Sign-off state and open items
 -----------------------------
 
-The partition signs off, with SIGNOFF PASS in every mode and corner (28
-checks). The top's whole sign-off ends in SIGNOFF OPEN. Of its checks 27 pass,
-DRC included, and only the mutants check is open, as a fault of the sign-off
-command. Two of the passes carry caveats that matter for the chip. The DRC deck
-ran on 617 of the die's 3,081 windows, and since the kit has no LVS deck, the
-LVS check traces metal and vias to the cells' pins without extracting devices.
-
-Open items, from ``signoff/pending`` and the README:
-
-* The top's mutants check cannot run. With no mutant on, the command's mutant
-  netlist reads the ring master's part-select as 0, so every run fails. With
-  the ring master simulated as written, the same draw catches 27 of 30 and 19
-  of 20.
-* Flat timing misses hold by 15 ps in shift at the fast corner, on D-pin paths
-  from ``clk`` to ``ring_clk`` registers inside the partitions' ring stops,
-  where the top's ``ring_clk`` arrives 34 ps after ``clk``. The scan enable
-  deselects those pins in shift, and the scan shift simulation passes.
-* The top's last global route leaves 513 tracks over the router's derated
-  capacity, in stripes under the grid's via stacks across the central
-  channel. The channel is 63.1% full at worst, and detailed routing ends with
-  no marker.
-* The top's static drop on VDD at full load, 1.599%, sits at the 1.6% bar that
-  its sign-off run applied.
+Both levels are signed off. ``make signoff`` from a clean clone of commit
+``26958f4`` gave SIGNOFF PASS for the partition (28 checks) and for the top (29
+checks, DRC and the partitions' own runs included), in every mode and corner,
+and every own script passed, flat timing of both levels among them. The pending
+list is empty. Two of the passes carry caveats that matter for the chip. The
+DRC deck runs on a sample of the die's windows (617 of 3,081 at the top), and
+since the kit has no LVS deck, the LVS check traces metal and vias to the
+cells' pins without extracting devices. Power and drop rest on the SRAM
+macros' typical-only views and are estimates.

@@ -413,7 +413,7 @@ names.
    * - ``partition``
      - For a partition line, the partition's chain and its length
 
-The files in ``doc/scan/`` come from the final layouts of commit ``262d136``.
+The files in ``doc/scan/`` come from the final layouts of commit ``26958f4``, written by ``make signoff``.
 The tables below are taken from them.
 
 Chains of the partition

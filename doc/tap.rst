@@ -96,7 +96,7 @@ check. The netlists are ``TAP_DPU_NETLIST`` and ``TAP_CLUSTER_NETLIST``, which
 default to the netlists of the other simulation checks, and the log is
 ``sim.log`` under ``TAP_BUILD``.
 
-.. list-table:: ``make tap-sim`` on the final netlists of commit ``262d136``
+.. list-table:: ``make tap-sim`` on the final netlists of commit ``26958f4``
    :header-rows: 1
 
    * - Step
