@@ -62,8 +62,7 @@ Placement
 
     scan: 3399 flops swapped for SDFHx1
     scan: 3399 flops in 16 chains of 212 to 213, 22 lockup latches
-    [INFO RSZ-0027] Inserted 245 BUFx3_ASAP7_75t_SL input buffers.
-    [INFO RSZ-0028] Inserted 264 BUFx3_ASAP7_75t_SL output buffers.
+    (245 input and 264 output port buffers inserted, BUFx3_ASAP7_75t_SL)
     3_place: setup WNS 98.5 ps TNS 0.0 ps (slow), hold WNS 15.9 ps TNS 0.0 ps (fast)
 
 Timing is the ``func`` mode's constraints at the slow corner (SS, 0.63 V,

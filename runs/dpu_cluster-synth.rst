@@ -84,9 +84,9 @@ other modules of the top changed in between. The estimate's worst path now runs
 from the west strip's reset register through an unbuffered net to the BIST
 sequencer, and placement buffers and meets it. Since the constraints cut the
 ``rst_n`` pin's path through the scan bypass in func mode, synthesis warns 16
-times that a change of ``scan_mode`` may pulse a partition's reset::
-
-    Warning: [SV-265] rtl/dpu_cluster.sv:369: a change of scan_mode reaches a clock, set or reset of the pin g_dpu[0].u_dpu/rst_n in dpu_cluster by two ways that act against each other; simulators and cells may see a pulse
+times that a change of ``scan_mode`` may pulse a partition's reset: the
+warning names ``rtl/dpu_cluster.sv`` line 369, where ``scan_mode`` reaches the
+``rst_n`` pin of each partition by two ways that act against each other.
 
 ``scan_mode`` is held for the whole test, so only entering or leaving test mode
 could see such a pulse, and the cluster is reset before functional use.

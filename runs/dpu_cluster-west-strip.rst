@@ -41,7 +41,7 @@ Fix
   the partitions' ``rst_n`` pins, with the reason above written beside the
   command. Capture and shift mode still time them. With the cut, synthesis
   reports the bypass as a place where a change of ``scan_mode`` may pulse a
-  partition's reset (SV-265, 16 times). ``scan_mode`` is held for the whole
+  partition's reset (16 times). ``scan_mode`` is held for the whole
   test, so only entering or leaving test mode could see such a pulse.
 
 Results
