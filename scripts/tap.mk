@@ -9,7 +9,7 @@ TAP_BUILD ?= $(CHECKS_BUILD)/tap_sim
 tap-sim: $(CHECKS_CELLS)
 	$(CHECKS_ENV) scripts/tap_sim/run.sh $(TAP_BUILD) $(TAP_DPU_NETLIST) $(TAP_CLUSTER_NETLIST)
 
-# Bit 28 of IDCODE captures 0, so every IDCODE read gives 32'h0d8c0001
+# Bit 28 of the TAP's data register held at 0, so every IDCODE read gives 32'h0d8c0001
 .PHONY: tap-sim-bad
 tap-sim-bad: $(CHECKS_CELLS)
 	@mkdir -p $(CHECKS_BAD)

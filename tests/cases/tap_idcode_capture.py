@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-# Writes a copy of the cluster netlist in which one bit of IDCODE captures 0, for the tap-sim bad input.
+# Writes a copy of the cluster netlist in which one bit of the TAP's data register is held at 0, for the
+# tap-sim bad input.
 # Usage: tap_idcode_capture.py IN OUT [BIT]
 import re
 import sys
@@ -44,45 +45,20 @@ def main():
     if sorted(flops)[:32] != list(range(32)):
         stop("flops of u_tap.dr_shift[31:0] not found")
 
-    # Gates within two levels of a flop's D pin, with the nets on their inputs
-    def gates(net, depth):
-        name = driver.get(net)
-        if name is None or depth == 0 or cells[name][0].startswith(("DFF", "SDF")):
-            return []
-        found = [name]
-        for pin, below in cells[name][1].items():
-            if pin not in OUTPUTS:
-                found += gates(below, depth - 1)
-        return found
-
-    def inputs(names):
-        return {net for name in names for pin, net in cells[name][1].items() if pin not in OUTPUTS}
-
-    cones = {k: gates(cells[flops[k]][1]["D"], 2) for k in range(1, 32)}
-    ones = [inputs(cones[k]) for k in cones if IDCODE >> k & 1]
-    zeros = [inputs(cones[k]) for k in cones if not IDCODE >> k & 1]
-    capture = set.intersection(*ones) - set.union(*zeros)
-    if len(capture) != 1:
-        stop(f"no single net loads IDCODE's ones in the capture logic (found {len(capture)})")
-    net = capture.pop()
-
-    # Tie that input low in the gate of the chosen bit
-    for name in cones[bit]:
-        cell, pins, match = cells[name]
-        tied = [pin for pin, value in pins.items() if value == net and pin not in OUTPUTS]
-        if tied:
-            body = match.group(0)
-            for pin in tied:
-                body = body.replace(f".{pin}({net})", f".{pin}(1'b0)")
-            text = text[: match.start()] + body + text[match.end():]
-            break
-    else:
-        stop(f"net {net} not found in the logic of bit {bit}")
+    # The chosen bit's flop takes a constant 0 at its D pin, so it captures 0 and passes 0 on when
+    # shifting. For bit 28, the highest 1 of IDCODE, the read differs from IDCODE in that bit alone.
+    cell, pins, match = cells[flops[bit]]
+    body = match.group(0)
+    net = pins["D"]
+    body = re.sub(r"\.D\(\s*" + re.escape(net) + r"\s*\)", ".D(1'b0)", body, count=1)
+    if body == match.group(0):
+        stop(f"the D pin of {flops[bit]} was not found")
+    text = text[: match.start()] + body + text[match.end():]
 
     with open(target, "w") as output:
         output.write(text)
-    print(f"tap_idcode_capture: {cell} {name} pin {', '.join(tied)} ({net}) tied low, IDCODE bit {bit} "
-          f"captures 0", file=sys.stderr)
+    print(f"tap_idcode_capture: D pin of {flops[bit]} ({cell}) tied low, so data register bit {bit} holds 0",
+          file=sys.stderr)
 
 
 main()
