@@ -125,11 +125,12 @@ default to the netlists of the other simulation checks, and the log is
    * - ``rst_n`` after the runs
      - all 100 bits 0
 
-All 47 checks pass in 4.4 s. ``make tap-sim-bad`` damages a copy of the top's
-netlist so that bit 28 of IDCODE captures 0, by tying low the input of bit 28's
-capture gate that carries Capture-DR with IDCODE selected. The run must then
-fail with ``FAIL IDCODE after trst_n: read 32'h0d8c0001``. It does, with the
-four IDCODE checks failing and the other 43 passing.
+All 47 checks pass in about 4 s. ``make tap-sim-bad`` damages a copy of the
+top's netlist by tying low the D pin of the data register's bit 28, so that the
+bit captures 0 and passes 0 on. The run must then fail with ``FAIL IDCODE after
+trst_n: read 32'h0d8c0001``. On the layouts of ``26958f4`` it does, with 14 of
+the 47 checks failing: the IDCODE reads, and the register length checks, whose
+marker no longer passes bit 28.
 
 The check does not cover a ``trst_n`` during a run or a start cut by
 ``trst_n``, which the cluster testbench covers on the RTL, and it never uses
