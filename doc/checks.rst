@@ -253,6 +253,15 @@ What the check leaves out:
 * The macro models are behavioural, so nothing about the macros' timing is
   simulated.
 
+TAP
+---
+
+``make tap-sim`` drives the cluster's final netlist through its TAP pins alone
+and checks IDCODE, BYPASS, BIST_START and BIST_STATUS against the instruction
+table. Its steps and results are in *Swamphen-DPU TAP instructions*, and
+``make tap-sim-bad`` runs it once on a copy whose data register holds bit 28
+at 0, where it must fail.
+
 Bad inputs
 ----------
 

@@ -233,6 +233,13 @@ top's SDC leaves to the partition or names by the partition's pins:
   ``scan_in`` pins, which are no endpoints once the partitions are flat. The
   script cuts the paths through those pins instead.
 
+Every driver must carry parasitics. An output that drives nothing, such as
+the carry of an adder cell whose carry is unused, has no wire and no entry in
+either SPEF, and gets an empty pi model (85 such outputs in the cluster). Any
+other driver without parasitics, or with parasitics on one side of a
+partition's boundary only, is printed, and ``flat_parasitics`` fails for that
+mode and corner.
+
 Each session prints the worst setup and hold slack over every path, and the
 ten worst paths that pass through a partition's pins, which covers paths from
 the top into a partition, out of it and from one partition to another.
@@ -282,6 +289,11 @@ the item that the input spoils.
        setup uncertainty on ``clk``, and ``targets_top_report.json``
      - ``flat_setup/func/slow`` and ``/fast`` fail by about 1 ns, and the
        comparison with the report's figures shows the same loss
+   * - ``flat_timing.tcl``, parasitics
+     - the partition's SPEF without one loaded net (its ``clk`` net), written
+       by ``spef_drop_net.py``
+     - ``flat_parasitics/func/slow 32 0 FAIL``: the top's drivers of the
+       eight partitions' ``clk`` nets and their loads
    * - ``idle_power.py``
      - ``targets_idle_instances.tsv``, an idle run whose DPU clock buffers
        still switch, against ``targets_idle_full_top.tsv`` and
@@ -290,5 +302,5 @@ the item that the input spoils.
    * - ``ir_sum.py``
      - ``targets_ir_top_large.json``, a top with 2.1% of drop on VDD at full
        load, and ``targets_ir_partition.json``
-     - ``ir_drop/dpu_cluster/VDD 2.625 2 FAIL`` and
+     - ``ir_drop/dpu_cluster/VDD 2.625 2.25 FAIL`` and
        ``ir_drop/sum/VDD 3.150 3 FAIL``
