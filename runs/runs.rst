@@ -333,3 +333,23 @@ sign-off command's markers. Area is the standard cells' area unless noted.
      - -
      - -
      - dpu_cluster: flat timing
+   * - dpu
+     - release run, signoff --release
+     - sign-off, PASS
+     - +120.2
+     - 0
+     - +18.5
+     - 0
+     - 0
+     - 3,329
+     - Sign-off of both levels and release 1.0
+   * - dpu_cluster
+     - release run, signoff --release
+     - sign-off, PASS
+     - +48.5
+     - 0
+     - +16.6
+     - 0
+     - 0
+     - 2,117
+     - Sign-off of both levels and release 1.0

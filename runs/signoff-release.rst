@@ -83,8 +83,14 @@ and the check of the top's views passed (*dpu_cluster: hand-off views*).
 
 .. code-block:: text
 
-    RELEASE_DPU
-    RELEASE_CLUSTER
+    SIGNOFF PASS dpu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dpu_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The partition's release run took 12 min 18 s and the top's 45 min 25 s
+(drc 2,715 s). Both held their figures to the ones that ``make signoff`` had
+recorded (``record``, 19 of 19 items each), and the top's ``levels`` check
+found the partition's own whole run passed on the same GDS and RTL. Release
+1.0 is commit ``26958f4``, tagged ``release-1.0`` in the repository.
 
 Not checked
 -----------
