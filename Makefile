@@ -31,14 +31,12 @@ early-dpu_cluster: $(DPU_CLUSTER_SYNTH)/dpu_cluster.v
 -include scripts/scan_chains.mk
 -include scripts/handoff.mk
 
-# Sign-off of both levels from a clean checkout: each level's flow to GDS and views, its whole run
-# of the sign-off command with the figures recorded, then every own script. The partition goes
-# first, because the top reads its views and GDS. The sign-off command exits 0 on SIGNOFF OPEN, so
-# a level passes only on the verdict SIGNOFF PASS. Every step runs, and the target fails at the end
-# if any step failed.
+# Sign-off of release 1.0 and ECO 1 from a clean checkout: each level's flow to GDS and views, its
+# whole run of the sign-off command with the figures recorded, then every own script on both
+# releases' layouts (scripts/signoff.sh). A level passes only on the verdict SIGNOFF PASS.
 SIGNOFF_JOBS := 8
 SIGNOFF_RUN := build/signoff-run
-SIGNOFF_LEVELS := dpu dpu_cluster
+SIGNOFF_LEVELS := dpu dpu_cluster dpu_eco1 dpu_cluster_eco1
 SIGNOFF_SCRIPTS := scan-shift-dpu scan-shift-dpu_cluster reset-xcheck-dpu reset-xcheck-dpu_cluster bist-sim tap-sim \
     scan-chains flat-timing slvt-share hold-buffers idle-power ir-sum clock-tree clock-slew
 
@@ -46,27 +44,20 @@ SIGNOFF_SCRIPTS := scan-shift-dpu scan-shift-dpu_cluster reset-xcheck-dpu reset-
 signoff:
 	@mkdir -p $(SIGNOFF_RUN)
 	@git rev-parse HEAD > $(SIGNOFF_RUN)/commit; git status --porcelain > $(SIGNOFF_RUN)/changes
-	@status=0; \
-	for level in $(SIGNOFF_LEVELS); do \
-	    $(MAKE) final-$$level > $(SIGNOFF_RUN)/final-$$level.log 2>&1 \
-	        && echo "signoff: final-$$level done" \
-	        || { status=1; echo "signoff: final-$$level FAIL ($(SIGNOFF_RUN)/final-$$level.log)"; }; \
-	    $(MAKE) signoff-level-$$level || status=1; \
-	done; \
-	for script in $(SIGNOFF_SCRIPTS); do \
-	    $(MAKE) $$script > $(SIGNOFF_RUN)/$$script.log 2>&1 \
-	        && echo "signoff: $$script PASS" \
-	        || { status=1; echo "signoff: $$script FAIL ($(SIGNOFF_RUN)/$$script.log)"; }; \
-	done; \
-	exit $$status
+	@SIGNOFF_RUN=$(SIGNOFF_RUN) SIGNOFF_SCRIPTS="$(SIGNOFF_SCRIPTS)" scripts/signoff.sh
 
 signoff-level-dpu: signoff/dpu.toml
 signoff-level-dpu_cluster: signoff/dpu_cluster.toml
+signoff-level-dpu_eco1: signoff/dpu_eco1.toml
+signoff-level-dpu_cluster_eco1: signoff/dpu_cluster_eco1.toml
 $(addprefix signoff-level-,$(SIGNOFF_LEVELS)):
 	@mkdir -p $(SIGNOFF_RUN)
 	@signoff run signoff/$(@:signoff-level-%=%).toml -j $(SIGNOFF_JOBS) --record > $(SIGNOFF_RUN)/$@.log 2>&1; \
 	    verdict=$$(tail -1 $(SIGNOFF_RUN)/$@.log); echo "signoff: $$verdict"; \
 	    case "$$verdict" in "SIGNOFF PASS"*) ;; *) exit 1 ;; esac
+
+# ECO 1 on the 1.0 databases
+include eco/eco1.mk
 
 # Every landing: the test command of the README
 .PHONY: ci

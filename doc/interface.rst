@@ -704,20 +704,22 @@ All registers are 32 bits. Bits for threads ``THREADS`` and above read 0.
      - Bit 0 idle, bit 1 DMA busy, bit 2 host interface busy
    * - ``0x08``
      - CYCLES
-     - RO
-     - ``clk`` cycles since reset in which a thread was running
+     - RO, W clears
+     - ``clk`` cycles since reset or the last clear in which a thread was
+       running. A write clears all four counters (release 1.1)
    * - ``0x09``
      - RETIRED
      - RO
-     - Instructions retired since reset (replayed ones not counted)
+     - Instructions retired since reset or the last clear (replayed ones not
+       counted)
    * - ``0x0a``
      - REPLAYS
      - RO
-     - Working memory and fetch replays since reset
+     - Working memory and fetch replays since reset or the last clear
    * - ``0x0b``
      - DMA_WORDS
      - RO
-     - 16-byte words moved by DMA since reset
+     - 16-byte words moved by DMA since reset or the last clear
    * - ``0x10`` + ``t``
      - PC
      - RW
@@ -733,6 +735,26 @@ Every other address is UNMAPPED. A write to a read-only register is ignored
 with status OK. Counters wrap. A ring access and a thread's own progress on the
 same thread: a START or PC write is ordered by the handshake's arrival in
 ``clk``; a STOP takes effect at the thread's next pick.
+
+Counter clear
+~~~~~~~~~~~~~
+
+A write to CYCLES clears CYCLES, RETIRED, REPLAYS and DMA_WORDS together,
+whatever its data, and is answered with status OK. The counters are cleared at
+the ``clk`` edge that ends the cycle in which the write reaches the DPU's
+``clk`` logic, and an event in that cycle is lost: it is not counted before or
+after the clear. While ``clk`` and ``ring_clk`` keep one phase, every access
+reaches the ``clk`` logic the same number of ``clk`` cycles after its last flit
+enters the stop, so a read that reaches it ``N`` cycles after the clear returns
+the events of the ``N - 1`` cycles in between. For example, with a thread
+running throughout and ``ring_clk`` at an eighth of ``clk``, a read of CYCLES
+whose last flit enters ``k`` ``ring_clk`` cycles after the clear's last flit
+returns ``8k - 1``. Writes to RETIRED, REPLAYS and DMA_WORDS are ignored, as are
+writes to the other read-only registers. A clear that meets a reset of the
+``clk`` logic is answered RESET like any other access.
+
+Release 1.0 ignores a write to CYCLES like one to any read-only register; the
+clear is the only change in release 1.1 (*Swamphen-DPU ECO 1*).
 
 Memory BIST
 -----------

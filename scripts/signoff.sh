@@ -1,0 +1,62 @@
+#!/usr/bin/env bash
+# make signoff: release 1.0 and ECO 1 from their sources to sign-off. Whole sign-off runs go one at
+# a time, and the next level's flow runs beside them. Every step runs; the exit status is 1 if any
+# step failed, and a level passes only on the verdict SIGNOFF PASS.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+run=${SIGNOFF_RUN:-build/signoff-run}
+scripts=${SIGNOFF_SCRIPTS:?}
+failed=$run/failed
+mkdir -p "$run"
+rm -f "$failed"
+
+step() {
+    local name=$1
+    shift
+    local started=$SECONDS
+    if "$@" > "$run/$name.log" 2>&1; then
+        echo "signoff: $name done ($((SECONDS - started)) s)"
+    else
+        echo "$name" >> "$failed"
+        echo "signoff: $name FAIL ($run/$name.log)"
+    fi
+}
+
+level() {
+    make "signoff-level-$1" || echo "signoff-level-$1" >> "$failed"
+}
+
+scripts_on() {
+    local prefix=$1
+    for script in $scripts; do
+        [ "$script" = scan-chains ] && [ -n "$prefix" ] && continue
+        step "$prefix$script" make "$prefix$script"
+    done
+}
+
+# Partition 1.0, then its ECO, whose stage starts from the routed 1.0 database
+step final-dpu make final-dpu
+step final-dpu_eco1 make final-dpu_eco1
+
+# The top's flow beside the partition's two sign-off runs
+( step final-dpu_cluster make final-dpu_cluster; step final-dpu_cluster_eco1 make final-dpu_cluster_eco1 ) &
+top_flow=$!
+level dpu
+level dpu_eco1
+wait $top_flow
+
+# The top of 1.0, then 1.0's scripts beside the top's ECO sign-off
+level dpu_cluster
+scripts_on "" &
+release_scripts=$!
+level dpu_cluster_eco1
+scripts_on eco1-
+wait $release_scripts
+step eco1-scan-chains make eco1-scan-chains
+
+if [ -s "$failed" ]; then
+    echo "signoff: $(wc -l < "$failed") steps failed: $(tr '\n' ' ' < "$failed")"
+    exit 1
+fi
+echo "signoff: every step passed"
