@@ -285,3 +285,26 @@ it. Bench runs are named as ``bench/run`` (``dpu`` is the partition's bench,
      - The README and the integration notes state the rate.
      - Not a test matter: the statement in the README and the integration
        notes
+   * - F7
+     - Flat setup in ``func`` at the slow corner read +29.7 ps from
+       ``host_req_dpu[3]`` into the west input stage, where the top's own
+       sign-off run reads +48.5 ps on the same path.
+     - low
+     - The sign-off figure is the right one. The flat session counts the
+       partitions' 26,880 registers into the mean clock arrival from which the
+       port budgets start, so the input delay starts at a register in DPU 0,
+       18.8 ps later. Every ``clk`` port moves alike, which makes flat timing
+       pessimistic on input setup and output hold and optimistic by up to
+       18.8 ps on output setup and 7.3 ps on input hold, where the top's run
+       times those ports correctly. The flat script is to take the mean over
+       the top's registers only; a trial session of that gave +48.5 ps slow and
+       +327.4 ps fast, equal to the top's run. The change is not yet in the
+       script, and the DRAM ports still differ by up to 12.4 ps after it.
+     - *dpu_cluster: flat setup on the host input ports*
+   * - F8
+     - The 1.0 release runs were made on a tree that ``make signoff`` had
+       changed (recorded figures, scan descriptions and power sources).
+     - low
+     - Release 1.1 commits the figures of its ``make signoff`` first and runs
+       ``signoff run --release`` from a fresh clone of that commit.
+     - *Sign-off of release 1.1*
