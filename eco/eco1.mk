@@ -100,22 +100,35 @@ $(ECO1_CLUSTER_SYNTH)/dpu_cluster.v: $(ECO1_CLUSTER_SYNTH)/inputs.sha256
 	    > $(ECO1_CLUSTER_SYNTH)/synth.log 2>&1; \
 	    status=$$?; grep -E '$(SYNTH_LOG_LINES)' $(ECO1_CLUSTER_SYNTH)/synth.log; exit $$status
 
+# The top's layout is 1.0's. Its DEF gets a first comment line that names the release: the sign-off
+# command refuses a [frozen] start that is byte for byte the final file, and with the line it
+# compares the two and must find every kept item unchanged.
+ECO1_CLUSTER_LAYOUT := $(addprefix $(ECO1_CLUSTER)/6_final.,def odb v spef)
+
+$(ECO1_CLUSTER)/6_final.def: $(DPU_CLUSTER_BUILD)/6_final.def
+	@mkdir -p $(@D)
+	{ echo "# dpu_cluster release 1.1: the 1.0 layout, unchanged, with the ECO 1 partition in its eight places"; cat $<; } > $@
+
+$(filter-out %.def,$(ECO1_CLUSTER_LAYOUT)): $(ECO1_CLUSTER)/6_final.%: $(DPU_CLUSTER_BUILD)/6_final.%
+	@mkdir -p $(@D)
+	cp $< $@
+
 # GDS of the top: its 1.0 DEF streamed with the patched partition's abstract and GDS
 ECO1_CLUSTER_LEFS := $(filter-out $(DPU_CLUSTER_VIEWS)/dpu.lef,$(DPU_CLUSTER_LEFS)) $(ECO1_DPU)/dpu.lef
 ECO1_CLUSTER_CELL_GDS := $(filter-out build/dpu/6_final.gds,$(DPU_CLUSTER_CELL_GDS)) $(ECO1_DPU)/6_final.gds
 
-$(ECO1_CLUSTER)/6_final.gds: $(DPU_CLUSTER_BUILD)/6_final.def $(ECO1_DPU)/dpu.lef $(ECO1_DPU)/6_final.gds flow/lib/stream.py \
+$(ECO1_CLUSTER)/6_final.gds: $(ECO1_CLUSTER)/6_final.def $(ECO1_DPU)/dpu.lef $(ECO1_DPU)/6_final.gds flow/lib/stream.py \
     flow/lib/block_places.py
 	@mkdir -p $(@D)
-	klayout -zz -rd def_file=$(DPU_CLUSTER_BUILD)/6_final.def -rd gds_file=$@ -rd top=dpu_cluster \
+	klayout -zz -rd def_file=$(ECO1_CLUSTER)/6_final.def -rd gds_file=$@ -rd top=dpu_cluster \
 	    -rd tech=$(DPU_CLUSTER_KIT)/KLayout/asap7.lyt -rd lefs="$(ECO1_CLUSTER_LEFS)" -rd cells="$(ECO1_CLUSTER_CELL_GDS)" \
 	    -rd allow_empty='fake.*' -r flow/lib/stream.py > $(ECO1_CLUSTER)/gds.log 2>&1 && \
-	klayout -zz -rd def_file=$(DPU_CLUSTER_BUILD)/6_final.def -rd gds_file=$@ -rd top=dpu_cluster -rd blocks=dpu \
+	klayout -zz -rd def_file=$(ECO1_CLUSTER)/6_final.def -rd gds_file=$@ -rd top=dpu_cluster -rd blocks=dpu \
 	    -r flow/lib/block_places.py >> $(ECO1_CLUSTER)/gds.log 2>&1; \
 	    status=$$?; grep -E '^(stream|block_places):' $(ECO1_CLUSTER)/gds.log; exit $$status
 
 .PHONY: final-dpu_cluster_eco1
-final-dpu_cluster_eco1: $(ECO1_CLUSTER)/6_final.gds $(ECO1_CLUSTER_SYNTH)/dpu_cluster.v
+final-dpu_cluster_eco1: $(ECO1_CLUSTER_LAYOUT) $(ECO1_CLUSTER)/6_final.gds $(ECO1_CLUSTER_SYNTH)/dpu_cluster.v
 
 # The own scripts on the ECO's layouts: the patched partition under the 1.0 top, with the ECO's sign-off
 # results, each script writing into folders of its own
@@ -145,3 +158,29 @@ ECO1_SCRIPTS := $(addprefix eco1-,$(filter-out scan-chains,$(SIGNOFF_SCRIPTS)))
 .PHONY: $(ECO1_SCRIPTS)
 $(ECO1_SCRIPTS): eco1-%:
 	$(MAKE) $* $(ECO1_SCRIPT_VARS)
+
+# The committed descriptions and configurations are the generator's output
+.PHONY: eco1-configs-check
+eco1-configs-check:
+	python3 eco/eco1_config.py
+	git diff --exit-code -- $(ECO1_CONFIGS) && echo "eco1-configs-check: the committed files are the generator's"
+
+# Hand-off of release 1.1 beside 1.0's: the patched partition, and the top's 1.0 layout with it. The
+# hand-off reads each level's sign-off results under the level's own name, so a folder of links
+# names the ECO runs so.
+ECO1_HANDOFF := build/handoff-1.1
+ECO1_HANDOFF_SIGNOFF := $(ECO1)/signoff-levels
+
+.PHONY: handoff-eco1
+handoff-eco1:
+	@mkdir -p $(ECO1_HANDOFF_SIGNOFF)
+	ln -sfn ../../signoff/dpu_eco1 $(ECO1_HANDOFF_SIGNOFF)/dpu
+	ln -sfn ../../signoff/dpu_cluster_eco1 $(ECO1_HANDOFF_SIGNOFF)/dpu_cluster
+	$(MAKE) handoff HANDOFF_DIR=$(ECO1_HANDOFF) HANDOFF_DPU=$(ECO1_DPU) HANDOFF_CLUSTER=$(ECO1_CLUSTER) \
+	    HANDOFF_SIGNOFF=$(ECO1_HANDOFF_SIGNOFF) HANDOFF_STAGE_dpu="ECO 1 stage (eco/eco1_dpu.tcl) on the 1.0 layout" \
+	    HANDOFF_STAGE_dpu_cluster="final stage (flow/dpu_cluster/finish.tcl), the 1.0 layout" \
+	    HANDOFF_VIEWS_SCRIPT=eco/eco1_views.tcl HANDOFF_NOTE="release 1.1: ECO 1 on the 1.0 databases"
+
+ifeq ($(HANDOFF_DIR),build/handoff)
+handoff: handoff-eco1
+endif

@@ -30,11 +30,18 @@ function_checks() {
 
 step lock signoff lock
 
-# Bench and mutants of both levels run beside the layout flow
+# Bench and mutants of both levels run beside the layout flow, on 1.0's RTL and on the copies that
+# carry ECO 1's patches
+step eco1-sources make eco1-sources eco1-configs-check
 function_checks dpu &
 dpu_function=$!
 function_checks dpu_cluster &
 cluster_function=$!
+function_checks dpu_eco1 &
+dpu_eco1_function=$!
+signoff run signoff/dpu_cluster_eco1.toml --only design,bench --out build/signoff/ci-dpu_cluster_eco1 \
+    > build/ci/function-dpu_cluster_eco1.out 2>&1 &
+cluster_eco1_function=$!
 
 step flow-dpu make place-dpu
 step check-floorplan-dpu make check-floorplan-dpu
@@ -53,6 +60,8 @@ wait_function() {
 }
 step function-dpu wait_function $dpu_function dpu
 step function-dpu_cluster wait_function $cluster_function dpu_cluster
+step function-dpu_eco1 wait_function $dpu_eco1_function dpu_eco1
+step function-dpu_cluster_eco1 wait_function $cluster_eco1_function dpu_cluster_eco1
 
 echo "ci: $passed passed, $failed failed"
 echo "$passed passed, $failed failed"

@@ -9,6 +9,10 @@ HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_LEVELS := dpu dpu_cluster
 HANDOFF_LAYOUT_dpu = $(HANDOFF_DPU)
 HANDOFF_LAYOUT_dpu_cluster = $(HANDOFF_CLUSTER)
+# The stages that made each level's layout and the partition's views, for the manifests
+HANDOFF_STAGE_dpu ?= final stage (flow/dpu/finish.tcl)
+HANDOFF_STAGE_dpu_cluster ?= final stage (flow/dpu_cluster/finish.tcl)
+HANDOFF_VIEWS_SCRIPT ?= flow/dpu/views.tcl
 
 # One layout session at a time, on four threads
 $(HANDOFF_DIR)/%: THREADS := 4
@@ -43,11 +47,11 @@ endef
 
 # Copies: layout, netlist and sign-off's parasitics of both levels, and the partition's views
 $(foreach level,$(HANDOFF_LEVELS), \
-    $(foreach kind,odb def v,$(eval $(call handoff_file,$(level),$(level).$(kind),$(HANDOFF_LAYOUT_$(level))/6_final.$(kind),final stage (flow/$(level)/finish.tcl)))) \
+    $(foreach kind,odb def v,$(eval $(call handoff_file,$(level),$(level).$(kind),$(HANDOFF_LAYOUT_$(level))/6_final.$(kind),$(HANDOFF_STAGE_$(level))))) \
     $(eval $(call handoff_file,$(level),$(level).gds,$(HANDOFF_LAYOUT_$(level))/6_final.gds,GDS merge (flow/lib/stream.py))) \
     $(foreach corner,SS TT FF,$(eval $(call handoff_file,$(level),$(level)_$(corner).spef,$(HANDOFF_SIGNOFF)/$(level)/parasitics/$(corner).spef,sign-off extraction at $(corner)))))
-$(eval $(call handoff_file,dpu,dpu.lef,$(HANDOFF_DPU)/dpu.lef,abstract session (flow/dpu/views.tcl VIEW=lef)))
-$(foreach view,$(HANDOFF_VIEWS),$(eval $(call handoff_file,dpu,dpu_$(view).lib,$(HANDOFF_DPU)/dpu_$(view).lib,timing view session (flow/dpu/views.tcl VIEW=$(view)))))
+$(eval $(call handoff_file,dpu,dpu.lef,$(HANDOFF_DPU)/dpu.lef,abstract session ($(HANDOFF_VIEWS_SCRIPT) VIEW=lef)))
+$(foreach view,$(HANDOFF_VIEWS),$(eval $(call handoff_file,dpu,dpu_$(view).lib,$(HANDOFF_DPU)/dpu_$(view).lib,timing view session ($(HANDOFF_VIEWS_SCRIPT) VIEW=$(view)))))
 
 $(foreach level,$(HANDOFF_LEVELS),$(foreach name,$(HANDOFF_FILES_$(level)),$(eval $(call handoff_copy,$(level),$(name),$(HANDOFF_SOURCE_$(level)_$(name))))))
 
