@@ -20,6 +20,10 @@ run on the final netlists, for example::
     make checks-sim CHECKS_DPU_NETLIST=build/dpu/6_final.v \
         CHECKS_CLUSTER_NETLIST=build/dpu_cluster/6_final.v SCAN_TOP_SEGMENT=required
 
+The same targets with the prefix ``eco1-`` (``make eco1-scan-shift-dpu``) run
+on release 1.1, ECO 1's patched partition under the top's 1.0 layout, and write
+into ``build/checks-eco1`` (*Swamphen-DPU ECO 1*).
+
 .. list-table::
    :header-rows: 1
 

@@ -80,6 +80,35 @@ partition's LEF, timing views and GDS, and its GDS is streamed again from the
 again from the patched copies, as the reference for equivalence, and the
 layout's netlist is proved equal to it.
 
+Verification
+------------
+
+The bench patch keeps every 1.0 run. One check of the ``ring`` run wrote
+CYCLES among the read-only registers and expected the write to be ignored; it
+now expects the clear. Two runs are new:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+   * - ``clear``
+     - Each counter with an event in the clearing cycle, read exactly. Event
+       streams with a period of 1, 2 and 4 cycles (threads spinning, host
+       writes that replay every fetch, DMA words spaced by the DRAM model) are
+       shifted one ``clk`` cycle at a time, so that at one phase an event falls
+       in the clearing cycle and is lost. Back-to-back clears, writes to
+       ``0x09`` to ``0x0b`` between a clear and its read, and a sustained
+       workload with every counter moving.
+   * - ``clear_reset``
+     - A clear as the first access after ``ring_rst_n`` and after ``rst_n``,
+       and each reset asserted in every cycle across a clear.
+
+On the 1.0 RTL both new runs fail (60 and 9 errors), and the ten others pass.
+Memory replays, as against fetch replays, are held to bounds in the workload
+only, not checked at the clearing cycle. An event "not counted before" the
+clear cannot be seen at the ports, since the clear zeroes what was counted.
+
 Sign-off
 --------
 

@@ -105,7 +105,10 @@ every layer up to M9, so chip-level signals should be routed around it.
 Views
 ~~~~~
 
-``make handoff`` builds the views below. The scan chains are described under
+``make handoff`` builds the views below for release 1.0 in ``build/handoff/``
+and for release 1.1 in ``build/handoff-1.1/``. Release 1.1 differs only inside
+the partition (*Swamphen-DPU ECO 1*): its pins, outline, ports and timing arcs'
+pins are those of 1.0, and the top's layout is 1.0's. The scan chains are described under
 ``doc/scan/``, and the test procedures are in *Swamphen-DPU scan test*,
 *Swamphen-DPU memory BIST* and *Swamphen-DPU TAP instructions*.
 

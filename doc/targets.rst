@@ -25,6 +25,9 @@ Running the scripts
 
 The scripts are make targets in ``scripts/targets.mk``. Each keeps its lines in
 ``build/targets/NAME.txt`` and its logs in ``build/targets/NAME/``.
+The same targets with the prefix ``eco1-`` measure release 1.1, the ECO 1
+partition under the top's 1.0 layout with the ECO's sign-off results, and keep
+their lines in ``build/targets-eco1/``.
 
 .. list-table::
    :header-rows: 1

@@ -148,11 +148,12 @@ ECO1_SCRIPT_VARS := CHECKS_BUILD=build/checks-eco1 CHECKS_DPU_NETLIST=$(ECO1_DPU
     SCAN_CHAINS_BUILD=build/scan_chains-eco1 SCAN_CHAINS_OUT=build/scan_chains-eco1/scan \
     SCAN_CHAINS_DPU_DEF=$(ECO1_DPU)/6_final.def SCAN_CHAINS_DPU_LEF=$(ECO1_DPU)/dpu.lef
 
-# The patch adds no flop, so the chains traced from the ECO's layouts must be 1.0's, as committed
+# The patch adds no flop, so the chains traced from the ECO's layouts must be 1.0's, as committed.
+# The files' comment lines name their sources and differ.
 .PHONY: eco1-scan-chains
 eco1-scan-chains:
 	$(MAKE) scan-chains $(ECO1_SCRIPT_VARS)
-	diff -r doc/scan build/scan_chains-eco1/scan && echo "eco1-scan-chains: the chains are those of release 1.0"
+	diff -r -I '^#' doc/scan build/scan_chains-eco1/scan && echo "eco1-scan-chains: the chains are those of release 1.0"
 
 ECO1_SCRIPTS := $(addprefix eco1-,$(filter-out scan-chains,$(SIGNOFF_SCRIPTS)))
 .PHONY: $(ECO1_SCRIPTS)

@@ -353,3 +353,23 @@ sign-off command's markers. Area is the standard cells' area unless noted.
      - 0
      - 2,117
      - Sign-off of both levels and release 1.0
+   * - dpu
+     - ECO 1 stage on the 1.0 database (working build)
+     - ECO, routed
+     - +107.9
+     - 0
+     - +18.5
+     - -
+     - 0
+     - 3,341
+     - dpu: ECO 1 on the routed 1.0 partition
+   * - dpu_cluster
+     - flat timing, host inputs against the top's run
+     - trial sessions
+     - +29.7 / +48.5
+     - -
+     - -
+     - -
+     - -
+     - -
+     - dpu_cluster: flat setup on the host input ports
