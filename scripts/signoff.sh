@@ -46,13 +46,14 @@ level dpu
 level dpu_eco1
 wait $top_flow
 
-# The top of 1.0, then 1.0's scripts beside the top's ECO sign-off
-level dpu_cluster
-scripts_on "" &
-release_scripts=$!
+# The top of 1.1, then of 1.0, each release's scripts beside the next run. The ECO's chains are held
+# against 1.0's descriptions once 1.0's scripts have written them.
 level dpu_cluster_eco1
-scripts_on eco1-
-wait $release_scripts
+scripts_on eco1- &
+eco_scripts=$!
+level dpu_cluster
+wait $eco_scripts
+scripts_on ""
 step eco1-scan-chains make eco1-scan-chains
 
 if [ -s "$failed" ]; then
