@@ -74,7 +74,7 @@ $(ECO1_DPU)/dpu_%.lib: $(ECO1_DPU)/views.sha256
 	VIEW=$* $(PNR_RUN) $(PNR_LOG) $(ECO1_DPU)/views_$*.log eco/eco1_views.tcl > /dev/null
 
 .PHONY: final-dpu_eco1
-final-dpu_eco1: $(ECO1_DPU)/6_final.gds $(ECO1_DPU_VIEWS)
+final-dpu_eco1: $(ECO1_DPU)/6_final.gds $(ECO1_DPU_VIEWS) $(ECO1_SYNTH)/dpu.v
 
 # Design descriptions and sign-off configurations of the ECO, written from the 1.0 ones
 ECO1_CONFIGS := designs/dpu_eco1.json designs/dpu_cluster_eco1.json signoff/dpu_eco1.toml signoff/dpu_cluster_eco1.toml
