@@ -76,7 +76,10 @@ net's fanout of 128 met the slew and capacitance limits from an INVx3.
 
 The top is not changed. Its 1.0 database is signed off again with the patched
 partition's LEF, timing views and GDS, and its GDS is streamed again from the
-1.0 DEF with the patched partition's GDS. The top's own logic is synthesized
+1.0 DEF with the patched partition's GDS. The 1.1 DEF is 1.0's with one comment
+line in front that names the release: the sign-off command refuses a
+``[frozen]`` start that is byte for byte the final file, and with the line it
+compares the two and finds no change in any kept item. The top's own logic is synthesized
 again from the patched copies, as the reference for equivalence, and the
 layout's netlist is proved equal to it.
 
