@@ -139,9 +139,10 @@ drop and rule checks at 1.0's bars.
 Results
 -------
 
-The figures come from the ECO stage and the sign-off run of the partition on
-the 1.0 database rebuilt at commit ``44801ac``. The sign-off figures of both
-releases are in ``runs/signoff.csv``.
+The figures come from ``make signoff`` in a clean clone of commit ``5b8055e``
+(*Sign-off of release 1.1*), which rebuilt the 1.0 layouts byte for byte and
+made the ECO on them. The sign-off figures of both releases are in
+``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -179,6 +180,18 @@ releases are in ``runs/signoff.csv``.
    * - DRC violations
      - 0
      - 0
+   * - Top: cells added, removed, moved, resized; nets rerouted
+     - -
+     - 0, 0, 0, 0; 0
+   * - Top setup (func) and hold slack (sign-off)
+     - +48.5 ps, +16.6 ps
+     - +48.5 ps, +16.6 ps
+   * - Top static drop (sign-off, full load)
+     - 1.599%
+     - 1.599%
+   * - Mutants caught, all and control (partition; top)
+     - 27/30, 19/20; 28/30, 19/20
+     - 27/30, 19/20; 28/30, 19/20
 
 The counters' paths lost 62 ps, most of it the new AND2 (44 ps on the worst
 one, from REPLAYS' adder), and their worst is now the stage's worst path.

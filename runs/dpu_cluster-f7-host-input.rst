@@ -14,8 +14,8 @@ Cause
 -----
 
 The top's port budgets count from the mean clock arrival at the registers
-(*Swamphen-DPU plan*, Budgets, Ports). The constraints call the sign-off
-helper, which takes the mean over every edge-triggered register of the clock
+(*Swamphen-DPU plan*, Budgets, Ports). The constraints call the sign-off command's
+SDC library, which takes the mean over every edge-triggered register of the clock
 and leaves out clock gates and macros. It then names the register nearest that
 mean as the input delay's reference pin, and a max input delay starts at that
 pin's late clock arrival. In the top's run each partition is a macro, so the
@@ -88,13 +88,13 @@ Fix
 
 The fix belongs in the flat session (``scripts/targets/flat_timing.tcl``) and
 has not been applied. The session should take the mean over the top's own
-registers, as the top's run does. The constraints read the sign-off helper and
-call it on the next line, so the session cannot wrap the helper beforehand.
+registers, as the top's run does. The constraints read the sign-off command's SDC library and
+call it on the next line, so the session cannot wrap the library beforehand.
 Instead, before it reads the mode's SDC, it sets a leave trace on ``source``.
-Once the helper is loaded, the trace wraps the helper's register list
+Once the library is loaded, the trace wraps the library's register list
 (``::clock_arrival::latencies``) so that clock pins under any of the
 ``$partitions`` instances are dropped, and the trace is removed after the SDC.
-The wrapper relies on a proc inside the helper, so the session must fail when
+The wrapper relies on a proc inside the library, so the session must fail when
 that proc is missing, rather than time the ports from the old mean.
 
 We ran the wrapper in a scratch session (``build/h_f7/flat_top_mean.tcl``,

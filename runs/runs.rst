@@ -373,3 +373,23 @@ sign-off command's markers. Area is the standard cells' area unless noted.
      - -
      - -
      - dpu_cluster: flat setup on the host input ports
+   * - dpu_eco1
+     - make signoff, clean clone of 5b8055e
+     - sign-off, PASS
+     - +120.2
+     - 0
+     - +18.5
+     - 0
+     - 0
+     - 3,341
+     - Sign-off of release 1.1
+   * - dpu_cluster_eco1
+     - make signoff, clean clone of 5b8055e
+     - sign-off, PASS
+     - +48.5
+     - 0
+     - +16.6
+     - 0
+     - 0
+     - 2,117
+     - Sign-off of release 1.1

@@ -33,3 +33,37 @@ dpu_cluster,setup_slack_ns,0
 dpu_cluster,synth_cells,8893
 dpu_cluster,timed_endpoints,32166
 dpu_cluster,wire_length_um,384550
+dpu_cluster_eco1,bench_cycles,47860
+dpu_cluster_eco1,bench_full_load_cycles,3493
+dpu_cluster_eco1,bench_full_load_end_ns,49382
+dpu_cluster_eco1,bench_full_load_start_ns,45015
+dpu_cluster_eco1,cell_area_um2,2117.44
+dpu_cluster_eco1,core_area_um2,296321
+dpu_cluster_eco1,die_area_um2,298835
+dpu_cluster_eco1,excepted_endpoints,7800
+dpu_cluster_eco1,exceptions,30
+dpu_cluster_eco1,hold_slack_ns,0.016565
+dpu_cluster_eco1,max_delays_ns,51.25
+dpu_cluster_eco1,period_ns,1.25
+dpu_cluster_eco1,power_mw,389.024
+dpu_cluster_eco1,setup_slack_ns,0
+dpu_cluster_eco1,synth_cells,8893
+dpu_cluster_eco1,timed_endpoints,32166
+dpu_cluster_eco1,wire_length_um,384550
+dpu_eco1,bench_dma_2kb_cycles,267
+dpu_eco1,bench_dma_store_cycles,267
+dpu_eco1,bench_ipc_permille,1000
+dpu_eco1,bench_replay_permille,60
+dpu_eco1,cell_area_um2,3340.64
+dpu_eco1,core_area_um2,32005.9
+dpu_eco1,die_area_um2,32783.4
+dpu_eco1,excepted_endpoints,708
+dpu_eco1,exceptions,16
+dpu_eco1,hold_slack_ns,0.018499
+dpu_eco1,max_delays_ns,1.25
+dpu_eco1,period_ns,1.25
+dpu_eco1,power_mw,48.3552
+dpu_eco1,setup_slack_ns,0.120175
+dpu_eco1,synth_cells,19171
+dpu_eco1,timed_endpoints,35102
+dpu_eco1,wire_length_um,482138
