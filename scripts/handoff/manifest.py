@@ -32,16 +32,15 @@ def main():
     parser.add_argument("files", nargs="+", metavar="NAME=SOURCE=RUN")
     args = parser.parse_args()
 
-    # Sign-off's inputs of this level, by file name (build/LEVEL/NAME in the report). A file that
-    # sign-off read must be the very one, because the folder's parasitics come from that run.
+    # Sign-off's inputs, by path. A file that sign-off read must be the very one, because the
+    # folder's parasitics come from that run. An ECO's run also reads the layout that it started
+    # from, under another path, which is not held against the files here.
     signed = {}
     for report in args.report:
         with open(report) as file:
             data = json.load(file)
         for path, digest in data.get("inputs", {}).items():
-            folder, name = os.path.split(path)
-            if folder == f"build/{args.level}":
-                signed.setdefault(name, []).append((data.get("name", report), data.get("verdict", "?"), digest))
+            signed.setdefault(os.path.normpath(path), []).append((data.get("name", report), data.get("verdict", "?"), digest))
 
     commit = git("rev-parse", "HEAD").strip()
     changed = [line for line in git("status", "--porcelain", "--untracked-files=no").splitlines() if line]
@@ -56,7 +55,7 @@ def main():
             failures.append(f"{path} is missing or empty")
             continue
         digest = sha256(path)
-        for design, verdict, theirs in signed.get(os.path.basename(source), []):
+        for design, verdict, theirs in signed.get(os.path.normpath(source), []):
             if theirs != digest:
                 failures.append(f"{name} differs from the {os.path.basename(source)} that the {design} sign-off read")
             else:
