@@ -32,15 +32,18 @@ def main():
     parser.add_argument("files", nargs="+", metavar="NAME=SOURCE=RUN")
     args = parser.parse_args()
 
-    # Sign-off's inputs, by path. A file that sign-off read must be the very one, because the
-    # folder's parasitics come from that run. An ECO's run also reads the layout that it started
-    # from, under another path, which is not held against the files here.
+    # Sign-off's inputs under build/, by path. A built file that sign-off read must be the very
+    # one, because the folder's parasitics come from that run. An ECO's run also reads the layout
+    # that it started from, under another path, which is not held against the files here. The
+    # mode constraints are written flat and are held against sign-off's own by their session.
     signed = {}
     for report in args.report:
         with open(report) as file:
             data = json.load(file)
         for path, digest in data.get("inputs", {}).items():
-            signed.setdefault(os.path.normpath(path), []).append((data.get("name", report), data.get("verdict", "?"), digest))
+            path = os.path.normpath(path)
+            if path.startswith("build/"):
+                signed.setdefault(path, []).append((data.get("name", report), data.get("verdict", "?"), digest))
 
     commit = git("rev-parse", "HEAD").strip()
     changed = [line for line in git("status", "--porcelain", "--untracked-files=no").splitlines() if line]
