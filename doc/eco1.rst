@@ -5,8 +5,8 @@ ECO 1 makes the four performance counters of a DPU start together, so that
 RETIRED over CYCLES is the IPC of one kernel. It was asked for by software
 bring-up after release 1.0 had been signed off and handed off, and it is made
 the way a released block takes a late change: as a patch on the 1.0 databases.
-The result is release 1.1. Release 1.0 stays as it was, and ``make`` still
-rebuilds it.
+The result is release 1.1, commit ``01b3a3c``. Release 1.0 stays as it was,
+and ``make`` still rebuilds it.
 
 Function
 --------

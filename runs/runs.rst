@@ -393,3 +393,23 @@ sign-off command's markers. Area is the standard cells' area unless noted.
      - 0
      - 2,117
      - Sign-off of release 1.1
+   * - dpu_eco1
+     - release run, signoff --release, fresh clone of 01b3a3c
+     - sign-off, PASS
+     - +120.2
+     - 0
+     - +18.5
+     - 0
+     - 0
+     - 3,341
+     - Sign-off of release 1.1
+   * - dpu_cluster_eco1
+     - release run, signoff --release, fresh clone of 01b3a3c
+     - sign-off, PASS
+     - +48.5
+     - 0
+     - +16.6
+     - 0
+     - 0
+     - 2,117
+     - Sign-off of release 1.1

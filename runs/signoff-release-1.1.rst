@@ -200,8 +200,32 @@ equal to 1.0's committed descriptions past their comment lines.
 Release runs
 ------------
 
-The release runs are made from a fresh clone of the commit that holds this
-run's figures, with the build that this run made.
+The run's figures were committed as ``01b3a3c``, which differs from
+``5b8055e`` only in documents and ``runs/signoff.csv``. ``signoff run
+--release`` ran from a fresh clone of ``01b3a3c``, with a copy of this run's
+``build/`` (``cp -a``, 30 s), so that the release was judged on exactly the
+committed files and the layouts that they build:
+
+.. code-block:: text
+
+    SIGNOFF PASS dpu_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS dpu_cluster_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+
+The partition's release run took 13 min 30 s and the top's 44 min 51 s (drc
+2,681 s). Both held their figures to those that ``make signoff`` had recorded
+(``record``, 19 of 19 items each), both passed ``frozen`` and their goals
+again, and the top's ``levels`` check found the patched partition's own run
+passed on the same GDS and RTL. Release 1.1 is commit ``01b3a3c``, tagged
+``release-1.1`` in the repository.
+
+``make handoff`` in the same clone first failed on the 1.1 partition's
+manifest: it matched sign-off's inputs by file name under ``build/dpu``, where
+the ECO runs also read the 1.0 DEF as their ``[frozen]`` start. Matching built
+files by their whole path (commits ``66dcc8e`` and ``eff7d27``, which change
+only ``scripts/handoff/manifest.py``) mended it. At ``eff7d27`` ``make
+handoff`` built ``build/handoff/`` and ``build/handoff-1.1/``, every manifest
+clean, and the check of the top's 1.1 views passed (worst setup in func
+47.0 ps in the views' session against 48.5 ps at sign-off, 2 ps tolerance).
 
 Not checked
 -----------
