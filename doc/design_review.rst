@@ -296,11 +296,14 @@ it. Bench runs are named as ``bench/run`` (``dpu`` is the partition's bench,
        18.8 ps later. Every ``clk`` port moves alike, which makes flat timing
        pessimistic on input setup and output hold and optimistic by up to
        18.8 ps on output setup and 7.3 ps on input hold, where the top's run
-       times those ports correctly. The flat script is to take the mean over
-       the top's registers only; a trial session of that gave +48.5 ps slow and
-       +327.4 ps fast, equal to the top's run. The change is not yet in the
-       script, and the DRAM ports still differ by up to 12.4 ps after it.
-     - *dpu_cluster: flat setup on the host input ports*
+       times those ports correctly. The flat script now takes the mean over
+       the top's 2,233 registers only, as the top's run does, and fails if the
+       sign-off SDC library no longer has the register list it narrows or if a
+       reference pin lies in a partition. The DRAM ports, which end inside the
+       partitions, still differ from the views by up to 12.4 ps.
+     - ``make flat-timing`` on the 1.0 and 1.1 layouts: +48.5 ps slow and
+       +327.4 ps fast in ``func``, capture and bist, equal to the top's run;
+       *dpu_cluster: flat setup on the host input ports*
    * - F8
      - The 1.0 release runs were made on a tree that ``make signoff`` had
        changed (recorded figures, scan descriptions and power sources).

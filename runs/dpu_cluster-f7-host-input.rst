@@ -147,6 +147,68 @@ The worst flat setup in func becomes +48.5 ps at the slow corner and +327.4 ps
 at the fast one, equal to the top's run. Worst flat hold goes from +49.1 ps to
 +49.0 ps at the slow corner and stays at +16.6 ps at the fast one.
 
+The fix in the flat script
+--------------------------
+
+The flat session (``scripts/targets/flat_timing.tcl``) now narrows the
+library's register list as described above, with a leave trace on ``source``
+that drops every clock pin under a partition. The session fails if the
+library is loaded but no longer has the list, or if a reference pin that it
+chose lies inside a partition. Each session prints the registers in the mean
+and the reference pins. The mean for ``clk`` is now over the top's 2,233
+registers (26,880 partition registers left out), and the reference pin is
+``g_column[1].u_column.reset_stage_n$_DFF_P_/CLK`` at the slow corner, as in
+the top's run. ``make flat-timing`` ran with the change on both releases. The
+worst setup path in ``func`` at the slow corner is still ``host_req_dpu[3]``
+into the west input stage, now with the input delay ending at 1,237.0 ps and a
+slack of +48.5 ps on both releases, equal to the top's sign-off run. Every
+verdict passes, and the comparison with the top's run reads a difference of
+0.000 ns in every mode and corner. The figures that moved are these:
+
+.. list-table:: Worst flat slack before and after the fix (ps)
+   :header-rows: 1
+
+   * - Check, modes, corner
+     - 1.0 before
+     - 1.0 after
+     - 1.1 before
+     - 1.1 after
+     - Top's sign-off, both releases
+   * - Setup, func, capture and bist, slow
+     - +29.75
+     - +48.51
+     - +29.30
+     - +48.51
+     - +48.5
+   * - Setup, func, capture and bist, fast
+     - +316.60
+     - +327.44
+     - +317.26
+     - +327.44
+     - +327.4
+   * - Hold, every mode, slow
+     - +49.14
+     - +49.01
+     - +49.14
+     - +49.01
+     - +48.7
+
+Setup in shift (0.00 ps at both corners) and hold at the fast corner
+(+16.57 ps in every mode) did not move. The "before" figures are those of the
+1.1 sign-off run's ``make flat-timing`` and ``make eco1-flat-timing``. The
+"after" runs read the same netlists, parasitics and reports. For 1.1 the
+command was as follows, and for 1.0 the same with ``dpu`` and ``dpu_cluster``
+in place of ``dpu_eco1`` and ``dpu_cluster_eco1``::
+
+    B=/var/cache/swamphen/build11
+    make flat-timing TARGETS_BUILD=build/f7/flat-1.1 TARGETS_THREADS=4 \
+        TARGETS_DPU_NETLIST=$B/dpu_eco1/6_final.v TARGETS_DPU_CLUSTER_NETLIST=$B/dpu_cluster_eco1/6_final.v \
+        TARGETS_DPU_SPEF_SLOW=$B/signoff/dpu_eco1/parasitics/SS.spef \
+        TARGETS_DPU_SPEF_FAST=$B/signoff/dpu_eco1/parasitics/FF.spef \
+        TARGETS_DPU_CLUSTER_SPEF_SLOW=$B/signoff/dpu_cluster_eco1/parasitics/SS.spef \
+        TARGETS_DPU_CLUSTER_SPEF_FAST=$B/signoff/dpu_cluster_eco1/parasitics/FF.spef \
+        TARGETS_DPU_CLUSTER_REPORT=$B/signoff/dpu_cluster_eco1/report.json
+
 What was run
 ------------
 
@@ -181,10 +243,8 @@ in ``probe.txt``.
 Not checked
 -----------
 
-Only ``func`` was run. Capture and bist read the same port constraints, and the
-released figures (+30 flat, +49 in the top's run) suggest the same cause. The fix
-has not been written into the flat script, and ``make flat-timing`` has not
-been run with it. The DRAM ports end inside the partitions, so the flat figures
-still differ from the views there once the reference is aligned. At the slow
-corner the differences are +3.5 ps on input setup, +0.3 ps on input hold,
+The probe sessions above ran ``func`` only. The script's runs cover every mode
+and show the same shift in capture and bist. The DRAM ports end inside the
+partitions, so the flat figures still differ from the views there once the
+reference is aligned. At the slow corner the differences are +3.5 ps on input setup, +0.3 ps on input hold,
 +12.4 ps on output setup and -6.0 ps on output hold. We did not look into them.

@@ -41,6 +41,24 @@ $(CHECKS_CELLS): $(CHECKS_KIT_FILES)
 CHECKS_ENV = CHECKS_CELLS=$(CURDIR)/$(CHECKS_CELLS) SIM="$(SIM)" SIM_THREADS=$(CHECKS_THREADS) \
     CHECKS_TIMEOUT=$(CHECKS_TIMEOUT)
 
+# Clock period of the BIST and TAP benches
+# The benches run clk at 1.25 ns. A period in ns here runs copies of them with that one line changed.
+# Each run script finds its bench, the macro models and the simulator wrapper from its own place, so
+# the copies sit in a folder that links the rest of the tree.
+CHECKS_CLK_PERIOD ?=
+CHECKS_BENCHES := $(if $(CHECKS_CLK_PERIOD),$(CHECKS_BUILD)/benches/)
+CHECKS_BENCH_COPIES := $(CHECKS_BUILD)/benches/scripts/bist_sim/bist_sim_tb.sv \
+    $(CHECKS_BUILD)/benches/scripts/tap_sim/tap_sim_tb.sv
+
+$(CHECKS_BENCH_COPIES): $(CHECKS_BUILD)/benches/%: % FORCE
+	@mkdir -p $(@D)
+	@for folder in tools tests tb scripts/scan_shift; do ln -sfn $(CURDIR)/$$folder $(CHECKS_BUILD)/benches/$$folder; done
+	@ln -sfn $(CURDIR)/$(<D)/run.sh $(@D)/run.sh
+	@sed -E 's/^(  localparam real CLK_PERIOD = )[0-9.]+;/\1$(CHECKS_CLK_PERIOD);/' $< > $@
+	@grep -q '^  localparam real CLK_PERIOD = $(CHECKS_CLK_PERIOD);' $@ || \
+	    { rm -f $@; echo "$<: no clk period to set"; exit 1; }
+	@echo "$(@F): clk at $(CHECKS_CLK_PERIOD) ns ($@)"
+
 # Scan shift
 .PHONY: scan-shift-dpu scan-shift-dpu_cluster
 scan-shift-dpu: $(CHECKS_CELLS)
@@ -61,8 +79,8 @@ reset-xcheck-dpu_cluster: $(CHECKS_CELLS)
 
 # Memory BIST
 .PHONY: bist-sim
-bist-sim: $(CHECKS_CELLS)
-	$(CHECKS_ENV) scripts/bist_sim/run.sh $(CHECKS_BUILD)/bist_sim $(BIST_DPU_NETLIST) $(BIST_CLUSTER_NETLIST)
+bist-sim: $(CHECKS_CELLS) $(if $(CHECKS_CLK_PERIOD),$(CHECKS_BUILD)/benches/scripts/bist_sim/bist_sim_tb.sv)
+	$(CHECKS_ENV) $(CHECKS_BENCHES)scripts/bist_sim/run.sh $(CHECKS_BUILD)/bist_sim $(BIST_DPU_NETLIST) $(BIST_CLUSTER_NETLIST)
 
 .PHONY: checks-sim
 checks-sim: scan-shift-dpu scan-shift-dpu_cluster reset-xcheck-dpu reset-xcheck-dpu_cluster bist-sim

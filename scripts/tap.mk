@@ -6,8 +6,8 @@ TAP_CLUSTER_NETLIST ?= $(CHECKS_CLUSTER_NETLIST)
 TAP_BUILD ?= $(CHECKS_BUILD)/tap_sim
 
 .PHONY: tap-sim
-tap-sim: $(CHECKS_CELLS)
-	$(CHECKS_ENV) scripts/tap_sim/run.sh $(TAP_BUILD) $(TAP_DPU_NETLIST) $(TAP_CLUSTER_NETLIST)
+tap-sim: $(CHECKS_CELLS) $(if $(CHECKS_CLK_PERIOD),$(CHECKS_BUILD)/benches/scripts/tap_sim/tap_sim_tb.sv)
+	$(CHECKS_ENV) $(CHECKS_BENCHES)scripts/tap_sim/run.sh $(TAP_BUILD) $(TAP_DPU_NETLIST) $(TAP_CLUSTER_NETLIST)
 
 # Bit 28 of the TAP's data register held at 0, so every IDCODE read gives 32'h0d8c0001
 .PHONY: tap-sim-bad

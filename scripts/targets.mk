@@ -13,6 +13,10 @@ TARGETS_DPU_CLUSTER_DEF ?= build/dpu_cluster/6_final.def
 TARGETS_DPU_CLUSTER_DB ?= build/dpu_cluster/6_final.odb
 TARGETS_DPU_CLUSTER_NETLIST ?= build/dpu_cluster/6_final.v
 
+# Constraints of each level, one SDC per mode
+TARGETS_DPU_CONSTRAINTS ?= constraints/dpu
+TARGETS_DPU_CLUSTER_CONSTRAINTS ?= constraints/dpu_cluster
+
 # Results of the sign-off runs. A SPEF set to nothing makes the timing sessions estimate the wires.
 TARGETS_SIGNOFF ?= build/signoff
 TARGETS_DPU_REPORT ?= $(TARGETS_SIGNOFF)/dpu/report.json
@@ -62,34 +66,35 @@ hold-buffers:
 	$(call target_run,$@,$(TARGETS_HOLD) --level dpu=$(TARGETS_DPU_DEF) --level dpu_cluster=$(TARGETS_DPU_CLUSTER_DEF))
 
 # Utilization, clock skew and insertion delay
+TARGETS_DPU_START_UTILIZATION ?= 54
 TARGETS_CLOCK_TREE = python3 scripts/targets/clock_tree.py --tool "$(PNR_RUN)" --threads $(TARGETS_THREADS)
 
 clock-tree-dpu:
 	$(call target_run,$@,$(TARGETS_CLOCK_TREE) --level dpu --database $(TARGETS_DPU_DB) \
-	    --sdc constraints/dpu/func.sdc --start-utilization 54 --logs $(TARGETS_BUILD)/$@ \
-	    --spef "$(TARGETS_DPU_SPEF_SLOW)" "$(TARGETS_DPU_SPEF_FAST)")
+	    --sdc $(TARGETS_DPU_CONSTRAINTS)/func.sdc $(TARGETS_DPU_START_UTILIZATION:%=--start-utilization %) \
+	    --logs $(TARGETS_BUILD)/$@ --spef "$(TARGETS_DPU_SPEF_SLOW)" "$(TARGETS_DPU_SPEF_FAST)")
 
 clock-tree-dpu_cluster:
 	$(call target_run,$@,$(TARGETS_CLOCK_TREE) --level dpu_cluster --database $(TARGETS_DPU_CLUSTER_DB) \
-	    --sdc constraints/dpu_cluster/func.sdc --logs $(TARGETS_BUILD)/$@ \
+	    --sdc $(TARGETS_DPU_CLUSTER_CONSTRAINTS)/func.sdc --logs $(TARGETS_BUILD)/$@ \
 	    --spef "$(TARGETS_DPU_CLUSTER_SPEF_SLOW)" "$(TARGETS_DPU_CLUSTER_SPEF_FAST)" \
 	    --partition-lib $(TARGETS_DPU_LIB_SLOW) $(TARGETS_DPU_LIB_FAST))
 
 clock-tree: clock-tree-dpu clock-tree-dpu_cluster
 
 # Clock-path slew, wherever a mode's constraints limit it
-TARGETS_SDC_FILES = $(sort $(wildcard constraints/dpu/*.sdc constraints/dpu_cluster/*.sdc))
+TARGETS_SDC_FILES = $(sort $(wildcard $(TARGETS_DPU_CONSTRAINTS)/*.sdc $(TARGETS_DPU_CLUSTER_CONSTRAINTS)/*.sdc))
 TARGETS_CLOCK_SLEW = python3 scripts/targets/clock_slew.py --tool "$(PNR_RUN)" --threads $(TARGETS_THREADS) \
     --scan $(TARGETS_SDC_FILES) --partition-lib slow=$(TARGETS_DPU_LIB_SLOW) --partition-lib fast=$(TARGETS_DPU_LIB_FAST)
 
 clock-slew-dpu:
 	$(call target_run,$@,$(TARGETS_CLOCK_SLEW) --logs $(TARGETS_BUILD)/$@ --level dpu=$(TARGETS_DPU_DB) \
-	    $(foreach mode,$(TARGETS_MODES),--mode dpu:$(mode)=constraints/dpu/$(mode).sdc) \
+	    $(foreach mode,$(TARGETS_MODES),--mode dpu:$(mode)=$(TARGETS_DPU_CONSTRAINTS)/$(mode).sdc) \
 	    --spef dpu:slow=$(TARGETS_DPU_SPEF_SLOW) --spef dpu:fast=$(TARGETS_DPU_SPEF_FAST))
 
 clock-slew-dpu_cluster:
 	$(call target_run,$@,$(TARGETS_CLOCK_SLEW) --logs $(TARGETS_BUILD)/$@ --level dpu_cluster=$(TARGETS_DPU_CLUSTER_DB) \
-	    $(foreach mode,$(TARGETS_MODES),--mode dpu_cluster:$(mode)=constraints/dpu_cluster/$(mode).sdc) \
+	    $(foreach mode,$(TARGETS_MODES),--mode dpu_cluster:$(mode)=$(TARGETS_DPU_CLUSTER_CONSTRAINTS)/$(mode).sdc) \
 	    --spef dpu_cluster:slow=$(TARGETS_DPU_CLUSTER_SPEF_SLOW) --spef dpu_cluster:fast=$(TARGETS_DPU_CLUSTER_SPEF_FAST))
 
 clock-slew: clock-slew-dpu clock-slew-dpu_cluster
@@ -100,18 +105,20 @@ flat-timing:
 	    --top-netlist $(TARGETS_DPU_CLUSTER_NETLIST) --partition-netlist $(TARGETS_DPU_NETLIST) \
 	    --top-spef "$(TARGETS_DPU_CLUSTER_SPEF_SLOW)" "$(TARGETS_DPU_CLUSTER_SPEF_FAST)" \
 	    --partition-spef "$(TARGETS_DPU_SPEF_SLOW)" "$(TARGETS_DPU_SPEF_FAST)" \
-	    $(foreach mode,$(TARGETS_MODES),--mode $(mode)=constraints/dpu_cluster/$(mode).sdc) \
+	    $(foreach mode,$(TARGETS_MODES),--mode $(mode)=$(TARGETS_DPU_CLUSTER_CONSTRAINTS)/$(mode).sdc) \
 	    --top-report $(TARGETS_DPU_CLUSTER_REPORT) --logs $(TARGETS_BUILD)/$@)
 
 # Idle power of the final netlists after reset, against full load from the sign-off runs' workloads.
 # The cell models are those of the netlist checks.
 TARGETS_IDLE := $(TARGETS_BUILD)/idle-power
-TARGETS_IDLE_SIMULATE = env SIM=$(SIM) SIM_THREADS=$(TARGETS_THREADS) tools/sim_netlist.sh $(TARGETS_IDLE)/idle.f \
-    idle_tb +vcd=$(TARGETS_IDLE)/idle.vcd
-TARGETS_IDLE_POWER = env TOP_NETLIST=$(TARGETS_DPU_CLUSTER_NETLIST) PARTITION_NETLIST=$(TARGETS_DPU_NETLIST) \
+# The bench and the power session run clk at 1250 ps unless TARGETS_IDLE_CLOCK gives another period in ps.
+TARGETS_IDLE_CLOCK ?=
+TARGETS_IDLE_SIMULATE = $(strip env SIM=$(SIM) SIM_THREADS=$(TARGETS_THREADS) tools/sim_netlist.sh \
+    $(TARGETS_IDLE)/idle.f idle_tb +vcd=$(TARGETS_IDLE)/idle.vcd $(TARGETS_IDLE_CLOCK:%=+clk_period=%))
+TARGETS_IDLE_POWER = $(strip env TOP_NETLIST=$(TARGETS_DPU_CLUSTER_NETLIST) PARTITION_NETLIST=$(TARGETS_DPU_NETLIST) \
     TOP_SPEF=$(TARGETS_DPU_CLUSTER_SPEF_TYPICAL) PARTITION_SPEF=$(TARGETS_DPU_SPEF_TYPICAL) \
     VCD=$(TARGETS_IDLE)/idle.vcd SCOPE=idle_tb/dut OUT=$(TARGETS_IDLE)/instances.tsv \
-    $(TARGETS_STA) scripts/targets/idle_power.tcl
+    $(TARGETS_IDLE_CLOCK:%=CLK_PERIOD=%) $(TARGETS_STA) scripts/targets/idle_power.tcl)
 
 idle-power: $(CHECKS_CELLS)
 	@mkdir -p $(TARGETS_IDLE)
@@ -123,10 +130,13 @@ idle-power: $(CHECKS_CELLS)
 	    --needs $(TARGETS_DPU_NETLIST) $(TARGETS_DPU_CLUSTER_NETLIST) $(TARGETS_DPU_CLUSTER_SPEF_TYPICAL) \
 	    $(TARGETS_DPU_SPEF_TYPICAL))
 
-# Static drop at 1.25 times full load, per level and summed
+# Static drop at 1.25 times full load, per level and summed. The split between the levels is the
+# script's own unless TARGETS_IR_SPLIT names one.
+TARGETS_IR_SPLIT ?=
+
 ir-sum:
-	$(call target_run,$@,python3 scripts/targets/ir_sum.py --partition $(TARGETS_DPU_REPORT) \
-	    --top $(TARGETS_DPU_CLUSTER_REPORT))
+	$(call target_run,$@,$(strip python3 scripts/targets/ir_sum.py --partition $(TARGETS_DPU_REPORT) \
+	    --top $(TARGETS_DPU_CLUSTER_REPORT) $(TARGETS_IR_SPLIT)))
 
 # Bad inputs
 # Each script runs once on a bad input of its own and must fail there, on the item that the input spoils,
@@ -154,7 +164,8 @@ bad-hold-buffers:
 
 bad-clock-tree:
 	$(call target_must_fail,clock-tree,clock_tree/dpu/slow,$(TARGETS_CLOCK_TREE) --level dpu \
-	    --database tests/cases/targets_not_a_database.odb --sdc constraints/dpu/func.sdc --logs $(TARGETS_BAD)/clock-tree)
+	    --database tests/cases/targets_not_a_database.odb --sdc $(TARGETS_DPU_CONSTRAINTS)/func.sdc \
+	    --logs $(TARGETS_BAD)/clock-tree)
 
 bad-clock-slew:
 	$(call target_must_fail,clock-slew,clock_slew/dpu/func/slow/clk,python3 scripts/targets/clock_slew.py \
@@ -181,7 +192,7 @@ bad-flat-parasitics:
 	    --top-netlist $(TARGETS_DPU_CLUSTER_NETLIST) --partition-netlist $(TARGETS_DPU_NETLIST) \
 	    --top-spef "$(TARGETS_DPU_CLUSTER_SPEF_SLOW)" "$(TARGETS_DPU_CLUSTER_SPEF_FAST)" \
 	    --partition-spef $(TARGETS_BAD)/dpu_slow_dropped.spef $(TARGETS_BAD)/dpu_fast_dropped.spef \
-	    --mode func=constraints/dpu_cluster/func.sdc --top-report $(TARGETS_DPU_CLUSTER_REPORT))
+	    --mode func=$(TARGETS_DPU_CLUSTER_CONSTRAINTS)/func.sdc --top-report $(TARGETS_DPU_CLUSTER_REPORT))
 
 bad-idle-power:
 	$(call target_must_fail,idle-power,idle_power/cluster,python3 scripts/targets/idle_power.py \

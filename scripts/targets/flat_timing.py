@@ -10,6 +10,49 @@ from targets import Unreadable, Verdict, relay, report_json, run_sessions
 
 CORNERS = {"slow": "SS", "fast": "FF"}
 
+# Modes in which every DPU's DRAM ports and every BIST status hop must have a timed path
+DRAM_MODES = {"func", "capture", "bist"}
+HOP_MODES = {"bist"}
+
+
+def dpu_name(instance):
+    match = re.match(r"g_dpu\[(\d+)\]", instance)
+    return f"dpu{match[1]}" if match else instance
+
+
+def chain_order(hops):
+    """The (source, sink) hops in chain order from the first source, then any that the chain does not reach."""
+    following = dict(hops)
+    start = [source for source in following if source not in following.values()]
+    ordered = []
+    while start and start[0] in following and len(ordered) < len(hops):
+        ordered.append((start[0], following[start[0]]))
+        start = [following[start[0]]]
+    return ordered + [hop for hop in hops if hop not in ordered]
+
+
+def report_groups(verdict, label, groups, partitions):
+    """Worst slack of each BIST status hop and of each DPU's DRAM ports. They fail only when negative."""
+    mode = label.split("/")[0]
+    hops = chain_order(list(dict.fromkeys(tuple(item.split(">")) for group, item, _ in groups if group == "bist_hop")))
+    drams = sorted({item for group, item, _ in groups if group == "dram"}, key=int)
+    for group, items, names in (("bist_hop", [">".join(hop) for hop in hops],
+                                 [f"{dpu_name(source)}-{dpu_name(sink)}" for source, sink in hops]),
+                                ("dram", drams, [f"dpu{item}" for item in drams])):
+        for check in ("setup", "hold"):
+            for item, name in zip(items, names):
+                if (group, item, check) not in groups:
+                    verdict.cannot(f"flat_{group}_{check}/{label}/{name}", "0", "no timed path")
+                    continue
+                value, start, end = groups[(group, item, check)]
+                verdict.item(f"flat_{group}_{check}/{label}/{name}", f"{value:.3f}", "0", value >= 0,
+                             f"{start} to {end}")
+    if mode in HOP_MODES and len(hops) != partitions - 1:
+        verdict.cannot(f"flat_bist_hop/{label}", "0",
+                       f"{len(hops)} status hops between the {partitions} partitions, not {partitions - 1}")
+    if mode in DRAM_MODES and len(drams) != partitions:
+        verdict.cannot(f"flat_dram/{label}", "0", f"the DRAM ports of {len(drams)} of {partitions} DPUs are timed")
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
@@ -47,10 +90,19 @@ def main():
     # Worst slack of each check, in ns
     slacks, crossings = {}, {"setup": [], "hold": []}
     for label, (status, lines) in results.items():
-        found = {}
+        found, groups, partitions = {}, {}, 0
         for line in lines:
             if match := re.match(r"SLACK (\w+) (\w+) (\w+) (\S+)$", line):
                 found[match[1]] = float(match[4]) / 1000
+            elif match := re.match(r"GROUP (\w+) \w+ \w+ (\w+) (\S+) (\S+) (\S+) (\S+)$", line):
+                groups[(match[2], match[3], match[1])] = (float(match[4]) / 1000, match[5], match[6])
+            elif match := re.match(r"PARTITIONS (\d+)$", line):
+                partitions = int(match[1])
+            elif match := re.match(r"MEAN (\S+) (\d+) (\d+)$", line):
+                print(f"{label}: {match[1]} budgets from the mean over {match[2]} top registers, "
+                      f"{match[3]} partition registers left out")
+            elif match := re.match(r"REFERENCE (\S+) (\S+)$", line):
+                print(f"{label}: {match[1]} budgets count from {match[2]}")
             elif match := re.match(r"CROSSING (\w+) (\w+) (\w+) \d+ (\S+) (\S+) (\S+)$", line):
                 crossings[match[1]].append((float(match[4]) / 1000, match[2], match[3], match[5], match[6]))
             elif match := re.match(r"PARASITICS (\d+) (\d+)$", line):
@@ -70,6 +122,7 @@ def main():
         for check, value in found.items():
             slacks[(check, label)] = value
             verdict.item(f"flat_{check}/{label}", f"{value:.3f}", "0", value >= 0)
+        report_groups(verdict, label, groups, partitions)
 
     # The ten worst paths across a partition boundary, each in the mode and at the corner where it is worst
     for check, paths in crossings.items():

@@ -85,9 +85,81 @@ if {$top_spef eq "" || $partition_spef eq ""} {
     puts "PARASITICS $unloaded $missing"
 }
 
+# Port budgets over the top's own registers
+# The top's SDC counts its port budgets from the mean clock arrival that the sign-off SDC library takes
+# over the registers of the clock. The top's own run sees each partition as a macro, so its mean holds
+# the top's registers alone. Here the partitions are flat and their registers would pull the mean and
+# the reference pin into a DPU. The library is read and called inside the mode's SDC, so a trace on
+# source narrows its register list as soon as it is defined, and the session fails if that list is gone.
+set partition_names [dict create]
+foreach partition $partitions {
+    dict set partition_names [get_full_name $partition] 1
+}
+
+proc partition_of {name} {
+    global partition_names
+    set head [string range $name 0 [string first / $name]-1]
+    return [expr {[dict exists $partition_names $head] ? $head : ""}]
+}
+
+set top_registers [dict create]
+set partition_registers [dict create]
+
+proc top_latencies {{skip {}}} {
+    global top_registers partition_registers
+    set found {}
+    dict for {clock pins} [::clock_arrival::all_latencies $skip] {
+        set kept 0
+        set dropped 0
+        dict for {pin corners} $pins {
+            if {[partition_of [get_full_name $pin]] ne ""} {
+                incr dropped
+            } else {
+                dict set found $clock $pin $corners
+                incr kept
+            }
+        }
+        dict set top_registers $clock $kept
+        dict set partition_registers $clock $dropped
+    }
+    return $found
+}
+
+proc narrow_latencies {args} {
+    if {[info commands ::clock_arrival::latencies] eq ""
+        || [interp alias {} ::clock_arrival::latencies] eq "::top_latencies"} {
+        return
+    }
+    if {[info commands ::clock_arrival::all_latencies] ne ""} {
+        rename ::clock_arrival::all_latencies ""
+    }
+    rename ::clock_arrival::latencies ::clock_arrival::all_latencies
+    interp alias {} ::clock_arrival::latencies {} ::top_latencies
+}
+
 # Constraints of the mode
 set ::clock_tree_built 1
+trace add execution source leave narrow_latencies
 source $::env(SDC)
+trace remove execution source leave narrow_latencies
+
+if {[namespace exists ::clock_arrival]} {
+    if {[interp alias {} ::clock_arrival::latencies] ne "::top_latencies"} {
+        error "flat timing: the sign-off SDC library has no register list (::clock_arrival::latencies) to narrow\
+            to the top's registers"
+    }
+    dict for {clock count} $top_registers {
+        puts "MEAN $clock $count [dict get $partition_registers $clock]"
+    }
+    foreach key [lsort [array names ::clock_arrival::chosen]] {
+        set pin [get_full_name $::clock_arrival::chosen($key)]
+        set clock [lindex [split $key ,] 0]
+        if {[partition_of $pin] ne ""} {
+            error "flat timing: the port budgets of $clock count from $pin, inside a partition"
+        }
+        puts "REFERENCE $clock $pin"
+    }
+}
 
 # Constraints that the top's SDC leaves to the partition or names by the partition's pins
 # The SRAM macros inside the partitions have a typical view only, so they carry 10% as in the
@@ -118,4 +190,69 @@ foreach {check side} {setup max hold min} {
     report_checks -path_delay $side -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -digits 1 \
         > $reports/${mode}_${corner}_${check}.rpt
 }
+
+# The next search frees the path ends of the last one, so each worst path is kept as its slack and its
+# two ends' names.
+proc worst_path {ends} {
+    if {[llength $ends] == 0} {
+        return {}
+    }
+    set end [lindex $ends 0]
+    return [list [get_property $end slack] [get_full_name [get_property $end startpoint]] \
+        [get_full_name [get_property $end endpoint]]]
+}
+
+# Worst path of each group, as GROUP check group item slack startpoint endpoint, or nothing where the
+# group has no timed path in this mode
+proc report_group {check group item path} {
+    global mode corner
+    if {[llength $path] == 0} return
+    puts [format "GROUP %s %s %s %s %s %.2f %s %s" $check $mode $corner $group $item {*}$path]
+}
+
+# BIST status hops: the worst path into each partition's bist_status_in, where it starts in another
+# partition. The first partition in the chain takes its input from the top and has no hop.
+proc report_hops {check side} {
+    global partitions
+    foreach partition $partitions {
+        set sink [get_full_name $partition]
+        set path [worst_path [find_timing_paths -path_delay $side -through [get_pins $sink/bist_status_in] \
+            -group_path_count 1 -endpoint_path_count 1]]
+        if {[llength $path] == 0} continue
+        set source [partition_of [lindex $path 1]]
+        if {$source ne "" && $source ne $sink} {
+            report_group $check bist_hop $source>$sink $path
+        }
+    }
+}
+
+# DRAM ports of each DPU, by the number in the port's name
+set dram_inputs {}
+set dram_outputs {}
+foreach port [get_ports dram*] {
+    if {![regexp {^dram(\d+)_} [get_full_name $port] -> index]} continue
+    if {[get_property $port direction] eq "input"} {
+        dict lappend dram_inputs $index $port
+    } else {
+        dict lappend dram_outputs $index $port
+    }
+}
+
+foreach {check side} {setup max hold min} {
+    report_hops $check $side
+    foreach index [lsort -integer [lsort -unique [concat [dict keys $dram_inputs] [dict keys $dram_outputs]]]] {
+        set paths {}
+        if {[dict exists $dram_inputs $index]} {
+            lappend paths [worst_path [find_timing_paths -path_delay $side -from [dict get $dram_inputs $index] \
+                -group_path_count 1 -endpoint_path_count 1]]
+        }
+        if {[dict exists $dram_outputs $index]} {
+            lappend paths [worst_path [find_timing_paths -path_delay $side -to [dict get $dram_outputs $index] \
+                -group_path_count 1 -endpoint_path_count 1]]
+        }
+        set paths [lsearch -all -inline -not -exact $paths {}]
+        report_group $check dram $index [lindex [lsort -real -index 0 $paths] 0]
+    }
+}
+
 puts "DONE $mode $corner"

@@ -29,7 +29,7 @@ if {$top_spef eq "" || $partition_spef eq ""} {
 # Activity. The timer reads a VCD only with a clock defined. The clock is virtual, so that no clock
 # network takes its activity from a period and the stopped clocks behind the root gates keep the
 # simulation's.
-create_clock -name activity -period 1250
+create_clock -name activity -period [expr {[info exists ::env(CLK_PERIOD)] ? $::env(CLK_PERIOD) : 1250}]
 read_vcd -scope $::env(SCOPE) [target_input VCD]
 
 # Every leaf instance, as the sign-off command lists them

@@ -15,6 +15,7 @@ module idle_tb;
   int reset_cycles = 100;
   int settle_cycles = 200;
   int window_cycles = 800;
+  int clk_period = 1250;
   string vcd = "idle.vcd";
 
   // Clocks and resets
@@ -25,7 +26,14 @@ module idle_tb;
   logic ring_rst_n = 1'b0;
   logic trst_n = 1'b0;
 
-  always #625 clk = ~clk;
+  // An odd period in ps gives the low phase the extra picosecond
+  initial begin
+    void'($value$plusargs("clk_period=%d", clk_period));
+    forever begin
+      #(clk_period - clk_period / 2) clk = 1'b1;
+      #(clk_period / 2) clk = 1'b0;
+    end
+  end
   always #5000 ring_clk = ~ring_clk;
   always #20000 tck = ~tck;
 
@@ -127,7 +135,7 @@ module idle_tb;
     if (dpu_edges != 0) begin
       $error("idle_tb: the DPU clocks changed %0d times in the idle window", dpu_edges);
     end
-    $display("FIGURE idle_window_ns %0d", window_cycles * 1250 / 1000);
+    $display("FIGURE idle_window_ns %0d", window_cycles * clk_period / 1000);
     $display("FIGURE idle_dpu_clock_edges %0d", dpu_edges);
     $finish;
   end
