@@ -31,12 +31,12 @@ early-dpu_cluster: $(DPU_CLUSTER_SYNTH)/dpu_cluster.v
 -include scripts/scan_chains.mk
 -include scripts/handoff.mk
 
-# Sign-off of release 1.0 and ECO 1 from a clean checkout: each level's flow to GDS and views, its
-# whole run of the sign-off command with the figures recorded, then every own script on both
-# releases' layouts (scripts/signoff.sh). A level passes only on the verdict SIGNOFF PASS.
+# Sign-off of release 1.0, ECO 1 and the 900 MHz grade from a clean checkout: each level's flow to GDS
+# and views, its whole run of the sign-off command with the figures recorded, then every own script
+# on each release's layouts (scripts/signoff.sh). A level passes only on the verdict SIGNOFF PASS.
 SIGNOFF_JOBS := 8
 SIGNOFF_RUN := build/signoff-run
-SIGNOFF_LEVELS := dpu dpu_cluster dpu_eco1 dpu_cluster_eco1
+SIGNOFF_LEVELS := dpu dpu_cluster dpu_eco1 dpu_cluster_eco1 dpu_900 dpu_cluster_900
 SIGNOFF_SCRIPTS := scan-shift-dpu scan-shift-dpu_cluster reset-xcheck-dpu reset-xcheck-dpu_cluster bist-sim tap-sim \
     scan-chains flat-timing slvt-share hold-buffers idle-power ir-sum clock-tree clock-slew
 
@@ -50,6 +50,8 @@ signoff-level-dpu: signoff/dpu.toml
 signoff-level-dpu_cluster: signoff/dpu_cluster.toml
 signoff-level-dpu_eco1: signoff/dpu_eco1.toml
 signoff-level-dpu_cluster_eco1: signoff/dpu_cluster_eco1.toml
+signoff-level-dpu_900: signoff/dpu_900.toml
+signoff-level-dpu_cluster_900: signoff/dpu_cluster_900.toml
 $(addprefix signoff-level-,$(SIGNOFF_LEVELS)):
 	@mkdir -p $(SIGNOFF_RUN)
 	@signoff run signoff/$(@:signoff-level-%=%).toml -j $(SIGNOFF_JOBS) --record > $(SIGNOFF_RUN)/$@.log 2>&1; \
@@ -58,6 +60,13 @@ $(addprefix signoff-level-,$(SIGNOFF_LEVELS)):
 
 # ECO 1 on the 1.0 databases
 include eco/eco1.mk
+
+# The own scripts on the 900 MHz grade
+include scripts/grade900.mk
+
+# The 900 MHz grade, on the patched copies of ECO 1
+include flow/dpu_900.mk
+-include flow/dpu_cluster_900.mk
 
 # Every landing: the test command of the README
 .PHONY: ci

@@ -5,18 +5,19 @@ cd "$(dirname "$0")/.."
 
 log=build/ci
 mkdir -p "$log"
-passed=0
-failed=0
+results=$log/results
+rm -f "$results"
 
+# Each step writes one line to the results file, so that steps in a background lane count too.
 step() {
     local name=$1
     shift
     local started=$SECONDS
     if "$@" > "$log/$name.log" 2>&1; then
-        passed=$((passed + 1))
+        echo "PASS $name" >> "$results"
         echo "PASS $name ($((SECONDS - started)) s)"
     else
-        failed=$((failed + 1))
+        echo "FAIL $name" >> "$results"
         echo "FAIL $name ($((SECONDS - started)) s), log $log/$name.log"
         tail -20 "$log/$name.log" | sed 's/^/    /'
     fi
@@ -49,8 +50,24 @@ step equiv-dpu make equiv-dpu
 step early-dpu make early-dpu
 # The top is synthesized against the partition's own views, so the partition goes on to them
 step views-dpu make final-dpu
+
+# The 900 MHz grade beside 1.0's top: its partition's flow through placement on the 1.0 pins, the
+# floorplan check, equivalence with the patched RTL and early sign-off, then its views and the top's
+# synthesis against them for the top's early sign-off
+(
+    step flow-dpu_900 make place-dpu_900
+    step check-floorplan-dpu_900 make check-floorplan-dpu_900
+    step equiv-dpu_900 make equiv-dpu_900
+    step early-dpu_900 make early-dpu_900
+    step views-dpu_900 make final-dpu_900
+    step flow-dpu_cluster_900 make synth-dpu_cluster_900
+    step early-dpu_cluster_900 make early-dpu_cluster_900
+) &
+grade=$!
+
 step flow-dpu_cluster make synth-dpu_cluster
 step early-dpu_cluster make early-dpu_cluster
+wait $grade
 
 wait_function() {
     local status=0
@@ -63,6 +80,8 @@ step function-dpu_cluster wait_function $cluster_function dpu_cluster
 step function-dpu_eco1 wait_function $dpu_eco1_function dpu_eco1
 step function-dpu_cluster_eco1 wait_function $cluster_eco1_function dpu_cluster_eco1
 
+passed=$(grep -c '^PASS' "$results")
+failed=$(grep -c '^FAIL' "$results")
 echo "ci: $passed passed, $failed failed"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# make signoff: release 1.0 and ECO 1 from their sources to sign-off. Whole sign-off runs go one at
-# a time, and the next level's flow runs beside them. Every step runs; the exit status is 1 if any
+# make signoff: release 1.0, ECO 1 and the 900 MHz grade from their sources to sign-off. Whole
+# sign-off runs go one at a time, and the next level's flow and the own scripts run beside them. Every step runs; the exit status is 1 if any
 # step failed, and a level passes only on the verdict SIGNOFF PASS.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -35,26 +35,36 @@ scripts_on() {
     done
 }
 
-# Partition 1.0, then its ECO, whose stage starts from the routed 1.0 database
+# Partition 1.0, then its ECO, whose stage starts from the routed 1.0 database, then the grade's
+# partition, whose floorplan takes the 1.0 pins
 step final-dpu make final-dpu
 step final-dpu_eco1 make final-dpu_eco1
+step final-dpu_900 make final-dpu_900
 
-# The top's flow beside the partition's two sign-off runs
-( step final-dpu_cluster make final-dpu_cluster; step final-dpu_cluster_eco1 make final-dpu_cluster_eco1 ) &
+# The tops' flows beside the partitions' sign-off runs. The grade's top keeps the 1.0 top's pins, so
+# it comes last.
+( step final-dpu_cluster make final-dpu_cluster; step final-dpu_cluster_eco1 make final-dpu_cluster_eco1
+  step final-dpu_cluster_900 make final-dpu_cluster_900 ) &
 top_flow=$!
 level dpu
 level dpu_eco1
+level dpu_900
 wait $top_flow
 
-# The top of 1.1, then of 1.0, each release's scripts beside the next run. The ECO's chains are held
+# The tops one at a time, each release's scripts beside the next run. The ECO's chains are held
 # against 1.0's descriptions once 1.0's scripts have written them.
 level dpu_cluster_eco1
 scripts_on eco1- &
 eco_scripts=$!
 level dpu_cluster
 wait $eco_scripts
-scripts_on ""
+scripts_on "" &
+release_scripts=$!
+level dpu_cluster_900
+wait $release_scripts
 step eco1-scan-chains make eco1-scan-chains
+scripts_on g900-
+step g900-scan-chains make g900-scan-chains
 
 if [ -s "$failed" ]; then
     echo "signoff: $(wc -l < "$failed") steps failed: $(tr '\n' ' ' < "$failed")"
