@@ -413,3 +413,63 @@ sign-off command's markers. Area is the standard cells' area unless noted.
      - 0
      - 2,117
      - Sign-off of release 1.1
+   * - dpu_eco1, dpu_cluster_eco1
+     - 1.1 layouts timed at 1.111 ns (study)
+     - sign-off layouts
+     - -90.5 (top host input), -18.8 (partition)
+     - -
+     - +16.6
+     - -
+     - -
+     - -
+     - 900 MHz grade: timing of the 1.1 layouts at 1.111 ns
+   * - dpu_900
+     - A: provisional budgets
+     - final
+     - +63.4
+     - 0
+     - +18.1
+     - -
+     - -
+     - -
+     - dpu_900: the partition laid out again at 1.111 ns
+   * - dpu_900
+     - B: budgets from the study
+     - sign-off, FAIL (bench rows not yet listed, record); drop 0.387% over the IR sum's margin
+     - +74.8
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 3,365
+     - dpu_900: the partition laid out again at 1.111 ns
+   * - dpu_900
+     - C: M5 straps every 2.7 um
+     - sign-off, open rows and record only
+     - +62.7
+     - 0
+     - +17.3
+     - 0
+     - 0
+     - -
+     - dpu_900: the partition laid out again at 1.111 ns
+   * - dpu_cluster_900
+     - A: 1.0 grid
+     - final
+     - +52.8
+     - 0
+     - +19.0
+     - 5 tracks
+     - -
+     - -
+     - dpu_cluster_900: the top laid out again at 1.111 ns
+   * - dpu_cluster_900
+     - B: M7 straps every 5.4 um
+     - final; sign-off FAIL on frozen pins
+     - +35.4
+     - 0
+     - +18.2
+     - 12 tracks
+     - -
+     - -
+     - dpu_cluster_900: the top laid out again at 1.111 ns
