@@ -276,7 +276,8 @@ proc clock_root {net} {
     }
     return "deep"
 }
-# The scan elements that a net reaches through buffers and inverters: SI pins, lockup latches and scan outputs.
+# The scan elements that a net reaches through buffers and inverters (clock inverters too, which timing
+# repair also uses on data nets): SI pins, lockup latches and scan outputs.
 proc scan_next {net} {
     set queue [list $net]
     set seen {}
@@ -304,7 +305,7 @@ proc scan_next {net} {
                 lappend found [list flop $inst]
             } elseif {[string match DLL* $master] && $pin eq "D"} {
                 lappend found [list latch $inst]
-            } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+            } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
                 foreach out [$inst getITerms] {
                     if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
                         lappend queue [$out getNet]
