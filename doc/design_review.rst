@@ -311,3 +311,60 @@ it. Bench runs are named as ``bench/run`` (``dpu`` is the partition's bench,
      - Release 1.1 commits the figures of its ``make signoff`` first and runs
        ``signoff run --release`` from a fresh clone of that commit.
      - *Sign-off of release 1.1*
+
+The 900 MHz grade was reviewed once before its layout, by a reader who had the
+requirements, the plan's grade section and the grade's locked limits, against
+the budgets. Its findings are rows G1 to G3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The partition's DRAM ports carried 48% of the period, 600 ps at
+       1.25 ns. At 1.111 ns that is 533 ps, so a DRAM stage of 540 ps passes
+       the partition's run and misses the cluster's 500 ps by about 64 ps on
+       every DRAM pin of all eight copies. Only the top's run shows it.
+     - high
+     - The grade derives the partition's port budgets from the top's absolute
+       paths: DRAM 600 ps (54%), which leaves 476 ps after uncertainty, and
+       ``rst_n`` from the top's measured arrival instead of 40% (*Swamphen-DPU
+       plan*, "Budgets at 1.111 ns").
+     - Both grade sign-off runs: DRAM inputs +64.7 ps in the partition and
+       +32.3 ps at the top, slow corner (both runs still fail on other
+       checks); flat timing on every DPU's DRAM ports in func, capture and
+       bist (``make g900-flat-timing``): +36 ps at worst, DPU 7
+   * - G2
+     - ``bist_status_out`` and ``bist_status_in`` each take half the period,
+       so the wire between two partitions has only the uncertainty. The hop
+       from DPU 5 to DPU 4 had +153 ps at 800 MHz and +14 ps at 1.111 ns, and a
+       partition laid out again that moves either end by 15 ps fails bist setup
+       at the top while both partitions meet their budgets.
+     - medium
+     - The hop's budget is split from the top's measured hop: 300 ps for the
+       sender, 300 ps for the receiver and 476 ps for the channel wire, whose
+       longest hop took 375 ps on the 1.1 top.
+     - Flat timing in bist on every status hop (``make g900-flat-timing``):
+       +275 ps at worst, DPU 5 to DPU 4; the grade's top sign-off
+   * - G3
+     - The first grade split (0.5625% partition, 2.4375% top at 1.25 times
+       full load) was not in proportion to the scaled 800 MHz drops (0.447%
+       and 2.249%). The top's expected drop was 92% of its share and the
+       partition's 79%.
+     - medium
+     - The split is in proportion, 0.5% and 2.5% (bars 0.4% and 2.0% at the
+       workload run), about 10% headroom at each level.
+     - The grade's IR sum at 1.25 times full load from both sign-off runs
+       (``make g900-ir-sum``): VDD 0.237% in the partition, 1.687% at the top,
+       1.923% summed, each level more than 10% under its share
+
+Release 1.1 was reviewed from its documents and run records, without new runs.
+The review kept F7 open until the flat-timing fix landed, which it has in
+commit ``487e1cf``: flat timing takes the port budgets' mean over the top's
+registers only. It accepted the comment line in front of the top's 1.1 DEF
+(*Swamphen-DPU ECO 1*, "Layout").

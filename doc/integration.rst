@@ -692,3 +692,157 @@ DRC deck runs on a sample of the die's windows (617 of 3,081 at the top), and
 since the kit has no LVS deck, the LVS check traces metal and vias to the
 cells' pins without extracting devices. Power and drop rest on the SRAM
 macros' typical-only views and are estimates.
+
+The 900 MHz grade
+-----------------
+
+The 900 MHz grade (release 1.2, levels ``dpu_900`` and ``dpu_cluster_900`` in
+sign-off) is release 1.1's function laid out again for a 1.111 ns ``clk``
+(*Swamphen-DPU 900 MHz grade*). For chip integration it is a drop-in for
+release 1.1. The die, the partition outline, the partitions' places and
+orientations, the 1,802 signal pins with their layers, shapes and order, and
+the bump map are to be those of 1.0 and 1.1, and the tables above stand for
+it except where this section says otherwise. The ports, the host link's rate
+in cycles, the resets and the DRAM port protocol do not change. The pins are
+not proven yet: on the layout of commit ``f47d5dd`` the grade top's sign-off
+found 175 of the west edge's M6 pins with their shapes starting at
+x = -0.001 um instead of 0.0, 1 nm outside the die. Commit ``8d324a7`` draws
+each pin's box as the 1.0 DEF has it, and no layout with that change has been
+signed off yet.
+
+Clocks
+~~~~~~
+
+.. list-table:: Clocks of the grade, from the top's SDC
+   :header-rows: 1
+
+   * - Clock
+     - func, capture, bist
+     - shift
+   * - ``clk``
+     - 900 MHz (1.111 ns)
+     - 100 MHz (10 ns), in phase with ``ring_clk``
+   * - ``ring_clk``
+     - 100 MHz (10 ns), asynchronous to ``clk`` and ``tck``
+     - 100 MHz (10 ns), in phase with ``clk``
+   * - ``tck``
+     - 25 MHz (40 ns), asynchronous to ``clk`` and ``ring_clk``
+     - 25 MHz, not used
+
+The uncertainty and the shift-mode rules are those of 1.0. The port budgets
+keep their absolute values (host link 625 ps, DRAM ports 500 ps, ring 4.5 ns),
+so the chip's side of each interface has the same time as at 800 MHz. The
+``rst_n`` pin is bounded by one ``clk`` period (1.111 ns) in func and bist and
+by 10 ns in capture and shift, where the tester holds it still. At 1.111 ns a
+``ring_clk`` cycle holds 9 ``clk`` cycles, which a test that counts ``clk``
+cycles across ring accesses must allow for (*Swamphen-DPU interface*, "Counter
+clear"). The host link carries one 128-bit transfer every two cycles, 7.2 GB/s
+each way at 900 MHz.
+
+.. list-table:: Clock arrival at the port registers, from the grade top's sign-off run
+   :header-rows: 1
+
+   * - Clock
+     - Mean arrival SS / TT / FF (ps)
+     - Largest offset of a port register from the mean, SS (ps)
+     - Limit on the offset (ps)
+   * - ``clk``
+     - 562 / 429 / 353
+     - 4.1 (11.7 in shift)
+     - 55.6 (500 in shift)
+   * - ``ring_clk``
+     - 553 / 429 / 357
+     - 2.5
+     - 500
+   * - ``tck``
+     - 152 / 109 / 86
+     - 2.9
+     - 2,000
+
+Supply current
+~~~~~~~~~~~~~~
+
+The grade keeps the block's bumps: 112 VDD and 105 VSS bumps in the same
+places (``build/dpu_cluster_900/bumps.csv``, the grade top's list, holds the
+same 217 centres as the table in Bumps). The power comes from the grade top's
+sign-off run on 26 December 2026 (working tree of commit ``f47d5dd``, power
+check on the cluster bench's workload, typical corner, func), in which each
+partition counts with the 53.49 mW of the grade partition's own workload run.
+The idle figure is ``make g900-idle-power`` on the grade's final netlists.
+Currents are power over 0.7 V.
+
+.. list-table:: Supply power and current of the grade at 0.7 V, typical corner
+   :header-rows: 1
+
+   * - Load
+     - Power (mW)
+     - Current (mA)
+     - 800 MHz (mA)
+   * - Full load
+     - 430.3
+     - 614.7
+     - 555.7
+   * - of which the eight partitions
+     - 427.9 (8 x 53.49)
+     - 611.3
+     - 552.6
+   * - of which the top's own cells
+     - 2.35
+     - 3.4
+     - 3.1
+   * - 1.25 times full load
+     - 537.9
+     - 768.4
+     - 694.6
+   * - Full load, per VDD bump (mean)
+     -
+     - 5.49
+     - 4.96
+   * - 1.25 times full load, per VDD bump (mean)
+     -
+     - 6.86
+     - 6.20
+   * - Idle, standard cells only
+     - 1.953
+     - 2.79
+     - 2.53
+
+The caveats of the 800 MHz figures hold here too: the SRAM macros' power is
+only what their views state, and glitch power is left out. At full load the
+grade's static drop is 1.349% on VDD and 1.069% on VSS at the top and 0.189%
+and 0.158% in the partition, against bars of 2.0% and 0.4%
+(*Swamphen-DPU 900 MHz grade*, "Static drop").
+
+Views
+~~~~~
+
+The grade's hand-off is to hold the same views as 1.0's and 1.1's, built from
+the grade's own layouts and sign-off runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Grade
+   * - Layout database, DEF, GDS
+     - The grade's final layouts of both levels
+   * - LEF
+     - Abstracts of ``dpu_cluster`` and ``dpu``, pins and obstructions as in
+       1.0
+   * - Liberty
+     - slow, typical and fast for both levels, written with the grade's
+       constraints (``constraints/dpu_900``, ``constraints/dpu_cluster_900``,
+       ``clk`` at 1.111 ns)
+   * - Netlist
+     - Routed netlists of both levels
+   * - SPEF
+     - SS, TT and FF, from the grade's sign-off extraction
+   * - SDC
+     - func, shift, capture and bist, from ``constraints/dpu_900`` and
+       ``constraints/dpu_cluster_900``
+
+At commit ``f47d5dd`` ``make handoff`` builds release 1.0's views in
+``build/handoff/`` and release 1.1's in ``build/handoff-1.1/``, and has no rule
+for the grade yet. **The 1.2 hand-off has not been built**, and neither level
+of the grade is signed off yet (*Swamphen-DPU 900 MHz grade*, "Sign-off
+state").

@@ -746,12 +746,15 @@ the ``clk`` edge that ends the cycle in which the write reaches the DPU's
 after the clear. While ``clk`` and ``ring_clk`` keep one phase, every access
 reaches the ``clk`` logic the same number of ``clk`` cycles after its last flit
 enters the stop, so a read that reaches it ``N`` cycles after the clear returns
-the events of the ``N - 1`` cycles in between. For example, with a thread
-running throughout and ``ring_clk`` at an eighth of ``clk``, a read of CYCLES
-whose last flit enters ``k`` ``ring_clk`` cycles after the clear's last flit
-returns ``8k - 1``. Writes to RETIRED, REPLAYS and DMA_WORDS are ignored, as are
-writes to the other read-only registers. A clear that meets a reset of the
-``clk`` logic is answered RESET like any other access.
+the events of the ``N - 1`` cycles in between. A read whose last flit enters
+``k`` ``ring_clk`` cycles after the clear's last flit therefore returns the
+events of ``Rk - 1`` ``clk`` cycles, where ``R`` is the number of ``clk``
+cycles in a ``ring_clk`` cycle (8 at 800 MHz, 9 at 900 MHz). For example, with
+a thread running throughout, a read of CYCLES 16 ``ring_clk`` cycles after the
+clear returns 127 at 800 MHz and 143 at 900 MHz. Writes to RETIRED, REPLAYS
+and DMA_WORDS are ignored, as are writes to the other read-only registers. A
+clear that meets a reset of the ``clk`` logic is answered RESET like any other
+access.
 
 Release 1.0 ignores a write to CYCLES like one to any read-only register; the
 clear is the only change in release 1.1 (*Swamphen-DPU ECO 1*).

@@ -566,3 +566,143 @@ Other targets
    * - Throughput
      - One instruction per cycle with eleven ready threads; 2 KB DMA within
        270 cycles
+
+Budgets at 1.111 ns
+-------------------
+
+The 900 MHz grade runs ``clk`` at 1.111 ns in func, capture and bist (shift,
+``ring_clk`` and ``tck`` as above). The top's ports keep their absolute
+budgets, because the chip's side of each interface does not speed up with the
+block: host link 625 ps input and output delay, DRAM ports 500 ps, ring 45% of
+``ring_clk``. At 1.111 ns the host link therefore leaves 486 ps inside the top
+where it left 625 ps.
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+The partition's budgets are not carried over as percentages of the period. Each
+is derived again from the top's absolute paths, measured on the routed 1.1 top
+at the slow corner. An input's figure is its worst arrival over the eight
+copies, counted from that copy's mean register clock. An output's figure is
+what the top needs after the pin (its wire, setup and the clock offset of the
+column stage's register). The partition keeps the period less the top's side
+and the 35 ps of setup uncertainty.
+
+.. list-table:: Partition port budgets at 1.111 ns (ps)
+   :header-rows: 1
+
+   * - Interface
+     - Top's side
+     - Partition keeps
+     - Measured figure it rests on (1.1 layouts, slow corner)
+   * - ``dpu_id``, ``host_req_data``, ``host_req_op``, ``host_req_addr``,
+       ``host_rsp_ready``, ``bist_active``, ``bist_cmd_*`` (in)
+     - 400
+     - 676
+     - 324 at worst (``bist_active`` at DPU 7, ``host_req_data`` 323 at
+       DPU 2)
+   * - ``host_req_valid`` (in)
+     - 500
+     - 576
+     - 446 at DPU 7 and 431 at DPU 3, since the column stage decodes it from
+       the target mask; at most 348 at the other six
+   * - ``host_rsp_valid``, ``host_req_ready`` (out)
+     - 660
+     - 416
+     - the top needs 621 and 600, because both run on into the column stage's
+       merge logic
+   * - ``host_rsp_data``, ``idle`` (out)
+     - 450
+     - 626
+     - the top needs 209 and 402
+   * - ``rst_n`` (in)
+     - 360
+     - 716
+     - 274 at DPU 7. In the 1.1 netlist ``rst_n`` reaches only synchronous
+       resets and has no path to a DRAM output
+   * - ``bist_status_in``, ``bist_status_out``
+     - 776 each side
+     - 300 each side
+     - 298 from the collar to the pin in the sender and 299 from the pin to
+       the collar in the receiver; the top's longest hop wire 375 (below)
+   * - ``dram_*``, in and out
+     - 600
+     - 476
+     - the top's wiring between the partition's pins and the die edge, port
+       buffers included: 88 on the inputs, 51 on the outputs
+   * - ``ring_in_*``, ``ring_rst_n``, ``ring_out_*``
+     - 40% of ``ring_clk`` (4 ns)
+     - 5.965 ns
+     - unchanged from 1.0
+   * - ``scan_in*``, ``scan_out*`` (shift, 10 ns)
+     - 65% in, 40% out
+     - as in 1.0
+     - unchanged from 1.0
+
+The ``rst_n`` budget replaces the 40% of 1.0. The top bounds the pin by one
+``clk`` period in func and bist. In capture and shift ``scan_mode`` bypasses
+the reset synchronizer, so the pin reaches the partitions' synchronous resets
+directly, and there the tester's 10 ns period bounds it, as it does the scan
+inputs. The tester holds ``rst_n`` still through the whole test there. A bound
+of 1,111 ps in those modes failed flat timing by 85.4 ps in the timing study.
+
+BIST status hop
+~~~~~~~~~~~~~~~
+
+The status chain hops from one collar to the next partition's collar with no
+register between, so one ``clk`` period covers the sender, the top's wire and
+the receiver. At 800 MHz each side took half the period, which left the wire
+only the uncertainty. At 1.111 ns the split gives the wire its own share,
+sized from the longest hop of the 1.1 top (DPU 5 to DPU 4 along the south row):
+
+.. list-table:: Status hop at 1.111 ns (ps)
+   :header-rows: 1
+
+   * - Part
+     - Budget
+     - Measured on 1.1
+   * - Sender, collar register to ``bist_status_out``
+     - 300
+     - 298.1
+   * - Top's wire between the two partitions
+     - 476
+     - 375.4 (DPU 5 to 4), 334.8 (6 to 5), 269.2 (7 to 6), 167.7 (3 to 7),
+       about 1 in the north row
+   * - Receiver, ``bist_status_in`` to the collar register
+     - 300
+     - 298.5
+   * - Setup uncertainty
+     - 35
+     -
+   * - Total
+     - 1,111
+     -
+
+The partition's SDC gives each status port 776 ps of external delay
+(1,111 less 300 less 35), so a partition that meets its own budget leaves the
+wire its 476 ps at any copy.
+
+DRAM ports
+~~~~~~~~~~
+
+The DRAM pins run straight from the die edge to the partition's north edge, so
+the partition sees the cluster's 500 ps plus the top's wiring. We keep the
+1.0 allowance of 100 ps for that wiring, which the 1.1 top meets with 88 ps on
+the inputs and 51 ps on the outputs. The partition's DRAM budget is therefore
+600 ps each way, 54% of the period, and its first and last DRAM register
+stages keep 476 ps after uncertainty. Carrying 1.0's 48% over would give
+533 ps, so a DRAM stage of 540 ps would pass the partition's own run and miss
+the cluster's 500 ps by about 64 ps on every DRAM pin of all eight copies.
+
+IR drop
+~~~~~~~
+
+The requirement's 3% per rail at 1.25 times full load is split again in
+proportion to the 800 MHz drops at 1.25 times full load scaled by 9/8: the
+partition's 0.397% becomes about 0.447% and the top's 1.999% about 2.249%. The
+partition takes 0.5% and the top 2.5%, so the bars at sign-off's workload run
+are 0.4% and 2.0%, and each level expects about 10% headroom before the extra
+SLVT leakage and upsizing. The first grade split (0.5625% and 2.4375%) was
+not in proportion and left the top 92% of its share. Macros count 2.8125 mW
+for each fakeram_256x128 and 1.35 mW for each fakeregfile_128x64, which is
+30.8 mW per DPU and 246.6 mW for the cluster.
