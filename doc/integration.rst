@@ -841,8 +841,8 @@ the grade's own layouts and sign-off runs:
      - func, shift, capture and bist, from ``constraints/dpu_900`` and
        ``constraints/dpu_cluster_900``
 
-At commit ``f47d5dd`` ``make handoff`` builds release 1.0's views in
-``build/handoff/`` and release 1.1's in ``build/handoff-1.1/``, and has no rule
-for the grade yet. **The 1.2 hand-off has not been built**, and neither level
-of the grade is signed off yet (*Swamphen-DPU 900 MHz grade*, "Sign-off
-state").
+``make handoff`` builds them in ``build/handoff-1.2/``, beside release 1.0's
+in ``build/handoff/`` and release 1.1's in ``build/handoff-1.1/``, with the
+same manifests and the same check of the top's views (``make handoff-900``
+alone). **The 1.2 hand-off has not been built yet**, and the grade is not
+signed off (*Swamphen-DPU 900 MHz grade*, "Sign-off state").

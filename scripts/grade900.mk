@@ -45,3 +45,27 @@ G900_SCRIPTS := $(addprefix g900-,$(SIGNOFF_SCRIPTS))
 .PHONY: $(G900_SCRIPTS)
 $(G900_SCRIPTS): g900-%:
 	$(MAKE) $* $(G900_SCRIPT_VARS)
+
+# Hand-off of release 1.2 beside 1.0's and 1.1's: the grade's layouts, views and sign-off results at
+# both levels, whose files keep the module names dpu and dpu_cluster. The top's views are written
+# with the grade's constraints. A trial goes to another folder through G900_HANDOFF, because the
+# HANDOFF_DIR below overrides one given on the command line.
+G900_HANDOFF ?= build/handoff-1.2
+ifeq ($(G900_HANDOFF),build/handoff)
+$(error G900_HANDOFF: build/handoff holds release 1.0)
+endif
+
+.PHONY: handoff-900
+handoff-900:
+	$(MAKE) handoff HANDOFF_DIR=$(G900_HANDOFF) HANDOFF_DPU=$(G900_DPU) HANDOFF_CLUSTER=$(G900_CLUSTER) \
+	    HANDOFF_SIGNOFF_dpu=$(G900_SIGNOFF) HANDOFF_SIGNOFF_dpu_cluster=$(G900_CLUSTER_SIGNOFF) \
+	    HANDOFF_CONFIG_dpu=signoff/dpu_900.toml HANDOFF_CONFIG_dpu_cluster=signoff/dpu_cluster_900.toml \
+	    HANDOFF_CONSTRAINTS_dpu=$(G900_CONSTRAINTS) HANDOFF_CONSTRAINTS_dpu_cluster=$(G900_CLUSTER_CONSTRAINTS) \
+	    HANDOFF_STAGE_dpu="final stage (flow/dpu_900/finish.tcl)" \
+	    HANDOFF_STAGE_dpu_cluster="final stage (flow/dpu_cluster_900/finish.tcl)" \
+	    HANDOFF_VIEWS_SCRIPT=flow/dpu_900/views.tcl HANDOFF_TOP_VIEWS_SCRIPT=flow/dpu_cluster_900/views.tcl \
+	    HANDOFF_NOTE="release 1.2: the 900 MHz grade, clk at 1.111 ns"
+
+ifeq ($(HANDOFF_DIR),build/handoff)
+handoff: handoff-900
+endif

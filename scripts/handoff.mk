@@ -9,10 +9,21 @@ HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_LEVELS := dpu dpu_cluster
 HANDOFF_LAYOUT_dpu = $(HANDOFF_DPU)
 HANDOFF_LAYOUT_dpu_cluster = $(HANDOFF_CLUSTER)
-# The stages that made each level's layout and the partition's views, for the manifests
+
+# Each level's sign-off configuration, constraints and sign-off results
+HANDOFF_CONFIG_dpu ?= signoff/dpu.toml
+HANDOFF_CONFIG_dpu_cluster ?= signoff/dpu_cluster.toml
+HANDOFF_CONSTRAINTS_dpu ?= constraints/dpu
+HANDOFF_CONSTRAINTS_dpu_cluster ?= constraints/dpu_cluster
+HANDOFF_SIGNOFF_dpu ?= $(HANDOFF_SIGNOFF)/dpu
+HANDOFF_SIGNOFF_dpu_cluster ?= $(HANDOFF_SIGNOFF)/dpu_cluster
+
+# The stages that made each level's layout and the partition's views, for the manifests, and the
+# script that writes the top's views here
 HANDOFF_STAGE_dpu ?= final stage (flow/dpu/finish.tcl)
 HANDOFF_STAGE_dpu_cluster ?= final stage (flow/dpu_cluster/finish.tcl)
 HANDOFF_VIEWS_SCRIPT ?= flow/dpu/views.tcl
+HANDOFF_TOP_VIEWS_SCRIPT ?= flow/dpu_cluster/views.tcl
 
 # One layout session at a time, on four threads
 $(HANDOFF_DIR)/%: THREADS := 4
@@ -24,7 +35,7 @@ HANDOFF_CORNER_typ := TT
 HANDOFF_CORNER_fast := FF
 
 # Modes as sign-off's configuration lists them, NAME=SDC[,SDC]
-$(foreach level,$(HANDOFF_LEVELS),$(eval HANDOFF_MODES_$(level) := $(shell python3 scripts/handoff/modes.py signoff/$(level).toml)))
+$(foreach level,$(HANDOFF_LEVELS),$(eval HANDOFF_MODES_$(level) := $(shell python3 scripts/handoff/modes.py $(HANDOFF_CONFIG_$(level)))))
 comma := ,
 
 # $(call handoff_file,LEVEL,NAME,SOURCE,RUN): a file of the level's folder with its source and the
@@ -49,7 +60,7 @@ endef
 $(foreach level,$(HANDOFF_LEVELS), \
     $(foreach kind,odb def v,$(eval $(call handoff_file,$(level),$(level).$(kind),$(HANDOFF_LAYOUT_$(level))/6_final.$(kind),$(HANDOFF_STAGE_$(level))))) \
     $(eval $(call handoff_file,$(level),$(level).gds,$(HANDOFF_LAYOUT_$(level))/6_final.gds,GDS merge (flow/lib/stream.py))) \
-    $(foreach corner,SS TT FF,$(eval $(call handoff_file,$(level),$(level)_$(corner).spef,$(HANDOFF_SIGNOFF)/$(level)/parasitics/$(corner).spef,sign-off extraction at $(corner)))))
+    $(foreach corner,SS TT FF,$(eval $(call handoff_file,$(level),$(level)_$(corner).spef,$(HANDOFF_SIGNOFF_$(level))/parasitics/$(corner).spef,sign-off extraction at $(corner)))))
 $(eval $(call handoff_file,dpu,dpu.lef,$(HANDOFF_DPU)/dpu.lef,abstract session ($(HANDOFF_VIEWS_SCRIPT) VIEW=lef)))
 $(foreach view,$(HANDOFF_VIEWS),$(eval $(call handoff_file,dpu,dpu_$(view).lib,$(HANDOFF_DPU)/dpu_$(view).lib,timing view session ($(HANDOFF_VIEWS_SCRIPT) VIEW=$(view)))))
 
@@ -60,22 +71,22 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach name,$(HANDOFF_FILES_$(level)),$(eva
 HANDOFF_TOP = $(HANDOFF_DIR)/dpu_cluster
 HANDOFF_TOP_WORK = $(HANDOFF_WORK)/dpu_cluster
 HANDOFF_VIEWS_ENV = VIEWS=$(HANDOFF_DIR)/dpu OUT=$(HANDOFF_TOP_WORK) LAYOUT=$(HANDOFF_TOP)/dpu_cluster.odb \
-    SDC=constraints/dpu_cluster/func.sdc
+    SDC=$(HANDOFF_CONSTRAINTS_dpu_cluster)/func.sdc
 
-$(eval $(call handoff_file,dpu_cluster,dpu_cluster.lef,$(HANDOFF_TOP_WORK)/dpu_cluster.lef,abstract session (flow/dpu_cluster/views.tcl VIEW=lef)))
+$(eval $(call handoff_file,dpu_cluster,dpu_cluster.lef,$(HANDOFF_TOP_WORK)/dpu_cluster.lef,abstract session ($(HANDOFF_TOP_VIEWS_SCRIPT) VIEW=lef)))
 
-$(HANDOFF_TOP)/dpu_cluster.lef: $(HANDOFF_TOP)/dpu_cluster.odb flow/dpu_cluster/views.tcl
+$(HANDOFF_TOP)/dpu_cluster.lef: $(HANDOFF_TOP)/dpu_cluster.odb $(HANDOFF_TOP_VIEWS_SCRIPT)
 	@mkdir -p $(HANDOFF_TOP_WORK)
-	VIEW=lef $(HANDOFF_VIEWS_ENV) $(PNR_RUN) $(PNR_LOG) $(HANDOFF_TOP_WORK)/views_lef.log flow/dpu_cluster/views.tcl > /dev/null
+	VIEW=lef $(HANDOFF_VIEWS_ENV) $(PNR_RUN) $(PNR_LOG) $(HANDOFF_TOP_WORK)/views_lef.log $(HANDOFF_TOP_VIEWS_SCRIPT) > /dev/null
 	cp $(HANDOFF_TOP_WORK)/dpu_cluster.lef $@
 
 define handoff_top_view
-$(eval $(call handoff_file,dpu_cluster,dpu_cluster_$(1).lib,$(HANDOFF_TOP_WORK)/dpu_cluster_$(1).lib,timing view session (flow/dpu_cluster/views.tcl VIEW=$(1)) on the sign-off $(2) parasitics))
+$(eval $(call handoff_file,dpu_cluster,dpu_cluster_$(1).lib,$(HANDOFF_TOP_WORK)/dpu_cluster_$(1).lib,timing view session ($(HANDOFF_TOP_VIEWS_SCRIPT) VIEW=$(1)) on the sign-off $(2) parasitics))
 $(HANDOFF_TOP)/dpu_cluster_$(1).lib: $(HANDOFF_TOP)/dpu_cluster.odb $(HANDOFF_TOP)/dpu_cluster_$(2).spef \
-    $(HANDOFF_DIR)/dpu/dpu_$(1).lib flow/dpu_cluster/views.tcl $(sort $(wildcard constraints/dpu_cluster/*.sdc))
+    $(HANDOFF_DIR)/dpu/dpu_$(1).lib $(HANDOFF_TOP_VIEWS_SCRIPT) $(sort $(wildcard $(HANDOFF_CONSTRAINTS_dpu_cluster)/*.sdc))
 	@mkdir -p $(HANDOFF_TOP_WORK)
 	VIEW=$(1) SPEF=$(HANDOFF_TOP)/dpu_cluster_$(2).spef $$(HANDOFF_VIEWS_ENV) \
-	    $$(PNR_RUN) $$(PNR_LOG) $(HANDOFF_TOP_WORK)/views_$(1).log flow/dpu_cluster/views.tcl > /dev/null
+	    $$(PNR_RUN) $$(PNR_LOG) $(HANDOFF_TOP_WORK)/views_$(1).log $(HANDOFF_TOP_VIEWS_SCRIPT) > /dev/null
 	cp $(HANDOFF_TOP_WORK)/dpu_cluster_$(1).lib $$@
 endef
 
@@ -90,22 +101,22 @@ HANDOFF_EXTRA_LIBS_dpu_cluster = $(HANDOFF_DIR)/dpu/dpu_slow.lib
 define handoff_mode
 $(eval $(call handoff_file,$(1),$(1)_$(2).sdc,$(3),mode constraints session (scripts/handoff/mode_sdc.tcl) at SS))
 $(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc: $(HANDOFF_DIR)/$(1)/$(1).odb $(HANDOFF_DIR)/$(1)/$(1)_SS.spef $(HANDOFF_EXTRA_LIBS_$(1)) \
-    scripts/handoff/mode_sdc.tcl scripts/handoff/compare_sdc.py $(sort $(wildcard constraints/$(1)/*.sdc)) /opt/signoff/sdc.tcl
+    scripts/handoff/mode_sdc.tcl scripts/handoff/compare_sdc.py $(sort $(wildcard $(HANDOFF_CONSTRAINTS_$(1))/*.sdc)) /opt/signoff/sdc.tcl
 	@mkdir -p $(HANDOFF_WORK)/$(1)
 	CORNER=SS EXTRA_LIBS="$(HANDOFF_EXTRA_LIBS_$(1))" LAYOUT=$(HANDOFF_DIR)/$(1)/$(1).odb \
 	    SPEF=$(HANDOFF_DIR)/$(1)/$(1)_SS.spef MODE_SDC="$(subst $(comma), ,$(3))" \
-	    SIGNOFF_STA=$(HANDOFF_SIGNOFF)/$(1)/timing/$(2)/SS/sta.tsv OUT=$$@ \
+	    SIGNOFF_STA=$(HANDOFF_SIGNOFF_$(1))/timing/$(2)/SS/sta.tsv OUT=$$@ \
 	    $$(PNR_RUN) $$(PNR_LOG) $(HANDOFF_WORK)/$(1)/sdc_$(2).log scripts/handoff/mode_sdc.tcl > /dev/null
 	@grep '^reference:' $(HANDOFF_WORK)/$(1)/sdc_$(2).log
-	python3 scripts/handoff/compare_sdc.py $$@ $(HANDOFF_SIGNOFF)/$(1)/timing/$(2)/SS/effective.sdc
+	python3 scripts/handoff/compare_sdc.py $$@ $(HANDOFF_SIGNOFF_$(1))/timing/$(2)/SS/effective.sdc
 endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES_$(level)), \
     $(eval $(call handoff_mode,$(level),$(word 1,$(subst =, ,$(mode))),$(word 2,$(subst =, ,$(mode)))))))
 
 # Manifests. The partition's files are held against the top's sign-off too, which read its views.
-HANDOFF_REPORTS_dpu = $(HANDOFF_SIGNOFF)/dpu/report.json $(HANDOFF_SIGNOFF)/dpu_cluster/report.json
-HANDOFF_REPORTS_dpu_cluster = $(HANDOFF_SIGNOFF)/dpu_cluster/report.json
+HANDOFF_REPORTS_dpu = $(HANDOFF_SIGNOFF_dpu)/report.json $(HANDOFF_SIGNOFF_dpu_cluster)/report.json
+HANDOFF_REPORTS_dpu_cluster = $(HANDOFF_SIGNOFF_dpu_cluster)/report.json
 
 define handoff_manifest
 $(HANDOFF_DIR)/$(1)/manifest.tsv: $(addprefix $(HANDOFF_DIR)/$(1)/,$(HANDOFF_FILES_$(1))) scripts/handoff/manifest.py FORCE
@@ -129,10 +140,10 @@ HANDOFF_TIMING_ENV = LAYOUT=$(HANDOFF_TOP)/dpu_cluster.odb PORTS="$(HANDOFF_PORT
 
 define handoff_port_timing
 $(HANDOFF_TOP_WORK)/ports_signoff_$(1).tsv: $(HANDOFF_TOP)/dpu_cluster.odb $(HANDOFF_TOP)/dpu_cluster_$(2).spef \
-    $(HANDOFF_DIR)/dpu/dpu_$(1).lib scripts/handoff/port_timing.tcl $(sort $(wildcard constraints/dpu_cluster/*.sdc))
+    $(HANDOFF_DIR)/dpu/dpu_$(1).lib scripts/handoff/port_timing.tcl $(sort $(wildcard $(HANDOFF_CONSTRAINTS_dpu_cluster)/*.sdc))
 	@mkdir -p $$(@D)
 	CORNER=$(2) VIEW_LIB=$(HANDOFF_DIR)/dpu/dpu_$(1).lib SPEF=$(HANDOFF_TOP)/dpu_cluster_$(2).spef \
-	    SDC=constraints/dpu_cluster/func.sdc OUT=$$@ $$(HANDOFF_TIMING_ENV) \
+	    SDC=$(HANDOFF_CONSTRAINTS_dpu_cluster)/func.sdc OUT=$$@ $$(HANDOFF_TIMING_ENV) \
 	    $$(PNR_RUN) $$(PNR_LOG) $(HANDOFF_TOP_WORK)/ports_signoff_$(1).log scripts/handoff/port_timing.tcl > /dev/null
 
 $(HANDOFF_TOP_WORK)/ports_pins_$(1).tsv: $(HANDOFF_TOP_WORK)/ports_signoff_$(1).tsv $(HANDOFF_TOP)/dpu_cluster_$(1).lib
@@ -144,7 +155,7 @@ endef
 $(foreach view,$(HANDOFF_VIEWS),$(eval $(call handoff_port_timing,$(view),$(HANDOFF_CORNER_$(view)))))
 
 HANDOFF_COMPARE = python3 scripts/handoff/compare_views.py --tolerance $(HANDOFF_TOLERANCE) \
-    --sdc $(HANDOFF_TOP)/dpu_cluster_func.sdc --report $(HANDOFF_SIGNOFF)/dpu_cluster/report.json \
+    --sdc $(HANDOFF_TOP)/dpu_cluster_func.sdc --report $(HANDOFF_SIGNOFF_dpu_cluster)/report.json \
     --lef $(HANDOFF_TOP)/dpu_cluster.lef --def $(HANDOFF_TOP)/dpu_cluster.def --partition-lef $(HANDOFF_DIR)/dpu/dpu.lef \
     $(foreach view,$(HANDOFF_VIEWS),--timing $(view)=$(HANDOFF_TOP_WORK)/ports_pins_$(view).tsv \
         --signoff-timing $(view)=$(HANDOFF_TOP_WORK)/ports_signoff_$(view).tsv)
