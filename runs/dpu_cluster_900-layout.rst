@@ -114,6 +114,22 @@ at the fast corner, and any branch that shares a gate with the decode passes
 that delay on to it. Only an RTL change that registers the mask before the
 decode would separate the two, and the slack does not call for one.
 
+Channel overflow
+----------------
+
+Run A's route stage ended its global route with 5 gcells over capacity by one
+track, run B's with 12, and the clean-clone ``make signoff`` of ``8d324a7``
+(the grade's signed layout) with 23, by one or two tracks, almost all in the
+central channel around x = 116 to 118 um, where column 0's stage sits. The
+detailed router finished each time with no violation, and the channel's fill
+stayed at or under 60% (``route_channel.rpt``). 1.0's route left none. The
+doubled M7 straps of run B bring twice as many via stacks down to the rails
+in the channel, so we tried feeding each rail from every sixth strap instead
+of every third, which keeps 1.0's density of stacks. On the same partition
+views as the clean-clone run it left 14 gcells over, by up to two tracks, and
+the top's setup fell from +54.2 to +18.5 ps on the host input path as the
+placement shifted. It was not kept; the overflow stands as an open item.
+
 Pins
 ----
 
