@@ -35,8 +35,14 @@ levels, and the partition synthesized again at 1.111 ns from ECO 1's patched
 copies. The budgets are derived in *Swamphen-DPU plan*, "Budgets at
 1.111 ns".
 
-Unless a table names another run, the figures below come from the working-tree
-runs on commit ``f47d5dd``'s layouts on 26 December 2026: the partition's
+The release figures of the grade are those of the clean-clone ``make
+signoff`` of commit ``8d324a7`` (*Sign-off of release 1.2*, and the README's
+target table): setup +58.2 ps and hold +16.7 ps in the partition, +54.2 ps and
++16.3 ps at the top, SLVT 6.69% / 3.09% / 6.41%, idle power 4.90%, drop
+1.943% summed at 1.25 times full load. That run's layouts differ from the
+working-tree ones below only by the pins' exact boxes and what placement made
+of them. Unless a table names another run, the figures below come from the
+working-tree runs on commit ``f47d5dd``'s layouts on 26 December 2026: the partition's
 sign-off run on its run C layout (*dpu_900: the partition laid out again at
 1.111 ns*), the top's sign-off run on its run B layout, and the grade's own
 scripts (``make g900-*``). The 800 MHz figures are release 1.1's (*Sign-off of
@@ -333,41 +339,14 @@ coverage, mutants and gatesim as open on those rows.
 Sign-off state
 --------------
 
-The grade is not signed off. Neither working-tree run had ``--record``, so
-``record`` fails at both levels until ``make signoff`` writes their rows.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Level
-     - Verdict
-     - Checks
-   * - ``dpu_900``
-     - SIGNOFF FAIL
-     - 25 passed. Open on the rows of ``tb/pending``: bench, coverage, mutants
-       and gatesim (the counter-clear runs above). Error: record. ``frozen``
-       passed with no change to ports, pins, pin order or outline.
-   * - ``dpu_cluster_900``
-     - SIGNOFF FAIL
-     - 28 passed, bench, coverage, mutants and gatesim among them. Failed:
-       ``frozen``, ``levels`` and ``record``.
-
-The top's ``frozen`` check finds ports, pin order and outline unchanged but
-175 pins changed. Every one is an M6 pin on the west edge, whose shape now
-starts at x = -0.001 um where 1.0's starts at 0.0, 1 nm outside the die:
-
-.. code-block:: text
-
-    fail pins: 175 changes: host_req_addr[10] (was M6 0.0 195.072 0.069 195.104,
-        is M6 -0.001 195.072 0.069 195.104), ...
-
-The floorplan of these layouts placed each pin on its centre, which rounds a
-shape of odd width (the M6 pins reach 69 nm into the die) one unit to the
-west. Commit ``8d324a7``, after ``f47d5dd``, draws every pin's box as the
-1.0 DEF has it, and a floorplan with it matched all 1,802 pins of the 1.0 top.
-No layout with that floorplan has been through sign-off in the working tree, so
-the top's pins are unproven until one has. ``levels`` fails because the partition's own
-run says FAIL.
+The grade is not signed off. In the clean-clone ``make signoff`` of
+``8d324a7`` the partition was SIGNOFF OPEN (25 checks passed; bench,
+coverage, mutants and gatesim open on the rows of ``tb/pending``) and the top
+SIGNOFF OPEN (29 checks passed; ``levels`` open because the partition's run
+is). Both ``frozen`` checks passed with no change to ports, pins, pin order or
+outline. The working-tree runs described below were made before the
+footprint drew pins box for box, and their top failed ``frozen`` on 175 M6
+pins moved by 1 nm; that is mended in ``8d324a7``.
 
 Timing, drop, rules and the rest passed at both levels. Sign-off's worst
 figures, with the flat figures of ``make g900-flat-timing``:
@@ -429,8 +408,7 @@ slew, so it judged nothing. The clock trees, from ``g900-clock-tree``:
      - 41.3 / 35.5
      - 584.3 / 570.1
 
-Not run for this document: the scan shift, four-state reset, BIST and TAP
-simulations and the scan chain trace on the grade (``g900-scan-shift-dpu`` and
-the rest), and the whole ``make signoff``, which is running from a clean clone
-of ``f47d5dd``. The hand-off of the grade has not been built. Power and drop
+The scan shift, four-state reset, BIST and TAP simulations and the scan chain
+trace on the grade ran in the clean-clone ``make signoff`` and passed (BIST
+done after 3,036 cycles at 900 MHz). The hand-off of the grade has not been built. Power and drop
 rest on the SRAM macros' typical-only views and are estimates.

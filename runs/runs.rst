@@ -473,3 +473,23 @@ sign-off command's markers. Area is the standard cells' area unless noted.
      - -
      - -
      - dpu_cluster_900: the top laid out again at 1.111 ns
+   * - dpu_900
+     - make signoff, clean clone of 8d324a7
+     - sign-off, OPEN (tb/pending)
+     - +58.2
+     - 0
+     - +16.7
+     - 0
+     - 0
+     - 3,382
+     - Sign-off of release 1.2
+   * - dpu_cluster_900
+     - make signoff, clean clone of 8d324a7
+     - sign-off, OPEN (levels)
+     - +54.2
+     - 0
+     - +16.3
+     - 23 tracks at global route
+     - 0
+     - 2,212
+     - Sign-off of release 1.2

@@ -16,6 +16,23 @@ dpu,setup_slack_ns,0.120175
 dpu,synth_cells,19015
 dpu,timed_endpoints,35102
 dpu,wire_length_um,480149
+dpu_900,bench_dma_2kb_cycles,267
+dpu_900,bench_dma_store_cycles,267
+dpu_900,bench_ipc_permille,1000
+dpu_900,bench_replay_permille,80
+dpu_900,cell_area_um2,3382.09
+dpu_900,core_area_um2,32005.9
+dpu_900,die_area_um2,32783.4
+dpu_900,excepted_endpoints,708
+dpu_900,exceptions,16
+dpu_900,hold_slack_ns,0.016701
+dpu_900,max_delays_ns,1.111
+dpu_900,period_ns,1.111
+dpu_900,power_mw,53.493
+dpu_900,setup_slack_ns,0.058166
+dpu_900,synth_cells,19336
+dpu_900,timed_endpoints,35102
+dpu_900,wire_length_um,503032
 dpu_cluster,bench_cycles,47860
 dpu_cluster,bench_full_load_cycles,3493
 dpu_cluster,bench_full_load_end_ns,49382
@@ -33,6 +50,23 @@ dpu_cluster,setup_slack_ns,0
 dpu_cluster,synth_cells,8893
 dpu_cluster,timed_endpoints,32166
 dpu_cluster,wire_length_um,384550
+dpu_cluster_900,bench_cycles,53143
+dpu_cluster_900,bench_full_load_cycles,3495
+dpu_cluster_900,bench_full_load_end_ns,48848
+dpu_cluster_900,bench_full_load_start_ns,44965
+dpu_cluster_900,cell_area_um2,2212.49
+dpu_cluster_900,core_area_um2,296321
+dpu_cluster_900,die_area_um2,298835
+dpu_cluster_900,excepted_endpoints,9488
+dpu_cluster_900,exceptions,31
+dpu_cluster_900,hold_slack_ns,0.016333
+dpu_cluster_900,max_delays_ns,51.111
+dpu_cluster_900,period_ns,1.111
+dpu_cluster_900,power_mw,430.33
+dpu_cluster_900,setup_slack_ns,0
+dpu_cluster_900,synth_cells,8939
+dpu_cluster_900,timed_endpoints,32184
+dpu_cluster_900,wire_length_um,400972
 dpu_cluster_eco1,bench_cycles,47860
 dpu_cluster_eco1,bench_full_load_cycles,3493
 dpu_cluster_eco1,bench_full_load_end_ns,49382

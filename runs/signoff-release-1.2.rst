@@ -1,0 +1,164 @@
+Sign-off of release 1.2
+=======================
+
+``make signoff`` ran in a clean clone of commit ``8d324a7``, with an empty
+``build/``. It rebuilt release 1.0 from the RTL to GDS, made ECO 1 on the
+routed 1.0 partition, built the 900 MHz grade from the RTL to GDS at both
+levels, and ran the six sign-off configurations one at a time and every own
+script on each release's layouts. It took 244 min 22 s on 15 cores. The flows took
+28 min together (partition 5 min 27 s, ECO 1 stage and views 2 min 13 s,
+grade partition 5 min 37 s, then beside the partitions' sign-off runs the 1.0
+top 6 min 25 s, the top's 1.1 GDS 26 s and the grade's top 7 min 39 s). The
+whole sign-off runs took ``dpu`` 15 min, ``dpu_eco1`` 14 min, ``dpu_900``
+21 min, ``dpu_cluster_eco1`` 55 min, ``dpu_cluster`` 49 min and
+``dpu_cluster_900`` 57 min (drc most of it); a CI run from a clean clone shared the machine
+twice for 22 minutes. The 1.0 layouts of both levels equal, byte for byte,
+those of release 1.0, and the ECO's layout that of release 1.1.
+
+.. code-block:: text
+
+    signoff: final-dpu done (327 s)
+    signoff: final-dpu_eco1 done (133 s)
+    signoff: final-dpu_900 done (337 s)
+    signoff: final-dpu_cluster done (385 s)
+    signoff: final-dpu_cluster_eco1 done (26 s)
+    signoff: final-dpu_cluster_900 done (459 s)
+    signoff: SIGNOFF PASS dpu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    signoff: SIGNOFF PASS dpu_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    signoff: SIGNOFF OPEN dpu_900 (not signed off): 25 passed; open: bench, coverage, mutants, gatesim; not applicable: antenna, rebuilt, levels, faults, record
+    signoff: SIGNOFF PASS dpu_cluster_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+    signoff: SIGNOFF PASS dpu_cluster: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    signoff: SIGNOFF OPEN dpu_cluster_900 (not signed off): 29 passed; open: levels; not applicable: antenna, rebuilt, faults, record
+    signoff: g900-scan-shift-dpu done (2 s)
+    signoff: g900-scan-shift-dpu_cluster done (5 s)
+    signoff: g900-reset-xcheck-dpu done (1 s)
+    signoff: g900-reset-xcheck-dpu_cluster done (2 s)
+    signoff: g900-bist-sim done (33 s)
+    signoff: g900-tap-sim done (5 s)
+    signoff: g900-flat-timing done (857 s)
+    signoff: g900-slvt-share done (2 s)
+    signoff: g900-hold-buffers done (2 s)
+    signoff: g900-idle-power done (496 s)
+    signoff: g900-ir-sum done (1 s)
+    signoff: g900-clock-tree done (9 s)
+    signoff: g900-clock-slew done (1 s)
+    signoff: g900-scan-chains done (4 s)
+    signoff: 2 steps failed: signoff-level-dpu_900 signoff-level-dpu_cluster_900 
+
+The grade's partition is SIGNOFF OPEN. Every check passed but bench,
+coverage, mutants and gatesim, which are open on the rows of ``tb/pending``:
+the locked bench's counter-clear runs count 8 ``clk`` cycles to a ``ring_clk``
+cycle, as at 1.25 ns, and at 1.111 ns there are 9::
+
+    fail run/test=clear: BENCH FAIL clear: 33 errors, after: ERROR 8078000 cycle 7265: one thread:
+        CYCLES read 16 ring_clk cycles after a clear is 143, expected 127 with an event every cycle
+
+The grade's top is SIGNOFF OPEN with 29 checks passed: its ``levels``
+check stays open because the partition's own run is open, and every other
+check passed, ``frozen`` with no change to ports, pins, pin order or outline
+(1,802 pins). 1.0's and 1.1's levels passed as in release 1.1, and 1.0's
+scripts ran beside the grade's top, all passing; flat timing now reads +49 ps
+on 1.1 with the port reference of sign-off (review F7).
+
+Each sign-off run wrote its figures with ``--record`` into
+``runs/signoff.csv``, which is committed from this run with both grade layout
+pictures.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``dpu_900``
+     - ``dpu_cluster_900``
+     - 1.1 (``dpu_eco1``, ``dpu_cluster_eco1``)
+   * - Setup, slow corner, func
+     - +58.2 ps
+     - +54.2 ps
+     - +120.2 ps, +48.5 ps
+   * - Hold, fast corner
+     - +16.7 ps
+     - +16.3 ps
+     - +18.5 ps, +16.6 ps
+   * - Placed cells
+     - 24,577
+     - 16,552
+     - 24,072, 15,858
+   * - Power at the workload
+     - 53.49 mW
+     - 430.33 mW
+     - 48.36 mW, 389.02 mW
+   * - Static drop VDD at the workload (bar)
+     - 0.205% (0.4%)
+     - 1.349% (2.0%)
+     - 0.318% (0.6%), 1.599% (1.8%)
+   * - DRC markers judged
+     - 0
+     - 0
+     - 0, 0
+
+The grade's worst paths
+-----------------------
+
+The top's worst setup path in func, slow corner, from sign-off's report: the
+host input stage, where repair had put the decode in SLVT and three hold
+buffers on each side of it::
+
+    Startpoint: host_req_dpu[5] (input port clocked by clk)
+    Endpoint: u_host_west.u_input.out_data[149]$_DFFE_PP_
+       0.6250    1.2350 v input external delay
+       0.0207    1.2583 v input690/Y (BUFx3_ASAP7_75t_SL)
+       0.0403    1.2986 v hold6415/Y (BUFx4_ASAP7_75t_R)
+       0.0365    1.3758 v hold6417/Y (BUFx2_ASAP7_75t_R)
+       0.0356    1.4114 v _13545_/Y (OA331x1_ASAP7_75t_SL)
+       0.0222    1.4335 v _13546_/Y (AO21x1_ASAP7_75t_SL)
+       0.0409    1.5443 v hold7058/Y (BUFx4_ASAP7_75t_R)
+                 1.5443   data arrival time
+                 1.5985   data required time      slack +0.0542
+
+The partition's worst is a scan input into the ring stop (+58.2 ps), and its
+worst output the BIST status (+137.6 ps); its worst hold is a host input
+register (+16.7 ps). The top's global route before the detailed router left
+23 gcells over capacity by one or two tracks in the central channel around
+column 0's stage; the router finished clean (*dpu_cluster_900: the top laid out
+again at 1.111 ns*).
+
+Own scripts
+-----------
+
+Every own script passed on each release. The grade's figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - 1.2
+   * - Flat timing, worst over every mode
+     - setup +54 ps (0.0 ps in shift), hold +16 ps; status hops +434 ps setup
+       (DPU 5 to 4) and +77 ps hold; DRAM ports +57 ps setup (DPU 3) and
+       +19 ps hold
+   * - SLVT share, partition / top / cluster
+     - 6.69% / 3.09% / 6.41%
+   * - Hold buffers, partition / top / cluster
+     - 2.28% / 5.44% / 2.52%
+   * - Idle power against full load
+     - 4.90% (2.073 mW of 42.271 mW)
+   * - Static drop at 1.25 times full load, partition / top / sum, VDD
+     - 0.256% / 1.687% / 1.943% (shares 0.5%, 2.5%, 3%)
+   * - ``clk`` skew and insertion, slow, partition / top
+     - 31.2 ps, 261.8 ps / 26.0 ps, 580.9 ps
+   * - Scan shift, reset, BIST, TAP
+     - pass on both levels; BIST done after 3,036 cycles and each of the 96
+       planted faults named; TAP 47 checks
+   * - Scan chains (``g900-scan-chains``)
+     - partition 16 chains of 213 to 214 flops, cluster 1,851 to 1,860
+
+Not run
+-------
+
+``signoff run --release`` of ``dpu_900`` and ``dpu_cluster_900`` and the
+grade's hand-off (``make handoff-900``) were not run: the grade is not signed
+off, and the session's time went to this run. The DRC deck samples windows of
+the die, and the kit has no LVS deck, as the runs note.
