@@ -46,6 +46,13 @@ signoff:
 	@git rev-parse HEAD > $(SIGNOFF_RUN)/commit; git status --porcelain > $(SIGNOFF_RUN)/changes
 	@SIGNOFF_RUN=$(SIGNOFF_RUN) SIGNOFF_SCRIPTS="$(SIGNOFF_SCRIPTS)" scripts/signoff.sh
 
+# The 900 MHz grade alone, with the 1.0 layouts that give its footprint
+.PHONY: signoff-900
+signoff-900:
+	@mkdir -p $(SIGNOFF_RUN)
+	@git rev-parse HEAD > $(SIGNOFF_RUN)/commit; git status --porcelain > $(SIGNOFF_RUN)/changes
+	@SIGNOFF_SET=grade SIGNOFF_RUN=$(SIGNOFF_RUN) SIGNOFF_SCRIPTS="$(SIGNOFF_SCRIPTS)" scripts/signoff.sh
+
 signoff-level-dpu: signoff/dpu.toml
 signoff-level-dpu_cluster: signoff/dpu_cluster.toml
 signoff-level-dpu_eco1: signoff/dpu_eco1.toml
@@ -60,6 +67,9 @@ $(addprefix signoff-level-,$(SIGNOFF_LEVELS)):
 
 # ECO 1 on the 1.0 databases
 include eco/eco1.mk
+
+# The 900 MHz grade's bench
+include eco/grade900.mk
 
 # The own scripts on the 900 MHz grade
 include scripts/grade900.mk

@@ -49,10 +49,10 @@
  "bench": {
   "top": "dpu_tb",
   "files": [
-   "build/eco1/tb/dpu_ref_pkg.sv",
-   "build/eco1/tb/dpu_tb_programs.sv",
-   "build/eco1/tb/dpu_tb_dram.sv",
-   "build/eco1/tb/dpu_tb.sv"
+   "build/grade900/tb/dpu_ref_pkg.sv",
+   "build/grade900/tb/dpu_tb_programs.sv",
+   "build/grade900/tb/dpu_tb_dram.sv",
+   "build/grade900/tb/dpu_tb.sv"
   ],
   "inc": [],
   "data": [],
@@ -73,7 +73,7 @@
   ]
  },
  "spec": "doc/interface.rst",
- "model": "build/eco1/tb/dpu_ref_pkg.sv",
+ "model": "build/grade900/tb/dpu_ref_pkg.sv",
  "macros": [
   "fakeram_256x128",
   "fakeregfile_128x64"

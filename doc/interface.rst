@@ -743,18 +743,35 @@ A write to CYCLES clears CYCLES, RETIRED, REPLAYS and DMA_WORDS together,
 whatever its data, and is answered with status OK. The counters are cleared at
 the ``clk`` edge that ends the cycle in which the write reaches the DPU's
 ``clk`` logic, and an event in that cycle is lost: it is not counted before or
-after the clear. While ``clk`` and ``ring_clk`` keep one phase, every access
-reaches the ``clk`` logic the same number of ``clk`` cycles after its last flit
-enters the stop, so a read that reaches it ``N`` cycles after the clear returns
-the events of the ``N - 1`` cycles in between. A read whose last flit enters
-``k`` ``ring_clk`` cycles after the clear's last flit therefore returns the
-events of ``Rk - 1`` ``clk`` cycles, where ``R`` is the number of ``clk``
-cycles in a ``ring_clk`` cycle (8 at 800 MHz, 9 at 900 MHz). For example, with
-a thread running throughout, a read of CYCLES 16 ``ring_clk`` cycles after the
-clear returns 127 at 800 MHz and 143 at 900 MHz. Writes to RETIRED, REPLAYS
-and DMA_WORDS are ignored, as are writes to the other read-only registers. A
-clear that meets a reset of the ``clk`` logic is answered RESET like any other
-access.
+after the clear. Writes to RETIRED, REPLAYS and DMA_WORDS are ignored, as are
+writes to the other read-only registers. A clear that meets a reset of the
+``clk`` logic is answered RESET like any other access.
+
+The stop raises an access's request at the ``ring_clk`` edge after the one
+that takes the access's last flit, and the access reaches the ``clk`` logic a
+fixed number of ``clk`` edges after that request edge. So if N rising ``clk``
+edges come after the clear's request edge and no later than a read's, the read
+returns the events of the N - 1 ``clk`` cycles between the clearing cycle and
+its own. With a thread running throughout, a read of CYCLES returns N - 1.
+
+N depends on the two clocks, not only on the distance k in ``ring_clk`` cycles
+between the two last flits:
+
+* At 800 MHz eight ``clk`` cycles fill a ``ring_clk`` cycle exactly, so N is
+  8k. A read of CYCLES 16 ``ring_clk`` cycles after the clear returns 127.
+* At 900 MHz nine ``clk`` cycles take 9.999 ns, so the clocks drift by 1 ps a
+  ``ring_clk`` cycle and a tenth ``clk`` edge falls into one ``ring_clk`` cycle
+  in about 1,100. N is 9k, or 9k + 1 when the span holds such a cycle, and the
+  same read returns 143 or 144. A ``clk`` slightly slower than nine times
+  ``ring_clk`` gives 9k or 9k - 1 in the same way.
+
+When a rising ``clk`` edge falls within the window of the request
+synchronizer's first stage at a request's ``ring_clk`` edge (its setup and hold
+time, moved by the difference of the two clocks' insertion delays), whether
+that edge takes the request is not determined. At the clear's request edge N
+can then be one more than counted above, and at the read's one less, and the
+read returns either value. In a simulation without cell delays the window is
+the instant of the ``ring_clk`` edge itself.
 
 Release 1.0 ignores a write to CYCLES like one to any read-only register; the
 clear is the only change in release 1.1 (*Swamphen-DPU ECO 1*).
