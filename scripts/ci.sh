@@ -33,7 +33,7 @@ step lock signoff lock
 
 # Bench and mutants of both levels run beside the layout flow, on 1.0's RTL and on the copies that
 # carry ECO 1's patches
-step eco1-sources make eco1-sources eco1-configs-check
+step eco1-sources make eco1-sources eco1-configs-check grade900-sources
 function_checks dpu &
 dpu_function=$!
 function_checks dpu_cluster &
@@ -43,6 +43,10 @@ dpu_eco1_function=$!
 signoff run signoff/dpu_cluster_eco1.toml --only design,bench --out build/signoff/ci-dpu_cluster_eco1 \
     > build/ci/function-dpu_cluster_eco1.out 2>&1 &
 cluster_eco1_function=$!
+# The grade's bench differs from ECO 1's by its own patch
+signoff run signoff/dpu_900.toml --only design,bench --out build/signoff/ci-dpu_900 \
+    > build/ci/function-dpu_900.out 2>&1 &
+dpu_900_function=$!
 
 step flow-dpu make place-dpu
 step check-floorplan-dpu make check-floorplan-dpu
@@ -79,6 +83,7 @@ step function-dpu wait_function $dpu_function dpu
 step function-dpu_cluster wait_function $cluster_function dpu_cluster
 step function-dpu_eco1 wait_function $dpu_eco1_function dpu_eco1
 step function-dpu_cluster_eco1 wait_function $cluster_eco1_function dpu_cluster_eco1
+step function-dpu_900 wait_function $dpu_900_function dpu_900
 
 passed=$(grep -c '^PASS' "$results")
 failed=$(grep -c '^FAIL' "$results")

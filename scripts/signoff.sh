@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# make signoff: release 1.0, ECO 1 and the 900 MHz grade from their sources to sign-off. Whole
-# sign-off runs go one at a time, and the next level's flow and the own scripts run beside them. Every step runs; the exit status is 1 if any
+# make signoff: release 1.0, ECO 1 and the 900 MHz grade from their sources to sign-off, or with
+# SIGNOFF_SET=grade (make signoff-900) the grade alone. Whole sign-off runs go one at a time, and the
+# next level's flow and the own scripts run beside them. Every step runs; the exit status is 1 if any
 # step failed, and a level passes only on the verdict SIGNOFF PASS.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -34,6 +35,25 @@ scripts_on() {
         step "$prefix$script" make "$prefix$script"
     done
 }
+
+# The grade alone: the 1.0 layouts only give its footprint, and are not signed off here
+if [ "${SIGNOFF_SET:-all}" = grade ]; then
+    step final-dpu make final-dpu
+    step final-dpu_900 make final-dpu_900
+    ( step final-dpu_cluster make final-dpu_cluster; step final-dpu_cluster_900 make final-dpu_cluster_900 ) &
+    top_flow=$!
+    level dpu_900
+    wait $top_flow
+    level dpu_cluster_900
+    scripts_on g900-
+    step g900-scan-chains make g900-scan-chains
+    if [ -s "$failed" ]; then
+        echo "signoff: $(wc -l < "$failed") steps failed: $(tr '\n' ' ' < "$failed")"
+        exit 1
+    fi
+    echo "signoff: every step passed"
+    exit 0
+fi
 
 # Partition 1.0, then its ECO, whose stage starts from the routed 1.0 database, then the grade's
 # partition, whose floorplan takes the 1.0 pins
