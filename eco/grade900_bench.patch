@@ -1,6 +1,6 @@
 --- a/tb/dpu_tb.sv
 +++ b/tb/dpu_tb.sv
-@@ -2547,15 +2547,67 @@
+@@ -2547,15 +2547,70 @@
    // ---------------------------------------------------------------------------
    // clear and clear_reset: a ring write to CYCLES clears the four counters
  
@@ -61,6 +61,9 @@
 +    to = clk_before_edge[last + 1] + clk_on_edge[last + 1];
 +    low = to - from - clk_on_edge[last + 1];
 +    high = to - from + clk_on_edge[first + 1];
++    if (low != high)
++      $display("a clk edge meets the ring_clk edge of a request (edges %0d and %0d): %0d to %0d clk edges between the requests",
++               first + 1, last + 1, low, high);
 +  endfunction
 +
 +  function automatic string expected_text(longint low, longint high);
@@ -72,7 +75,7 @@
    function automatic string counter_name(logic [7:0] addr);
      case (addr)
        REG_CYCLES: return "CYCLES";
-@@ -2615,51 +2667,129 @@
+@@ -2615,51 +2670,129 @@
    endtask
  
    // Every clk cycle holds an event of the counter, so the read is exactly
@@ -232,7 +235,7 @@
    endfunction
  
    // Every thread spins on a jump to itself at address 0, so that each pick
-@@ -2694,6 +2824,7 @@
+@@ -2694,6 +2827,7 @@
    // Host writes of an instruction memory word with its own contents, one
    // every `period` cycles at a phase `shift` cycles from a ring_clk edge
    bit stream_on = 0;
@@ -240,7 +243,7 @@
    longint unsigned stream_fires[$];
  
    always @(posedge clk) begin
-@@ -2703,16 +2834,21 @@
+@@ -2703,16 +2837,21 @@
    task automatic imem_stream(int word, int period, int shift);
      stream_fires.delete();
      stream_on = 1;
@@ -262,7 +265,7 @@
      host_wait();
      for (int i = 1; i < stream_fires.size(); i++) begin
        if (stream_fires[i] - stream_fires[i - 1] != period) begin
-@@ -2723,22 +2859,32 @@
+@@ -2723,22 +2862,32 @@
    endtask
  
    // Fetch replays every other cycle from host writes of the spinning
@@ -304,7 +307,7 @@
    endtask
  
    // A 128-word DMA with a word every four cycles, moved on by one clk
-@@ -2756,27 +2902,34 @@
+@@ -2756,27 +2905,34 @@
    task automatic dma_phases(bit to_dram);
      dpu_prog code;
      string what;
@@ -346,7 +349,7 @@
        answered = cycle;
        wait_idle(2000, what);
        beat_log = 0;
-@@ -2786,8 +2939,12 @@
+@@ -2786,8 +2942,12 @@
        // The second beats, which complete the words, must keep their pace
        // from before the clear until after the read reached the clk side.
        // Its answer's five flits leave at consecutive ring_clk edges after
@@ -361,7 +364,7 @@
        if (beat_cycles.size() != 256) begin
          fail($sformatf("%s: %0d beats, expected 256", what, beat_cycles.size()));
        end else begin
-@@ -2797,19 +2954,28 @@
+@@ -2797,19 +2957,28 @@
              break;
            end
          end
@@ -396,7 +399,7 @@
      check_threads(16'h0002);
      if (to_dram) check_dram();
      else check_wmem(512, 128);
-@@ -2867,6 +3033,8 @@
+@@ -2867,6 +3036,8 @@
        logic [7:0] addresses[4];
        logic [31:0] value[4];
        int k[4];
@@ -405,7 +408,7 @@
        addresses = '{REG_CYCLES, REG_RETIRED, REG_REPLAYS, REG_DMA_WORDS};
        clear_counters(0, $urandom());
        if (round % 2 == 1) clear_counters(0, $urandom());
-@@ -2876,14 +3044,15 @@
+@@ -2876,14 +3047,15 @@
        end
        $display("workload round %0d: CYCLES %0d, RETIRED %0d, REPLAYS %0d, DMA_WORDS %0d at %0d, %0d, %0d, %0d ring_clk cycles after %0d clears",
                 round, value[0], value[1], value[2], value[3], k[0], k[1], k[2], k[3], 1 + round % 2);
@@ -429,7 +432,7 @@
      end
      host_wait();
      wait_idle(30000, "workload under clears");
-@@ -3010,6 +3179,8 @@
+@@ -3010,6 +3182,8 @@
      int taken;
      int answered_ok;
      int answered_reset;
@@ -438,7 +441,7 @@
      watchdog_us = 900;
      load_spin();
  
-@@ -3022,8 +3193,9 @@
+@@ -3022,8 +3196,9 @@
        clear_counters(0, 32'hffff_ffff, 1);
        k = 0;
        read_after_clear(addr, k, value);
@@ -450,7 +453,7 @@
        else $display("clear first after ring_rst_n: %s %0d ring_clk cycles later: %0d", counter_name(addr), k, value);
      end
  
-@@ -3048,11 +3220,12 @@
+@@ -3048,11 +3223,12 @@
        ring_rx.delete();
        ring_on_edge(0, 0, REG_CYCLES, 0, value, status);
        k = ring_job_first_edge + 1 - (first + 5);
