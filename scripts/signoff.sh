@@ -11,6 +11,7 @@ scripts=${SIGNOFF_SCRIPTS:?}
 failed=$run/failed
 mkdir -p "$run"
 rm -f "$failed"
+touch "$failed"
 
 step() {
     local name=$1
@@ -47,8 +48,8 @@ if [ "${SIGNOFF_SET:-all}" = grade ]; then
     level dpu_cluster_900
     scripts_on g900-
     step g900-scan-chains make g900-scan-chains
-    if [ -s "$failed" ]; then
-        echo "signoff: $(wc -l < "$failed") steps failed: $(tr '\n' ' ' < "$failed")"
+    if [ ! -f "$failed" ] || [ -s "$failed" ]; then
+        echo "signoff: steps failed: $(tr '\n' ' ' < "$failed" 2>/dev/null || echo "$failed is gone")"
         exit 1
     fi
     echo "signoff: every step passed"
@@ -86,8 +87,8 @@ step eco1-scan-chains make eco1-scan-chains
 scripts_on g900-
 step g900-scan-chains make g900-scan-chains
 
-if [ -s "$failed" ]; then
-    echo "signoff: $(wc -l < "$failed") steps failed: $(tr '\n' ' ' < "$failed")"
+if [ ! -f "$failed" ] || [ -s "$failed" ]; then
+    echo "signoff: steps failed: $(tr '\n' ' ' < "$failed" 2>/dev/null || echo "$failed is gone")"
     exit 1
 fi
 echo "signoff: every step passed"
