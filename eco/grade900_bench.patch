@@ -75,7 +75,7 @@
    function automatic string counter_name(logic [7:0] addr);
      case (addr)
        REG_CYCLES: return "CYCLES";
-@@ -2615,51 +2670,129 @@
+@@ -2615,51 +2670,166 @@
    endtask
  
    // Every clk cycle holds an event of the counter, so the read is exactly
@@ -136,11 +136,48 @@
 +    return modulo(run.event_cycle - request_cycle(run.first), period);
 +  endfunction
 +
++  // A run pins its phase only with no clk edge on either request's ring_clk
++  // edge, and every phase must be seen at one span, as the locked check sees
++  // them all at 8k. The phase returned is one that the best covered span
++  // lacks, and of two spans that cover as many phases the one with more runs
++  // counts as better, since it is the one that a new run most likely gets.
++  function automatic bit run_clean(phase_run_t run);
++    return !clk_on_edge[run.first + 1] && !clk_on_edge[run.last + 1];
++  endfunction
++
++  function automatic longint span_of(phase_run_t run);
++    return request_cycle(run.last) - request_cycle(run.first);
++  endfunction
++
 +  function automatic int missing_phase(phase_run_t runs[$], int period);
-+    bit seen[int];
-+    foreach (runs[i]) seen[phase_of(runs[i], period)] = 1;
-+    for (int phase = 0; phase < period; phase++) if (!seen.exists(phase)) return phase;
-+    return -1;
++    int best_missing;
++    int best_count;
++    best_missing = 0;
++    best_count = -1;
++    foreach (runs[i]) begin
++      bit seen[int];
++      int count;
++      int missing;
++      if (!run_clean(runs[i])) continue;
++      count = 0;
++      foreach (runs[j]) begin
++        if (run_clean(runs[j]) && span_of(runs[j]) == span_of(runs[i])) begin
++          seen[phase_of(runs[j], period)] = 1;
++          count++;
++        end
++      end
++      missing = -1;
++      for (int phase = 0; phase < period; phase++) begin
++        if (seen.exists(phase)) count += 1000;
++        else if (missing < 0) missing = phase;
++      end
++      if (missing < 0) return -1;
++      if (count > best_count) begin
++        best_count = count;
++        best_missing = missing;
++      end
++    end
++    return best_missing;
 +  endfunction
 +
 +  // Events strictly between cycles from + offset and to + offset
@@ -199,7 +236,7 @@
 +      if (runs[i].k != runs[0].k) fail($sformatf("%s: reads at %0d and %0d ring_clk cycles after the clear", what, runs[0].k, runs[i].k));
 +    end
 +    if (missing_phase(runs, period) >= 0)
-+      fail($sformatf("%s: phase %0d not reached in %0d runs, phases and spans%s", what, missing_phase(runs, period), runs.size(), phases));
++      fail($sformatf("%s: phase %0d not reached at one span in %0d runs, phases and spans%s", what, missing_phase(runs, period), runs.size(), phases));
 +    fitting = 0;
 +    lost = -1;
 +    for (int offset = 0; offset < period; offset++) begin
@@ -228,14 +265,14 @@
 +    else if (fitting == 1 && lost >= 0)
        $display("%s: %s %0d ring_clk cycles after a clear:%s, so at phase %0d an event fell in the clearing cycle and was lost",
 -               what, counter_name(addr), k[0], values, lost);
-+               what, counter_name(addr), runs[0].k, values, lost);
++               what, counter_name(addr), runs[0].k, values, runs[lost].shift);
 +    else
 +      $display("%s: %s %0d ring_clk cycles after a clear:%s, as expected with the event of the clearing cycle lost (phases and spans%s)",
 +               what, counter_name(addr), runs[0].k, values, phases);
    endfunction
  
    // Every thread spins on a jump to itself at address 0, so that each pick
-@@ -2694,6 +2827,7 @@
+@@ -2694,6 +2864,7 @@
    // Host writes of an instruction memory word with its own contents, one
    // every `period` cycles at a phase `shift` cycles from a ring_clk edge
    bit stream_on = 0;
@@ -243,7 +280,7 @@
    longint unsigned stream_fires[$];
  
    always @(posedge clk) begin
-@@ -2703,16 +2837,21 @@
+@@ -2703,16 +2874,21 @@
    task automatic imem_stream(int word, int period, int shift);
      stream_fires.delete();
      stream_on = 1;
@@ -265,7 +302,7 @@
      host_wait();
      for (int i = 1; i < stream_fires.size(); i++) begin
        if (stream_fires[i] - stream_fires[i - 1] != period) begin
-@@ -2723,22 +2862,32 @@
+@@ -2723,22 +2899,32 @@
    endtask
  
    // Fetch replays every other cycle from host writes of the spinning
@@ -279,7 +316,7 @@
 -    foreach (k[shift]) begin
 +    phase_run_t runs[$];
 +    phase_run_t run;
-+    for (int attempt = 0; attempt < 6; attempt++) begin
++    for (int attempt = 0; attempt < 10; attempt++) begin
 +      if (attempt < 2) run.shift = attempt;
 +      else if (missing_phase(runs, 2) < 0) break;
 +      else run.shift = modulo(runs[$].shift + missing_phase(runs, 2) - phase_of(runs[$], 2), 2);
@@ -307,7 +344,7 @@
    endtask
  
    // A 128-word DMA with a word every four cycles, moved on by one clk
-@@ -2756,27 +2905,34 @@
+@@ -2756,27 +2942,34 @@
    task automatic dma_phases(bit to_dram);
      dpu_prog code;
      string what;
@@ -325,7 +362,7 @@
      place(code);
      sync_imem();
 -    foreach (k[delay]) begin
-+    for (int attempt = 0; attempt < 12; attempt++) begin
++    for (int attempt = 0; attempt < 16; attempt++) begin
        longint unsigned answered;
 -      dram.beat_delay = 8 + delay;
 +      int unsigned start_last;
@@ -349,7 +386,7 @@
        answered = cycle;
        wait_idle(2000, what);
        beat_log = 0;
-@@ -2786,8 +2942,12 @@
+@@ -2786,8 +2979,12 @@
        // The second beats, which complete the words, must keep their pace
        // from before the clear until after the read reached the clk side.
        // Its answer's five flits leave at consecutive ring_clk edges after
@@ -364,7 +401,7 @@
        if (beat_cycles.size() != 256) begin
          fail($sformatf("%s: %0d beats, expected 256", what, beat_cycles.size()));
        end else begin
-@@ -2797,19 +2957,28 @@
+@@ -2797,19 +2994,30 @@
              break;
            end
          end
@@ -388,10 +425,12 @@
 -    foreach (lead[delay]) begin
 -      if (lead[delay] != lead[0] - delay)
 -        fail($sformatf("%s: first word %0d cycles before the clear with a delay of %0d, expected %0d", what, lead[delay], delay, lead[0] - delay));
++    // A clk edge on a START request's ring_clk edge can only start that run
++    // one cycle early
 +    foreach (lead[i]) begin
 +      longint expected;
 +      expected = lead[0] + runs[i].shift - runs[0].shift;
-+      if (lead[i] != expected && !((lead_on_edge[0] || lead_on_edge[i]) && (lead[i] - expected) * (lead[i] - expected) == 1))
++      if (lead[i] < expected - lead_on_edge[i] || lead[i] > expected + lead_on_edge[0])
 +        fail($sformatf("%s: first word %0d cycles after the START request with a delay of %0d, expected %0d", what, lead[i], runs[i].shift, expected));
      end
 -    check_phases(what, REG_DMA_WORDS, 4, k, value);
@@ -399,7 +438,7 @@
      check_threads(16'h0002);
      if (to_dram) check_dram();
      else check_wmem(512, 128);
-@@ -2867,6 +3036,8 @@
+@@ -2867,6 +3075,8 @@
        logic [7:0] addresses[4];
        logic [31:0] value[4];
        int k[4];
@@ -408,7 +447,7 @@
        addresses = '{REG_CYCLES, REG_RETIRED, REG_REPLAYS, REG_DMA_WORDS};
        clear_counters(0, $urandom());
        if (round % 2 == 1) clear_counters(0, $urandom());
-@@ -2876,14 +3047,15 @@
+@@ -2876,14 +3086,15 @@
        end
        $display("workload round %0d: CYCLES %0d, RETIRED %0d, REPLAYS %0d, DMA_WORDS %0d at %0d, %0d, %0d, %0d ring_clk cycles after %0d clears",
                 round, value[0], value[1], value[2], value[3], k[0], k[1], k[2], k[3], 1 + round % 2);
@@ -432,7 +471,7 @@
      end
      host_wait();
      wait_idle(30000, "workload under clears");
-@@ -3010,6 +3182,8 @@
+@@ -3010,6 +3221,8 @@
      int taken;
      int answered_ok;
      int answered_reset;
@@ -441,7 +480,7 @@
      watchdog_us = 900;
      load_spin();
  
-@@ -3022,8 +3196,9 @@
+@@ -3022,8 +3235,9 @@
        clear_counters(0, 32'hffff_ffff, 1);
        k = 0;
        read_after_clear(addr, k, value);
@@ -453,7 +492,7 @@
        else $display("clear first after ring_rst_n: %s %0d ring_clk cycles later: %0d", counter_name(addr), k, value);
      end
  
-@@ -3048,11 +3223,12 @@
+@@ -3048,11 +3262,12 @@
        ring_rx.delete();
        ring_on_edge(0, 0, REG_CYCLES, 0, value, status);
        k = ring_job_first_edge + 1 - (first + 5);
