@@ -314,7 +314,11 @@ it. Bench runs are named as ``bench/run`` (``dpu`` is the partition's bench,
 
 The 900 MHz grade was reviewed once before its layout, by a reader who had the
 requirements, the plan's grade section and the grade's locked limits, against
-the budgets. Its findings are rows G1 to G3.
+the budgets. Its findings are rows G1 to G3. Row G4 was found later by the
+grade's first sign-off run, and its fix, a bench patch, was reviewed once by a
+reader who had no part in it, against *Swamphen-DPU interface*, "Counter
+clear" and "Register ring", with runs of the bench on altered copies of the
+RTL.
 
 .. list-table::
    :header-rows: 1
@@ -362,6 +366,34 @@ the budgets. Its findings are rows G1 to G3.
      - The grade's IR sum at 1.25 times full load from both sign-off runs
        (``make g900-ir-sum``): VDD 0.237% in the partition, 1.687% at the top,
        1.923% summed, each level more than 10% under its share
+   * - G4
+     - The locked bench's counter-clear runs count 8 ``clk`` cycles to a
+       ``ring_clk`` cycle. At 1.111 ns a read of CYCLES 16 ``ring_clk``
+       cycles after a clear returns 143 on a design that follows the
+       specification, where the bench expects 127 (33 errors in ``clear``
+       and 24 in ``clear_reset``), so bench, coverage, mutants and gatesim
+       of ``dpu_900`` failed. Found by the grade's first sign-off run, not by
+       the review. The bench had been locked without a run at the grade's
+       clock.
+     - high
+     - A bench patch of the grade's own (``eco/grade900_bench.patch``)
+       counts the ``clk`` edges between the ``ring_clk`` edges that raise
+       the two requests and expects one fewer event, exactly, accepting
+       either count only where a ``clk`` edge meets such a ``ring_clk``
+       edge. The interface's counter-clear rule now states that span and the
+       synchronizer's window. The patch was reviewed once against the
+       specification before the release run. The review found that a phase
+       seen only through a run with a ``clk`` edge on a request's edge, or
+       through runs of different spans, counted as covered, so a DMA_WORDS
+       counter that keeps its clearing cycle's event passed one DMA direction
+       at 5 of 1,112 ``ring_clk`` phases (medium), and two low faults (a
+       two-sided DMA lead allowance and a run index printed as a phase). All
+       three are mended in ``dff077e``.
+     - ``make grade900-bench-at-1.25``: twelve runs print the locked bench's
+       lines on ECO 1's RTL at 1.25 ns; the grade's bench, coverage, mutants
+       and gatesim in its clean-clone sign-off; ``make
+       grade900-bench-bad-input`` fails as it must; *dpu_900: the
+       counter-clear runs at the grade's clock ratio*
 
 Release 1.1 was reviewed from its documents and run records, without new runs.
 The review kept F7 open until the flat-timing fix landed, which it has in

@@ -321,32 +321,46 @@ point, which may lie in different places, so it is an upper bound. The denser
 grids took the drop below release 1.1's at both levels, although the load rose
 by 11%.
 
-Counter clear in the locked bench
----------------------------------
+The grade's bench
+-----------------
 
-The testbench is locked for the grade. Its counter-clear runs ``clear`` and
-``clear_reset`` count 8 ``clk`` cycles to a ``ring_clk`` cycle, which is true
-at 800 MHz only. At 1.111 ns a ``ring_clk`` cycle holds 9 ``clk`` cycles, so a
-read of CYCLES 16 ``ring_clk`` cycles after a clear returns 143 where the bench
-expects 127. The rule in *Swamphen-DPU interface*, "Counter clear", gives
-``9k - 1``, so the design follows the specification and the bench's figure
-is the 800 MHz one.
-The runs fail on the RTL and on both netlists (33 and 24 errors), and coverage
-and mutants stop at them. These items stand in ``tb/pending`` under
-``dpu_900`` with their figures, and the partition's sign-off reports bench,
-coverage, mutants and gatesim as open on those rows.
+The grade runs the locked bench with ECO 1's patch and one patch of its own,
+``eco/grade900_bench.patch``, applied to a copy in ``build/grade900``. The
+locked counter-clear runs ``clear`` and ``clear_reset`` counted 8 ``clk``
+cycles to a ``ring_clk`` cycle, which holds at 800 MHz only: at 1.111 ns a
+read of CYCLES 16 ``ring_clk`` cycles after a clear returns 143 where they
+expected 127. The grade's patch changes only what depends on the clock ratio.
+The bench counts the ``clk`` edges between the ``ring_clk`` edges that raise
+the clear's and the read's requests and expects the events of one cycle fewer,
+exactly, as *Swamphen-DPU interface*, "Counter clear", states. Where a ``clk``
+edge falls on one of those ``ring_clk`` edges it accepts either neighbouring
+count and prints a line saying so. Its phase checks keep events every 2 and 4
+cycles and work out each run's phase from the counts.
+
+On ECO 1's RTL at 1.25 ns the grade's bench prints the same lines as the
+locked one in all twelve runs (``make grade900-bench-at-1.25``), and a clear
+that keeps its own cycle's event fails it (``make
+grade900-bench-bad-input``). The record is *dpu_900: the counter-clear runs at
+the grade's clock ratio*. Note that the simulated ``clk`` is 1.112 ns, because
+the bench's 1 ps resolution rounds each half period, so in simulation a
+``ring_clk`` cycle sometimes holds eight ``clk`` edges rather than ten.
 
 Sign-off state
 --------------
 
-The grade is not signed off. In the clean-clone ``make signoff`` of
-``8d324a7`` the partition was SIGNOFF OPEN (25 checks passed; bench,
-coverage, mutants and gatesim open on the rows of ``tb/pending``) and the top
-SIGNOFF OPEN (29 checks passed; ``levels`` open because the partition's run
-is). Both ``frozen`` checks passed with no change to ports, pins, pin order or
-outline. The working-tree runs described below were made before the
-footprint drew pins box for box, and their top failed ``frozen`` on 175 M6
-pins moved by 1 nm; that is mended in ``8d324a7``.
+The grade is signed off. ``make signoff-900`` in a clean clone of ``dff077e``
+rebuilt it from the RTL to GDS at both levels and gave SIGNOFF PASS on
+``dpu_900`` (29 checks) and ``dpu_cluster_900`` (30 checks), and every own
+script passed on it (*Sign-off of release 1.2*). Its layouts and figures are
+byte for byte those of the earlier ``make signoff`` of ``8d324a7``, in which
+the partition was open only on the locked bench's counter-clear runs and the
+top only on ``levels``. Both ``frozen`` checks passed with no change to ports,
+pins, pin order or outline.
+
+The figures below come from working-tree runs made before the footprint drew
+pins box for box, whose top failed ``frozen`` on 175 M6 pins moved by 1 nm;
+that is mended in ``8d324a7``. The signed figures are in the README's target
+table.
 
 Timing, drop, rules and the rest passed at both levels. Sign-off's worst
 figures, with the flat figures of ``make g900-flat-timing``:

@@ -703,12 +703,9 @@ release 1.1. The die, the partition outline, the partitions' places and
 orientations, the 1,802 signal pins with their layers, shapes and order, and
 the bump map are to be those of 1.0 and 1.1, and the tables above stand for
 it except where this section says otherwise. The ports, the host link's rate
-in cycles, the resets and the DRAM port protocol do not change. The pins are
-not proven yet: on the layout of commit ``f47d5dd`` the grade top's sign-off
-found 175 of the west edge's M6 pins with their shapes starting at
-x = -0.001 um instead of 0.0, 1 nm outside the die. Commit ``8d324a7`` draws
-each pin's box as the 1.0 DEF has it, and no layout with that change has been
-signed off yet.
+in cycles, the resets and the DRAM port protocol do not change. Each grade
+sign-off run holds its level's ports, pins, pin order and outline to the 1.0
+final DEF (the ``frozen`` check), and both passed.
 
 Clocks
 ~~~~~~
@@ -733,10 +730,12 @@ The uncertainty and the shift-mode rules are those of 1.0. The port budgets
 keep their absolute values (host link 625 ps, DRAM ports 500 ps, ring 4.5 ns),
 so the chip's side of each interface has the same time as at 800 MHz. The
 ``rst_n`` pin is bounded by one ``clk`` period (1.111 ns) in func and bist and
-by 10 ns in capture and shift, where the tester holds it still. At 1.111 ns a
-``ring_clk`` cycle holds 9 ``clk`` cycles, which a test that counts ``clk``
-cycles across ring accesses must allow for (*Swamphen-DPU interface*, "Counter
-clear"). The host link carries one 128-bit transfer every two cycles, 7.2 GB/s
+by 10 ns in capture and shift, where the tester holds it still. At 1.111 ns
+nine ``clk`` cycles are 1 ps shorter than a ``ring_clk`` cycle, so a count of
+``clk`` cycles across ring accesses is nine a ``ring_clk`` cycle with a tenth
+about every 1,100, and software that turns counter reads into rates must take
+the span from the two clocks, not from a fixed ratio (*Swamphen-DPU
+interface*, "Counter clear"). The host link carries one 128-bit transfer every two cycles, 7.2 GB/s
 each way at 900 MHz.
 
 .. list-table:: Clock arrival at the port registers, from the grade top's sign-off run

@@ -493,3 +493,43 @@ sign-off command's markers. Area is the standard cells' area unless noted.
      - 0
      - 2,212
      - Sign-off of release 1.2
+   * - dpu_900
+     - the grade's bench patch, before and after its review
+     - bench, coverage, mutants, gatesim
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - dpu_900: the counter-clear runs at the grade's clock ratio
+   * - dpu_900
+     - make signoff-900, clean clone of dff077e
+     - sign-off, PASS
+     - +58.2
+     - 0
+     - +16.7
+     - 0
+     - 0
+     - 3,382
+     - Sign-off of release 1.2
+   * - dpu_cluster_900
+     - make signoff-900, clean clone of dff077e
+     - sign-off, PASS
+     - +54.2
+     - 0
+     - +16.3
+     - 23 tracks at global route
+     - 0
+     - 2,212
+     - Sign-off of release 1.2
+   * - dpu_cluster_900
+     - DRAM ports read in flat timing and with the views (no layout)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - dpu_900: DRAM ports, flat timing against the partition's views

@@ -1,6 +1,15 @@
 Sign-off of release 1.2
 =======================
 
+Release 1.2, the 900 MHz grade, was signed off in two runs. The first, a
+``make signoff`` of all six configurations, signed 1.0 and 1.1 off again and
+left the grade open on the locked bench. The second, ``make signoff-900``,
+rebuilt and signed off the grade alone once its bench carried the grade's own
+patch. 1.0 and 1.1 stand on the first.
+
+All six configurations
+----------------------
+
 ``make signoff`` ran in a clean clone of commit ``8d324a7``, with an empty
 ``build/``. It rebuilt release 1.0 from the RTL to GDS, made ECO 1 on the
 routed 1.0 partition, built the 900 MHz grade from the RTL to GDS at both
@@ -63,6 +72,67 @@ on 1.1 with the port reference of sign-off (review F7).
 Each sign-off run wrote its figures with ``--record`` into
 ``runs/signoff.csv``, which is committed from this run with both grade layout
 pictures.
+
+The grade alone
+---------------
+
+Between ``8d324a7`` and ``dff077e`` nothing that 1.0 and 1.1 build from
+changed. Over their inputs (``rtl``, ``tb``, ``constraints/dpu``,
+``constraints/dpu_cluster``, ``flow/dpu*`` and ``flow/dpu_cluster*`` but the
+grade's, ``flow/lib``, ECO 1's files in ``eco``, the four design descriptions
+and sign-off configurations of 1.0 and 1.1 with their limits, ``tools`` and
+``models``) ``git diff --stat 8d324a7 dff077e`` shows only::
+
+     tb/pending | 8 --------
+     1 file changed, 8 deletions(-)
+
+and ``tb/pending`` held rows of ``dpu_900`` only. The shared make files only
+add the grade's steps: the ``Makefile`` includes ``eco/grade900.mk`` (the
+grade's bench copy and its two bench checks) and adds ``make signoff-900``;
+``scripts/signoff.sh`` gains the grade-only branch, and a run whose list of
+failed steps disappears now fails; ``scripts/handoff.mk`` takes each level's
+configuration, constraints, sign-off folder and top views script as variables
+whose defaults are the names it used before; ``scripts/ci.sh`` adds the
+grade's design and bench checks. The floorplan check also traces chains
+through clock inverters (``a4f3f2b``), which CI runs on 1.0's partition and
+which passes there.
+
+``make signoff-900`` ran in a clean clone of ``dff077e`` with an empty
+``build/`` and took 102 min 5 s. It built the 1.0
+partition and top, which give the grade its footprint and ``[frozen]``
+starts, and the grade's levels from synthesis to GDS, ran the two grade
+sign-off runs one after the other, and then every own script on the grade. A
+CI run from a clean clone of the same commit shared the machine for its first
+20 minutes. Every layout, GDS and view came out byte for byte as in the
+``8d324a7`` run, and so did every recorded figure: the sign-off runs rewrote
+``runs/signoff.csv`` and left it unchanged.
+
+.. code-block:: text
+
+    signoff: final-dpu done (330 s)
+    signoff: final-dpu_900 done (361 s)
+    signoff: final-dpu_cluster done (392 s)
+    signoff: final-dpu_cluster_900 done (349 s)
+    signoff: SIGNOFF PASS dpu_900: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    signoff: SIGNOFF PASS dpu_cluster_900: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The partition's run took 17 min and the top's 51 min, of which drc took
+3,068 s. The partition's bench, coverage, gatesim and mutants now pass with the
+grade's bench (times count from the start of the run, whose checks run side by
+side)::
+
+    PASS  bench        16 of 16 items passed, 736 s
+    PASS  coverage     3 of 3 items passed, 804 s
+    PASS  gatesim      24 of 24 items passed, 952 s
+    PASS  mutants      2 of 2 items passed, 1000 s
+
+Coverage (99.71% of lines, 98.24% of branches) and the mutants caught (27 of
+30, and 19 of 20 in control logic) equal ``dpu_eco1``'s on the same RTL, and the same four mutants survive (*dpu_900:
+the counter-clear runs at the grade's clock ratio*). The top's ``levels``
+check found the partition's run passed on the same GDS and RTL. Every own
+script passed on the grade after the two runs, and the figures of flat
+timing, SLVT share, hold buffers, idle power, the drop sum, the clock trees and
+clock slew equal the ``8d324a7`` run's line for line (below).
 
 Figures
 -------
