@@ -424,5 +424,6 @@ slew, so it judged nothing. The clock trees, from ``g900-clock-tree``:
 
 The scan shift, four-state reset, BIST and TAP simulations and the scan chain
 trace on the grade ran in the clean-clone ``make signoff`` and passed (BIST
-done after 3,036 cycles at 900 MHz). The hand-off of the grade has not been built. Power and drop
+done after 3,036 cycles at 900 MHz). The grade's release runs passed and its hand-off is built in
+``build/handoff-1.2`` (*Sign-off of release 1.2*). Power and drop
 rest on the SRAM macros' typical-only views and are estimates.

@@ -843,5 +843,5 @@ the grade's own layouts and sign-off runs:
 ``make handoff`` builds them in ``build/handoff-1.2/``, beside release 1.0's
 in ``build/handoff/`` and release 1.1's in ``build/handoff-1.1/``, with the
 same manifests and the same check of the top's views (``make handoff-900``
-alone). **The 1.2 hand-off has not been built yet**, and the grade is not
-signed off (*Swamphen-DPU 900 MHz grade*, "Sign-off state").
+alone). The grade is signed off and its hand-off built from release commit
+``c419470`` (*Swamphen-DPU 900 MHz grade*, "Sign-off state").

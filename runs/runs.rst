@@ -533,3 +533,13 @@ sign-off command's markers. Area is the standard cells' area unless noted.
      - -
      - -
      - dpu_900: DRAM ports, flat timing against the partition's views
+   * - dpu_900, dpu_cluster_900
+     - signoff run --release, fresh clone of c419470
+     - release sign-off, PASS at both levels
+     - +58.2 / +54.2
+     - 0
+     - +16.7 / +16.3
+     - -
+     - 0
+     - 3,382 / 2,212
+     - Sign-off of release 1.2

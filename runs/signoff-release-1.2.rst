@@ -225,10 +225,55 @@ Every own script passed on each release. The grade's figures:
    * - Scan chains (``g900-scan-chains``)
      - partition 16 chains of 213 to 214 flops, cluster 1,851 to 1,860
 
-Not run
--------
+Release runs
+------------
 
-``signoff run --release`` of ``dpu_900`` and ``dpu_cluster_900`` and the
-grade's hand-off (``make handoff-900``) were not run: the grade is not signed
-off, and the session's time went to this run. The DRC deck samples windows of
-the die, and the kit has no LVS deck, as the runs note.
+The grade's figures were committed as ``c419470``, which differs from
+``dff077e`` only in documents and run records. ``signoff run --release`` ran
+from a fresh clone of ``c419470``, with a copy of the ``make signoff-900``
+run's ``build/`` (``cp -a``, 17 s), one level after the other at eight jobs:
+
+.. code-block:: text
+
+    SIGNOFF PASS dpu_900: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS dpu_cluster_900: 31 passed; not applicable: antenna, rebuilt, faults
+
+The partition's release run took 16 min 5 s and the top's 55 min 5 s (drc
+3,294 s). Both held their figures to those that ``make signoff-900`` had
+recorded (``record``, 19 of 19 items each), passed ``frozen`` (4 of 4) and
+their goals again, and the top's ``levels`` check found the partition's own
+run passed::
+
+    PASS  bench        16 of 16 items passed, 400 s
+    PASS  mutants      2 of 2 items passed, 957 s
+    PASS  slack        72 of 72 items passed, 443 s      (dpu_900)
+    PASS  slack        96 of 96 items passed, 126 s      (dpu_cluster_900)
+    PASS  drc          3 of 3 items passed, 3294 s       (dpu_cluster_900)
+    PASS  record       19 of 19 items passed, 0 s
+
+Release 1.2 is commit ``c419470``, tagged ``release-1.2`` in the repository.
+
+Hand-off
+--------
+
+``make handoff-900`` in the same clone built ``build/handoff-1.2/`` in 45 s:
+15 files a level (database, DEF, GDS, LEF, Liberty at slow, typical and fast,
+netlist, SPEF at SS, TT and FF, and the four modes' constraints), each
+manifest naming ``c419470`` as clean. The top's Liberty was written with the
+grade's constraints (``constraints/dpu_cluster_900``), each mode's SDC matched
+sign-off's effective constraints with no difference, and the check of the top's
+views passed::
+
+    manifest: build/handoff-1.2/dpu/manifest.tsv, 15 files, commit c4194700eb9a (clean)
+    manifest: build/handoff-1.2/dpu_cluster/manifest.tsv, 15 files, commit c4194700eb9a (clean)
+    slow: worst setup slack in func, this session 54.2 ps, sign-off 54.2 ps  ok
+    slow: worst hold slack in func, this session 40.9 ps, sign-off 41.4 ps  ok
+    views: PASS (0 failures, tolerance 2.0 ps)
+
+Not checked
+-----------
+
+The DRC deck samples windows of the die, and the kit has no LVS deck, as the
+runs note. Power and drop rest on the SRAM macros' typical-only views and are
+estimates. 1.0's and 1.1's hand-offs were not built again in this clone;
+they stand on their own release runs.
