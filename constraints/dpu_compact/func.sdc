@@ -1,0 +1,20 @@
+# Partition dpu, compact outline, mode func: clk at 800 MHz, ring_clk at 100 MHz, asynchronous to each other.
+
+# Clocks
+create_clock -name clk -period 1250 [get_ports clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 35 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Mode
+# No test mode in functional use
+set_case_analysis 0 [get_ports scan_mode]
+# Flops load their D inputs and clock gates follow their enables
+set_case_analysis 0 [get_ports scan_en]
+
+source constraints/dpu_compact/dpu.sdc
+source constraints/dpu_compact/crossings.sdc
+
+# scan_out carries the chain's end, which the neighbour samples only while shifting at 100 MHz, so
+# its setup is timed in shift alone. Its hold check stays.
+set_false_path -setup -to [get_ports scan_out*]
