@@ -55,23 +55,27 @@ step early-dpu make early-dpu
 # The top is synthesized against the partition's own views, so the partition goes on to them
 step views-dpu make final-dpu
 
-# The 900 MHz grade beside 1.0's top: its partition's flow through placement on the 1.0 pins, the
-# floorplan check, equivalence with the patched RTL and early sign-off, then its views and the top's
-# synthesis against them for the top's early sign-off
+# The compact outline beside 1.0's top: its partition's flow through placement, the floorplan check
+# with the compact figures, equivalence with the patched RTL and early sign-off, then its views from
+# the sign-off extraction, the top's synthesis and floorplan against them, the top's floorplan check
+# and early sign-off, and both floorplan checks on their bad inputs. The 900 MHz grade's inputs are
+# locked, so its layout lane runs in make signoff only.
 (
-    step flow-dpu_900 make place-dpu_900
-    step check-floorplan-dpu_900 make check-floorplan-dpu_900
-    step equiv-dpu_900 make equiv-dpu_900
-    step early-dpu_900 make early-dpu_900
-    step views-dpu_900 make final-dpu_900
-    step flow-dpu_cluster_900 make synth-dpu_cluster_900
-    step early-dpu_cluster_900 make early-dpu_cluster_900
+    step flow-dpu_compact make place-dpu_compact
+    step check-floorplan-dpu_compact make check-floorplan-dpu_compact
+    step equiv-dpu_compact make equiv-dpu_compact
+    step early-dpu_compact make early-dpu_compact
+    step views-dpu_compact make final-dpu_compact
+    step flow-dpu_cluster_compact make synth-dpu_cluster_compact floorplan-dpu_cluster_compact
+    step check-floorplan-dpu_cluster_compact make check-floorplan-dpu_cluster_compact
+    step early-dpu_cluster_compact make early-dpu_cluster_compact
+    step check-floorplan-compact-bad-input make check-floorplan-compact-bad-input
 ) &
-grade=$!
+compact=$!
 
 step flow-dpu_cluster make synth-dpu_cluster
 step early-dpu_cluster make early-dpu_cluster
-wait $grade
+wait $compact
 
 wait_function() {
     local status=0

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# make signoff: release 1.0, ECO 1 and the 900 MHz grade from their sources to sign-off, or with
-# SIGNOFF_SET=grade (make signoff-900) the grade alone. Whole sign-off runs go one at a time, and the
+# make signoff: release 1.0, ECO 1, the 900 MHz grade and the compact outline from their sources to
+# sign-off, or with SIGNOFF_SET=grade (make signoff-900) the grade alone and with SIGNOFF_SET=compact
+# (make signoff-compact) the compact outline alone. Whole sign-off runs go one at a time, and the
 # next level's flow and the own scripts run beside them. Every step runs; the exit status is 1 if any
 # step failed, and a level passes only on the verdict SIGNOFF PASS.
 set -uo pipefail
@@ -56,20 +57,42 @@ if [ "${SIGNOFF_SET:-all}" = grade ]; then
     exit 0
 fi
 
+# The compact outline alone: the 1.0 layouts only give its pin order and [frozen] start, and are not
+# signed off here
+if [ "${SIGNOFF_SET:-all}" = compact ]; then
+    step final-dpu make final-dpu
+    step final-dpu_compact make final-dpu_compact
+    ( step final-dpu_cluster make final-dpu_cluster; step final-dpu_cluster_compact make final-dpu_cluster_compact ) &
+    top_flow=$!
+    level dpu_compact
+    wait $top_flow
+    level dpu_cluster_compact
+    scripts_on compact-
+    step compact-scan-chains make compact-scan-chains
+    if [ ! -f "$failed" ] || [ -s "$failed" ]; then
+        echo "signoff: steps failed: $(tr '\n' ' ' < "$failed" 2>/dev/null || echo "$failed is gone")"
+        exit 1
+    fi
+    echo "signoff: every step passed"
+    exit 0
+fi
+
 # Partition 1.0, then its ECO, whose stage starts from the routed 1.0 database, then the grade's
 # partition, whose floorplan takes the 1.0 pins
 step final-dpu make final-dpu
 step final-dpu_eco1 make final-dpu_eco1
 step final-dpu_900 make final-dpu_900
+step final-dpu_compact make final-dpu_compact
 
 # The tops' flows beside the partitions' sign-off runs. The grade's top keeps the 1.0 top's pins, so
 # it comes last.
 ( step final-dpu_cluster make final-dpu_cluster; step final-dpu_cluster_eco1 make final-dpu_cluster_eco1
-  step final-dpu_cluster_900 make final-dpu_cluster_900 ) &
+  step final-dpu_cluster_900 make final-dpu_cluster_900; step final-dpu_cluster_compact make final-dpu_cluster_compact ) &
 top_flow=$!
 level dpu
 level dpu_eco1
 level dpu_900
+level dpu_compact
 wait $top_flow
 
 # The tops one at a time, each release's scripts beside the next run. The ECO's chains are held
@@ -86,6 +109,9 @@ wait $release_scripts
 step eco1-scan-chains make eco1-scan-chains
 scripts_on g900-
 step g900-scan-chains make g900-scan-chains
+level dpu_cluster_compact
+scripts_on compact-
+step compact-scan-chains make compact-scan-chains
 
 if [ ! -f "$failed" ] || [ -s "$failed" ]; then
     echo "signoff: steps failed: $(tr '\n' ' ' < "$failed" 2>/dev/null || echo "$failed is gone")"
