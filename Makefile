@@ -28,6 +28,7 @@ early-dpu_cluster: $(DPU_CLUSTER_SYNTH)/dpu_cluster.v
 -include scripts/checks.mk
 -include scripts/tap.mk
 -include scripts/targets.mk
+-include scripts/flat_ports.mk
 -include scripts/scan_chains.mk
 -include scripts/handoff.mk
 

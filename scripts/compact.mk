@@ -45,6 +45,15 @@ COMPACT_SCRIPTS := $(addprefix compact-,$(SIGNOFF_SCRIPTS))
 $(COMPACT_SCRIPTS): compact-%:
 	$(MAKE) $* $(COMPACT_SCRIPT_VARS)
 
+# Flat timing against the top's sign-off run on every DRAM and host port: the partition's views are
+# written from the sign-off extraction, so the two must agree within a few picoseconds.
+.PHONY: compact-flat-ports compact-bad-flat-ports
+compact-flat-ports:
+	$(MAKE) flat-ports $(COMPACT_SCRIPT_VARS)
+
+compact-bad-flat-ports:
+	$(MAKE) bad-flat-ports $(COMPACT_SCRIPT_VARS)
+
 # Hand-off of release 1.3 beside the earlier releases: the compact layouts, views and sign-off results
 # at both levels, whose files keep the module names dpu and dpu_cluster. The top's views are written
 # with the compact constraints. A trial goes to another folder through COMPACT_HANDOFF, because the

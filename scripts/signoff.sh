@@ -69,6 +69,7 @@ if [ "${SIGNOFF_SET:-all}" = compact ]; then
     level dpu_cluster_compact
     scripts_on compact-
     step compact-scan-chains make compact-scan-chains
+    step compact-flat-ports make compact-flat-ports
     if [ ! -f "$failed" ] || [ -s "$failed" ]; then
         echo "signoff: steps failed: $(tr '\n' ' ' < "$failed" 2>/dev/null || echo "$failed is gone")"
         exit 1
@@ -112,6 +113,7 @@ step g900-scan-chains make g900-scan-chains
 level dpu_cluster_compact
 scripts_on compact-
 step compact-scan-chains make compact-scan-chains
+step compact-flat-ports make compact-flat-ports
 
 if [ ! -f "$failed" ] || [ -s "$failed" ]; then
     echo "signoff: steps failed: $(tr '\n' ' ' < "$failed" 2>/dev/null || echo "$failed is gone")"
