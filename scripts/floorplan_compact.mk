@@ -72,9 +72,10 @@ check-floorplan-compact-bad-input:
 	    CHECK_DEF=$(FLOORPLAN_COMPACT_BAD)/cut_si.def CHECK_SETUP=flow/dpu_compact/setup.tcl $(FLOORPLAN_PARTITION_CHECK))
 	$(call floorplan_must_fail,top-missing-def,'FAIL inputs',\
 	    CHECK_DEF=$(FLOORPLAN_COMPACT_BAD)/missing.def CHECK_LEF=$(FLOORPLAN_CLUSTER_COMPACT_LEF) $(FLOORPLAN_TOP_CHECK))
-	$(call floorplan_must_fail,top-release-1.0,'FAIL die area',\
-	    CHECK_DEF=$(DPU_CLUSTER_BUILD)/6_final.def CHECK_BUMPS=$(DPU_CLUSTER_BUILD)/bumps.csv CHECK_LEF=$(DPU_BUILD)/dpu.lef \
-	    $(FLOORPLAN_TOP_CHECK))
+	$(call floorplan_must_fail,top-wide-die,'FAIL die area',\
+	    $(FLOORPLAN_COPY) wide-die $(FLOORPLAN_CLUSTER_COMPACT_DEF) $(FLOORPLAN_COMPACT_BAD)/wide_die.def && \
+	    CHECK_DEF=$(FLOORPLAN_COMPACT_BAD)/wide_die.def CHECK_BUMPS=$(FLOORPLAN_CLUSTER_COMPACT_BUMPS) \
+	    CHECK_LEF=$(FLOORPLAN_CLUSTER_COMPACT_LEF) $(FLOORPLAN_TOP_CHECK))
 	$(call floorplan_must_fail,top-m8-routing,'FAIL routing layers',\
 	    CHECK_DEF=$(FLOORPLAN_CLUSTER_COMPACT_DEF) CHECK_BUMPS=$(FLOORPLAN_CLUSTER_COMPACT_BUMPS) CHECK_LEF=$(FLOORPLAN_CLUSTER_COMPACT_LEF) \
 	    CHECK_ROUTING=tests/cases/check_floorplan_compact_bad_top_m8.tcl $(FLOORPLAN_TOP_CHECK))

@@ -50,6 +50,16 @@ case $case_name in
         echo "check_floorplan_compact_bad_copies: banks of pairs 0 and 1 swapped" >&2
         ;;
 
+    # Top: the die is widened to release 1.0's 786.078 um, which breaks the cluster's area goal
+    wide-die)
+        awk '
+            /^UNITS DISTANCE MICRONS/ { units = $4 }
+            !done && /^DIEAREA \( 0 0 \) \( [0-9]+ [0-9]+ \) ;$/ { $0 = "DIEAREA ( 0 0 ) ( " 786.078 * units " " $8 " ) ;"; done = 1 }
+            { print }
+            END { if (!done) { print "check_floorplan_compact_bad_copies: no DIEAREA" > "/dev/stderr"; exit 1 } }' "$in" > "$out"
+        echo "check_floorplan_compact_bad_copies: the die widened to 786.078 um" >&2
+        ;;
+
     # Top: DPU 0 moves 13 um west, which widens its channel to DPU 1 past 12 um
     wide-channel)
         awk '
