@@ -400,3 +400,70 @@ The review kept F7 open until the flat-timing fix landed, which it has in
 commit ``487e1cf``: flat timing takes the port budgets' mean over the top's
 registers only. It accepted the comment line in front of the top's 1.1 DEF
 (*Swamphen-DPU ECO 1*, "Layout").
+
+The compact outline was reviewed once before its layout, by a reader who had
+the requirements and the plan with its compact section, against the area,
+pin, track, drop and timing budgets. Five cases (the drop, the moved banks,
+the host inputs, the column stages' area, and the scan and clock structure)
+came out without a fault. The findings are rows C1 to C4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The partition places 17,936 um2. At the requirements' 54% that is a
+       33,215 um2 die, more than 1.0's 32,783 um2, while the goal is
+       27,860 um2 (64.4% at least). The planned arrangements give 72.9% and
+       66.1%, 0.75 to 0.83 as wide as tall, and the project's floorplan check
+       holds placement to 54% and near square, so it would fail on both.
+     - high
+     - The plan states the deviation. The compact levels have their own
+       figures (65% to 73% of the core at synthesis, 0.75 to 0.84 width to
+       height), in the plan and in new floorplan checks for both compact
+       levels; 1.0 to 1.2 keep 54% and near square.
+     - ``make check-floorplan-dpu_compact`` and ``make
+       check-floorplan-dpu_cluster_compact`` in CI (71.6% and 0.755; the
+       cluster's 231,317 um2); ``make check-floorplan-compact-bad-input``
+       fails every bad case, the 1.0 partition on utilization and width to
+       height among them
+   * - C2
+     - Under 254,000 um2 at 380.16 um of height the cluster is at most
+       668.1 um wide, so each partition at most 151.5 um. Four banks south
+       with the register files beside them take the partition to 146.1 um,
+       or 155.7 um with a full pair gap at their pins: 28,180 um2 and a
+       260,200 um2 cluster, both over.
+     - medium
+     - In the four-and-four arrangement the register files stand in the
+       north band, and every trial is judged on the partition's width
+       against 151.5 um.
+     - *Compact partition: floorplan trials* (135.6 to 142.8 um in every
+       trial, 136.836 um chosen); ``die_area_um2`` in both compact sign-off
+       runs
+   * - C3
+     - The compact section quoted the channel's raw tracks at one layer
+       adjustment (578 at 0.25) for about 300 wires, where the 1.0 plan's 52%
+       and 79% show that the margin depends on the router's setting.
+     - low
+     - The compact channel is judged at global route against the measured
+       fill of 1.0 and 1.2 (59.5% to 60%) and the router's setting, under
+       80% with no overflow.
+     - *Compact cluster: layout*: worst fill 59.2% with 0.25 on M2 to M5 and
+       0.10 on M6 and M7, no edge over capacity in either global route of the
+       route stage
+   * - C4
+     - Macros are 81% of the placed area (14,607 of 17,936 um2), not 85%.
+       The middle band is 181.17 - 168 - 2.16 = 11 um, about 7 um placeable
+       inside the halos, 915 to 1,010 um2 against about 1,220 um2 in 1.0,
+       while the plan keeps the DMA engine, store merge and load mux there.
+     - low
+     - Figures corrected. The three modules are sized against the band
+       before the trials (1,522 um2 of cells against 944 um2), and the DMA
+       engine is planned into the north band's free region under its pins.
+     - *Compact partition: floorplan trials*, "Cell area by module" (``make
+       module-areas-dpu_compact``)

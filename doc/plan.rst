@@ -706,3 +706,154 @@ SLVT leakage and upsizing. The first grade split (0.5625% and 2.4375%) was
 not in proportion and left the top 92% of its share. Macros count 2.8125 mW
 for each fakeram_256x128 and 1.35 mW for each fakeregfile_128x64, which is
 30.8 mW per DPU and 246.6 mW for the cluster.
+
+The compact outline
+-------------------
+
+Release 1.3 lays out release 1.1's function (the RTL with ECO 1's patch) at
+800 MHz on smaller outlines, under the sign-off names ``dpu_compact`` and
+``dpu_cluster_compact``. Clocks, modes, port budgets and every target are
+1.0's. The area goals are 27,860 um2 for the partition and 254,000 um2 for
+the cluster, both 15% under 1.0.
+
+Outline
+~~~~~~~
+
+The cluster's goal binds first. At 1.0's height of 380.16 um it allows a die
+668.1 um wide, and after the west strip (30.24 um), three column channels
+(about 10 um each) and the east margin (about 2 um) each partition can be at
+most 151.5 um wide. The partition's own goal alone would allow 153.9 um at
+181.17 um of height.
+
+The partition keeps 1.0's height: two macro bands of 84 um and the middle band
+of 11.01 um between them, 179.01 um of core inside the 1.08 um pin ring. Its
+width is set by the wider band, which holds three facing bank pairs back to
+back: six macros of 16.72 um, three pair gaps and two back gaps of 2.16 um.
+With a pair gap of 10.0 um the core is 134.676 um wide and the die
+136.836 x 181.170 um.
+
+.. list-table:: Compact partition area
+   :header-rows: 1
+
+   * - Item
+     - um2
+   * - 10 fakeram_256x128 and 2 fakeregfile_128x64
+     - 14,607
+   * - Standard cells at synthesis (19,171 cells)
+     - 2,661
+   * - Standard cells placed, with scan, trees and repair (24,582 cells)
+     - 3,374
+   * - Core, 134.676 x 179.010 um
+     - 24,108
+   * - Die, 136.836 x 181.170 um
+     - 24,791 (24.4% under 1.0)
+
+The synthesized cells and macros fill 71.6% of the core, and the placed
+layout 75.1%. The requirements start a partition at 54% and near square, but
+54% of the placed area is more than 1.0's whole die, so the compact levels
+have their own floorplan figures: 65% to 73% of the core at synthesis and a
+die 0.75 to 0.84 as wide as it is tall. The compact partition is 0.755.
+``scripts/check_floorplan_compact.tcl`` holds the placed partition to these
+figures, and ``scripts/check_floorplan_cluster_compact.tcl`` the top's
+floorplan to the cluster's goal, its rows, channels, pins and bumps. 1.0 to
+1.2 keep 54% and near square.
+
+Macro arrangement
+~~~~~~~~~~~~~~~~~
+
+Four bank pairs stand in each band. The north band holds pairs 0 and 1 from
+the west and then the two register files, stacked from the middle band up
+with their pins east. The rest of the north band, about 35 um wide at the
+east end, holds the DMA engine under its DRAM pins, beside decode, execute and
+the dispatcher. The south band holds bank pair 2, the instruction memory pair
+at the centre and bank pair 3. As in 1.0, the left macro of every pair is
+mirrored so that both pin edges face the pair's logic in its gap.
+
+The three modules that 1.0 kept in the middle band need more than it holds:
+synthesized alone, the DMA engine has 763 um2 of cells, the working memory's
+arbitration, store merge and load mux 708 um2 and the load-store unit 50 um2,
+1,522 um2 against 944 um2 of placeable band inside the halos. The working
+memory's logic takes the band, and the DMA engine, which is mostly its sixteen
+descriptors, stands in the north band's free region. Six banks north and two
+south would give the same width, but put the DMA engine in the south band,
+about 100 um from its pins. The floorplan trials (*Compact partition:
+floorplan trials*) compared both.
+
+Pins
+~~~~
+
+The partition keeps 1.0's ports and the order of its pins along each edge,
+which the sign-off's ``[frozen]`` table holds against the 1.0 layout. The
+south edge follows the cluster's pin plan, 351 pins evenly over the edge, now
+0.380 um apart. The 174 DRAM pins keep the order of the 1.0 layout
+(``flow/dpu_compact/north_pins.txt``, written from it by ``make
+pin-tables-compact``) but stand six M5 tracks (0.288 um) apart at the east end
+of the north edge, from x = 85.0 um to 134.8 um, over the DMA engine. Spread over the edge
+as in 1.0, their wires ran east and west over the banks on M6, the only free
+horizontal layer there, and overflowed.
+
+Routing
+~~~~~~~
+
+Over a macro only M5 and M6 are free, and M6 carries every east-west wire
+there, the working memory's 128-bit buses beyond the middle band included.
+An M6 track over a macro has no cell pins and few vias, so the partition's
+router reserves 10% of M6 (``layer_adjustments`` in
+``flow/dpu_compact/setup.tcl``) and 25% of M2 to M5, as before. At 25% on M6
+the trials overflowed by 1,400 to 2,000 tracks; at 10% the chosen outline's
+global route leaves 27 gcell edges one track over the adjusted capacity, all
+with free tracks, and the detailed route is clean.
+
+The cluster
+~~~~~~~~~~~
+
+.. list-table:: Compact cluster outline
+   :header-rows: 1
+
+   * - Direction
+     - Parts
+     - um
+   * - Width
+     - West strip 30.24, four partitions of 136.836, three column channels of
+       9.612, east margin 2.052
+     - 608.472
+   * - Height
+     - Two partitions of 181.17, central channel 11.88, edge margins 2.97 and
+       2.97
+     - 380.16
+
+The die is 231,317 um2, 22.6% under 1.0. The column pitch is 146.448 um, in
+place of 190.9 um. The west edge keeps its height, so the host link, ring,
+TAP, clock, reset and scan pins keep 1.0's places
+(``flow/dpu_cluster_compact/west_pins.txt``, from the 1.0 layout). Each DRAM
+pin stands on the die edge straight out from its partition's pin, so the
+cluster's DRAM pins sit in four groups of 174 at the east end of each
+partition, on both edges.
+
+The central channel carries the same wires as in 1.0, and its east-west
+tracks do not change with its length: 740 on M2, M4 and M6 in 11.88 um.
+The top's router keeps its 25% adjustment on M2 to M5 and, as in the
+partition, reserves 10% of M6 and M7. The partitions' south pins stand
+0.380 um apart, so the bit slices' wires that cross the channel need nearly
+every vertical track: the grid's stacks down to the channel's rows are one cut
+wide and stand on every sixth rail under each strap, which feeds each rail
+every 32.4 um, as in 1.0. Where a column channel meets the central channel,
+placement blockages keep repair buffers out of the junction, which every wire
+from one column to the next crosses. The channel's fill at the top's last
+global route is 59.2% at worst, against 1.0's 59.5%, with no gcell over
+capacity (*Compact cluster: layout*).
+
+Grid and drop
+~~~~~~~~~~~~~
+
+The cluster draws 1.0's current from 84 bumps of each net instead of 112,
+since the bumps stand on the same 50 um pitch over a smaller die. The top's
+grid takes the grade's M7 straps every 5.4 um, which double the landings on
+the partitions' M6 pins. The partition keeps 1.0's M6 straps (its supply
+pins) and the grade's M5 straps every 2.7 um.
+
+The 3% static drop at 1.25 times full load is split 0.5% to the partition and
+2.5% to the top, because the top's drop grows as the bumps thin out. On 1.0's
+grid 1.1's top drop of 2.0% would become about 2.35% to 2.65%, and about 1.8%
+to 2.0% with straps every 5.4 um. The bars at sign-off's workload run are
+0.4% and 2.0%, and ``make compact-ir-sum`` holds the sum to the split.

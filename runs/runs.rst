@@ -543,3 +543,53 @@ sign-off command's markers. Area is the standard cells' area unless noted.
      - 0
      - 3,382 / 2,212
      - Sign-off of release 1.2
+   * - dpu_compact
+     - floorplan trials t1 to t11 (arrangement, DRAM pins, M6 adjustment)
+     - global route
+     - -250.2 to +35.0
+     - -
+     - -
+     - 3 to 2,055 tracks
+     - -
+     - 2,661 at synthesis
+     - Compact partition: floorplan trials
+   * - dpu_compact
+     - first layout: four and four, pair gap 10.0 um, DRAM pins east, M6 at 0.10
+     - final
+     - +62.9
+     - 0
+     - +18.6
+     - 27 tracks over the adjusted capacity, all with free tracks
+     - 0 (router)
+     - 3,374
+     - Compact partition: floorplan trials
+   * - dpu_cluster_compact
+     - runs 1 to 6 of the route stage's global routes (settings, padding, adjustment, stacks, junctions)
+     - final (runs 1, 3 and 6), route (runs 2, 4 and 5)
+     - +93.8 to +100.9 (runs 1, 3, 6)
+     - 0
+     - +13.5 to +18.3 (runs 1, 3, 6)
+     - 12, 17, 4, 3, 4, 0 tracks at the first route
+     - 0 (router)
+     - -
+     - Compact cluster: layout
+   * - dpu_compact, dpu_cluster_compact
+     - make signoff-compact, clean clone of d12cc7b
+     - sign-off, PASS at both levels
+     - +70.1 / +95.2
+     - 0
+     - +18.3 / +17.7
+     - none at the top's global routes
+     - 0
+     - 3,374 / 2,101
+     - Sign-off of release 1.3
+   * - dpu_cluster_compact
+     - make compact-flat-ports on that run's layouts
+     - own script, FAIL (open)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Compact cluster: flat timing against the top's run, port by port
