@@ -845,3 +845,134 @@ in ``build/handoff/`` and release 1.1's in ``build/handoff-1.1/``, with the
 same manifests and the same check of the top's views (``make handoff-900``
 alone). The grade is signed off and its hand-off built from release commit
 ``c419470`` (*Swamphen-DPU 900 MHz grade*, "Sign-off state").
+
+The compact outline
+-------------------
+
+The compact outline (release 1.3, levels ``dpu_compact`` and
+``dpu_cluster_compact`` in sign-off) is release 1.1's function at 800 MHz on
+smaller outlines (*Swamphen-DPU compact outline*). The ports, their order
+along each edge, the clocks, modes, resets, port budgets and the host link's
+and DRAM port's protocols are 1.1's, and the tables above stand for it except
+where this section says otherwise. The outlines, the partitions' places, the
+DRAM pins' places and the bump map are new. Each compact sign-off run holds
+its level's ports and pin order to the 1.0 final DEF (the ``frozen`` check).
+
+Outline and placement
+~~~~~~~~~~~~~~~~~~~~~
+
+The cluster is 608.472 x 380.160 um (231,317 um2). The partition is
+136.836 x 181.170 um (24,791 um2). The rows, orientations and numbering are
+1.0's.
+
+.. list-table:: Partition origins in the compact cluster (um)
+   :header-rows: 1
+
+   * - DPU
+     - Origin
+     - Orientation
+   * - 0, 1, 2, 3
+     - (30.240, 196.020), (176.688, 196.020), (323.136, 196.020), (469.584, 196.020)
+     - R0, DRAM edge north
+   * - 4, 5, 6, 7
+     - (30.240, 2.970), (176.688, 2.970), (323.136, 2.970), (469.584, 2.970)
+     - MX, DRAM edge south
+
+Pins
+~~~~
+
+.. list-table:: Signal pins of the compact cluster by side
+   :header-rows: 1
+
+   * - Side
+     - Pins
+     - Places
+   * - West
+     - host link, ring, TAP, clocks, resets, scan, 410 in all
+     - as in 1.0, from y = 78.7 to 308.7 um
+   * - North
+     - ``dram0_*`` to ``dram3_*``, 174 each on M5
+     - at x = 115.2 to 165.0, 261.7 to 311.5, 408.1 to 457.9 and 554.6 to
+       604.4 um, 0.288 um apart, each straight out from its partition's pin
+   * - South
+     - ``dram4_*`` to ``dram7_*``, 174 each on M5
+     - at the same x as the north row's
+
+Within each DRAM group the pins keep 1.0's order, which is not by bit. The
+partition's own DRAM pins stand at the east end of its north edge, over its
+DMA engine, and the south edge keeps the cluster's bit-slice plan, 351 pins
+0.380 um apart.
+
+Supply
+~~~~~~
+
+The bumps stay on the 50 um pitch over the whole die, VDD on odd and VSS on
+even multiples of 25 um, so the smaller die has 84 bumps of each net in place
+of 1.0's 112 VDD and 105 VSS (``build/dpu_cluster_compact/bumps.csv``). The
+cluster draws 1.1's power, so each bump carries about a third more current.
+The power comes from the compact top's sign-off run in the clean-clone ``make
+signoff-compact`` (power check on the cluster bench's workload, typical
+corner, func), in which each partition counts with the 48.46 mW of the
+compact partition's own workload run. Currents are power over 0.7 V.
+
+.. list-table:: Supply power and current of the compact cluster at 0.7 V, typical corner
+   :header-rows: 1
+
+   * - Load
+     - Power (mW)
+     - Current (mA)
+     - 1.1 (mA)
+   * - Full load
+     - 389.8
+     - 556.8
+     - 555.7
+   * - of which the eight partitions
+     - 387.7 (8 x 48.46)
+     - 553.8
+     - 552.6
+   * - of which the top's own cells
+     - 2.08
+     - 3.0
+     - 3.1
+   * - 1.25 times full load
+     - 487.2
+     - 696.0
+     - 694.6
+   * - Full load, per VDD bump (mean)
+     -
+     - 6.63
+     - 4.96
+   * - 1.25 times full load, per VDD bump (mean)
+     -
+     - 8.29
+     - 6.20
+   * - Idle, standard cells only
+     - 1.798
+     - 2.57
+     - 2.53
+
+At full load the static drop is 1.25% on VDD and 0.97% on VSS at the top and
+0.22% on VDD and 0.24% on VSS in the partition, against the compact bars of
+2.0% and 0.4%.
+The figures rest on the SRAM macros' typical-only views and are estimates.
+
+Views
+~~~~~
+
+The hand-off holds the same views as 1.1's, built from the compact layouts
+and sign-off runs. The partition's timing views are written from the sign-off
+extraction of the partition (``signoff run --only parasitics``), one corner a
+session, where 1.0 to 1.2 wrote them from the flow's own extraction. The top
+and flat timing then read the same parasitics inside the partition.
+
+``make handoff`` builds them in ``build/handoff-1.3/`` beside the earlier
+releases' (``make handoff-compact`` alone), with the same manifests and the
+same check of the top's views, which passed within 2 ps from the release
+commit ``85b8250``. On the DRAM read-data inputs the partition's view lumps the
+wire from each pin to its buffer, 77 um inside, at the pin, so the top's
+timing through the view differs from flat timing by up to 18.8 ps of setup
+(pessimistic) and 7.7 ps of hold (optimistic) there; every other DRAM and host
+port agrees within 0.8 ps. Flat timing passes every DRAM port, by +22 ps of
+hold at least. Until the partition is laid out again with its DRAM input
+buffers at the pins, integration should keep 8 ps of hold margin on those
+inputs when timing through the view.
