@@ -57,7 +57,7 @@ $(DPU_COMPACT_BUILD)/5_route.odb: $(DPU_COMPACT_BUILD)/route.sha256
 # Final database, netlist and parasitics, and timing on them
 $(DPU_COMPACT_BUILD)/final.sha256: $(DPU_COMPACT_BUILD)/5_route.odb FORCE
 	$(call content_stamp,"$$($(PNR) --version)" threads=$(THREADS),$(DPU_COMPACT_BUILD)/5_route.odb $(DPU_COMPACT_CONSTRAINTS) \
-	    $(DPU_COMPACT_SETUP) flow/dpu_compact/finish.tcl)
+	    $(DPU_COMPACT_SETUP) flow/dpu_compact/finish.tcl flow/dpu_compact/pin_buffers.tcl)
 
 $(DPU_COMPACT_BUILD)/6_final.odb $(DPU_COMPACT_BUILD)/6_final.def $(DPU_COMPACT_BUILD)/6_final.v $(DPU_COMPACT_BUILD)/6_final.spef &: \
     $(DPU_COMPACT_BUILD)/final.sha256

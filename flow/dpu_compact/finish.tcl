@@ -4,6 +4,7 @@ source flow/dpu_compact/setup.tcl
 source flow/lib/kit.tcl
 source flow/lib/flow.tcl
 source flow/lib/clock.tcl
+source flow/dpu_compact/pin_buffers.tcl
 
 set modes {func shift capture bist}
 flow_read_views
@@ -18,6 +19,10 @@ check_placement
 detailed_route -check_only -output_drc $reports/6_final.drc.rpt -verbose 0
 flow_route_markers $reports/6_final.drc.rpt
 flow_checks
+
+# The DRAM inputs' buffers stay next to their pins, which the timing views rely on. Pins over a
+# bank's edge have theirs just past its halo, about 6 um away.
+pin_buffers_check $north_pins 10.0
 
 # Final database
 # Saved before extraction, which drops the router's patches.
