@@ -23,7 +23,7 @@ Area
      - 136.836 x 181.170 um, 24,791 um2
      - 180.954 x 181.170 um, 32,783 um2
    * - Partition standard cells, placed
-     - 3,374 um2 (24,582 cells)
+     - 3,391 um2 (24,932 cells)
      - 3,341 um2
    * - Partition utilization, synthesized cells and macros
      - 71.6% of the core
@@ -32,7 +32,7 @@ Area
      - 608.472 x 380.160 um, 231,317 um2
      - 786.078 x 380.160 um, 298,835 um2
    * - Top's own standard cells
-     - 2,101 um2 (15,332 cells)
+     - 2,116 um2 (15,452 cells)
      - 2,117 um2
    * - Supply bumps
      - 84 VDD and 84 VSS
@@ -58,19 +58,19 @@ are at the workload run, against the compact bars of 0.4% in the partition and
      - 1.3, compact
      - 1.1
    * - Partition power, full load
-     - 48.46 mW
+     - 48.49 mW
      - 48.36 mW
    * - Cluster power, full load
-     - 389.77 mW
+     - 390.03 mW
      - 389.02 mW
    * - Static drop in the partition, VDD / VSS
-     - 0.22% / 0.24%
+     - 0.20% / 0.14%
      - 0.318% / 0.261%
    * - Static drop at the top, VDD / VSS
-     - 1.25% / 0.97%
+     - 1.35% / 1.03%
      - 1.599% / 1.500%
    * - Idle power, standard cells, against full load
-     - 4.65% (1.798 mW against 38.642 mW)
+     - 4.75% (1.847 mW against 38.892 mW)
      - 4.67%
 
 The top's drop fell although the cluster has a quarter fewer bumps. Its grid
@@ -92,38 +92,39 @@ OCV, from each level's sign-off run.
      - 1.3, compact
      - 1.1
    * - Partition setup / hold, every mode
-     - +70.1 ps / +18.3 ps
+     - +64.0 ps / +16.9 ps
      - +120.2 ps / +18.5 ps
    * - Top setup / hold in func
-     - +95.2 ps / +17.7 ps
+     - +127.7 ps / +17.6 ps
      - +48.5 ps / +16.6 ps
    * - Top setup in shift
      - 0.0 ps, at the scan segments' start latches, which borrow time
      - the same
 
 The partition's worst setup paths are a scan input into the first flop of its
-chain (``scan_in[6]``, +70.1 ps, with the 65% input budget that the shift
-protocol sets in every mode) and the DRAM port's ``dram_wr_ready`` into the DMA
-engine (+70.6 ps); the load return from the farthest bank into the reissue loop
-has +118.4 ps. The top's worst setup path is still the host input stage
-(``host_req_dpu[2]`` into the west stage's register), now at +95.2 ps, and
-its worst hold path the ring master's request inputs (+17.7 ps).
+chain (``scan_in[6]``, +64.0 ps, with the 65% input budget that the shift
+protocol sets in every mode) and ``dpu_id`` into the ring stop (+71.9 ps); the
+load return from the farthest bank into the reissue loop has +122.6 ps and the
+DRAM port's ``dram_wr_ready`` into the DMA engine +137.8 ps. Its worst hold
+path is a host write data input into the host interface's entry (+16.9 ps).
+The top's worst setup path is still the host input stage (``host_req_dpu[4]``
+into the west stage's register), now at +127.7 ps, and its worst hold path
+the ring master's request inputs (+17.6 ps).
 
 Flat timing across both levels (``make compact-flat-timing``) reads the top's
-figures in func, bist and shift: +95 ps of setup and +18 ps of hold. In
-capture it reads +57 ps on ``rst_n`` into the partitions, which ``scan_mode``
-lets past the reset synchronizer, where the top's run reads +95 ps; both
-pass. Every DRAM port has +104 ps of setup and +22 ps of hold or more, and the
-BIST status hops +322 ps and +168 ps.
+figures in func, bist and shift: +127 ps of setup and +18 ps of hold. In
+capture it reads +114 ps, where the top's run reads +128 ps; both pass. Every
+DRAM port has +136 ps of setup and +18 ps of hold or more, and the BIST status
+hops +251 ps and +156 ps.
 
-Port by port (``make compact-flat-ports``), flat timing and the top's run agree
-within 0.8 ps on every DRAM output, on the DRAM handshake inputs and on every
-host port, where the grade's views, written from the flow's extraction, were
-up to 12 ps off on the DRAM outputs. The DRAM read-data inputs differ by up to
-18.8 ps of setup and 7.7 ps of hold: repair moved each read-data pin's buffer
-next to the DMA engine, 77 um from the pin, and the view lumps that wire at
-the pin. This target is open (*Compact cluster: flat timing against the top's
-run, port by port*).
+Port by port (``make compact-flat-ports``), flat timing and the top's run
+agree within 1.35 ps on every DRAM input, within 0.93 ps on every DRAM output
+and to 0.00 ps on every host port, where the grade's views, written from
+the flow's extraction, were up to 12 ps off on the DRAM outputs. The first
+compact layout missed this on the DRAM read-data inputs, by up to 18.8 ps,
+because timing-driven placement had put their buffers next to the DMA engine
+and the view lumped that wire at the pin (*Compact cluster: flat timing
+against the top's run, port by port*).
 
 What the layouts needed
 -----------------------
@@ -139,20 +140,17 @@ What the layouts needed
   cluster: layout*).
 * Views: the partition's timing views are written from the sign-off
   extraction, one corner a session, so the top and flat timing read the same
-  parasitics inside the partition.
+  parasitics inside the partition, and each DRAM input's buffer is held at
+  its pin, so the view's pin sees only a short wire.
 
 No RTL change was needed.
 
 Sign-off
 --------
 
-``make signoff-compact`` from a clean clone of ``d12cc7b`` gave SIGNOFF PASS on
+``make signoff-compact`` from a clean clone of ``44ddb2d`` gave SIGNOFF PASS on
 ``dpu_compact`` (29 checks) and ``dpu_cluster_compact`` (30 checks), and every
-own script of that run passed on the compact layouts (*Sign-off of release
-1.3*). From a fresh clone of ``85b8250``, which commits those figures, with a
-copy of that build, ``signoff run --release`` gave SIGNOFF PASS on
-``dpu_compact`` (30 checks, 18 min 39 s) and ``dpu_cluster_compact`` (31
-checks, 48 min 56 s), and ``make handoff-compact`` built ``build/handoff-1.3``.
-The port-by-port comparison of flat timing with the top's run, added after that
-run, fails on the DRAM read-data inputs, so 1.3 is not signed off yet; the item
-stands in ``signoff/pending``.
+own script of that run passed on the compact layouts, the port-by-port
+comparison with the top's run included (*Sign-off of release 1.3*). The
+release runs are made from a fresh clone of the commit that records these
+figures.

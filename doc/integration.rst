@@ -912,7 +912,7 @@ of 1.0's 112 VDD and 105 VSS (``build/dpu_cluster_compact/bumps.csv``). The
 cluster draws 1.1's power, so each bump carries about a third more current.
 The power comes from the compact top's sign-off run in the clean-clone ``make
 signoff-compact`` (power check on the cluster bench's workload, typical
-corner, func), in which each partition counts with the 48.46 mW of the
+corner, func), in which each partition counts with the 48.49 mW of the
 compact partition's own workload run. Currents are power over 0.7 V.
 
 .. list-table:: Supply power and current of the compact cluster at 0.7 V, typical corner
@@ -923,20 +923,20 @@ compact partition's own workload run. Currents are power over 0.7 V.
      - Current (mA)
      - 1.1 (mA)
    * - Full load
-     - 389.8
-     - 556.8
+     - 390.0
+     - 557.2
      - 555.7
    * - of which the eight partitions
-     - 387.7 (8 x 48.46)
-     - 553.8
+     - 387.9 (8 x 48.49)
+     - 554.2
      - 552.6
    * - of which the top's own cells
-     - 2.08
+     - 2.10
      - 3.0
      - 3.1
    * - 1.25 times full load
-     - 487.2
-     - 696.0
+     - 487.5
+     - 696.5
      - 694.6
    * - Full load, per VDD bump (mean)
      -
@@ -947,12 +947,12 @@ compact partition's own workload run. Currents are power over 0.7 V.
      - 8.29
      - 6.20
    * - Idle, standard cells only
-     - 1.798
-     - 2.57
+     - 1.847
+     - 2.64
      - 2.53
 
-At full load the static drop is 1.25% on VDD and 0.97% on VSS at the top and
-0.22% on VDD and 0.24% on VSS in the partition, against the compact bars of
+At full load the static drop is 1.35% on VDD and 1.03% on VSS at the top and
+0.20% on VDD and 0.14% on VSS in the partition, against the compact bars of
 2.0% and 0.4%.
 The figures rest on the SRAM macros' typical-only views and are estimates.
 
@@ -967,12 +967,8 @@ and flat timing then read the same parasitics inside the partition.
 
 ``make handoff`` builds them in ``build/handoff-1.3/`` beside the earlier
 releases' (``make handoff-compact`` alone), with the same manifests and the
-same check of the top's views, which passed within 2 ps from the release
-commit ``85b8250``. On the DRAM read-data inputs the partition's view lumps the
-wire from each pin to its buffer, 77 um inside, at the pin, so the top's
-timing through the view differs from flat timing by up to 18.8 ps of setup
-(pessimistic) and 7.7 ps of hold (optimistic) there; every other DRAM and host
-port agrees within 0.8 ps. Flat timing passes every DRAM port, by +22 ps of
-hold at least. Until the partition is laid out again with its DRAM input
-buffers at the pins, integration should keep 8 ps of hold margin on those
-inputs when timing through the view.
+same check of the top's views. Each DRAM input of the partition drives one
+BUFx4 next to its pin, so the pin's load in the timing view is that buffer and
+a short wire, and the top's timing through the views agrees with flat timing
+within 1.35 ps on every DRAM and host port (*Compact cluster: flat timing
+against the top's run, port by port*).

@@ -792,6 +792,14 @@ of the north edge, from x = 85.0 um to 134.8 um, over the DMA engine. Spread ove
 as in 1.0, their wires ran east and west over the banks on M6, the only free
 horizontal layer there, and overflowed.
 
+Each DRAM input drives one BUFx4 just inside its pin, held there through
+every repair (``flow/dpu_compact/place.tcl``), and the final stage fails if
+any input lacks one within 10 um. Timing-driven placement had put a third of
+these buffers next to the DMA engine, up to 80 um inside, and the partition's
+timing view then lumps that wire at the pin, which the top times up to 19 ps
+differently from flat timing. Pins over the east bank's edge have their
+buffer just past its halo.
+
 Routing
 ~~~~~~~
 

@@ -106,6 +106,18 @@ the detailed router can fill. Run 6 routed in detail with no marker, and its
 final stage read +93.8 ps of setup and +18.3 ps of hold in func, against
 +100.9 ps and +13.7 ps for run 3, in the flow's own extraction.
 
+Run 7: on the partition with its DRAM input buffers at the pins
+----------------------------------------------------------------
+
+Holding the partition's DRAM input buffers at their pins (*Compact cluster:
+flat timing against the top's run, port by port*) changed the partition's
+views, so the top was laid out again with run 6's scripts unchanged. Its
+global routes again ended with no edge over capacity (after four extra
+passes one edge was one track over, after the fifth none), the worst channel fill
+after repair was 60.8% (column at x = 95.2 um), and the final stage read
++126.3 ps of setup and +17.6 ps of hold in func in the flow's own extraction.
+Its layout and congestion pictures are the committed ones.
+
 Not checked
 -----------
 

@@ -584,8 +584,38 @@ sign-off command's markers. Area is the standard cells' area unless noted.
      - 3,374 / 2,101
      - Sign-off of release 1.3
    * - dpu_cluster_compact
-     - make compact-flat-ports on that run's layouts
-     - own script, FAIL (open)
+     - make compact-flat-ports on that run's layouts (run 1)
+     - own script, FAIL: 18.81 ps on the DRAM read-data inputs
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Compact cluster: flat timing against the top's run, port by port
+   * - dpu_compact, dpu_cluster_compact
+     - DRAM input buffers held at their pins; both levels laid out again, working build
+     - final, and sign-off's parasitics and slack checks
+     - +64.0 / +127.7
+     - 0
+     - +16.9 / +17.6
+     - none at the top's global routes
+     - 0 (router)
+     - 3,391 / 2,116
+     - Compact cluster: flat timing against the top's run, port by port
+   * - dpu_compact, dpu_cluster_compact
+     - make signoff-compact, clean clone of 44ddb2d
+     - sign-off, PASS at both levels; every own script passed
+     - +64.0 / +127.7
+     - 0
+     - +16.9 / +17.6
+     - none at the top's global routes
+     - 0
+     - 3,391 / 2,116
+     - Sign-off of release 1.3
+   * - dpu_cluster_compact
+     - make compact-flat-ports on that run's layouts (run 2)
+     - own script, PASS: 1.35 ps at worst
      - -
      - -
      - -

@@ -71,19 +71,19 @@ dpu_cluster_compact,bench_cycles,47860
 dpu_cluster_compact,bench_full_load_cycles,3493
 dpu_cluster_compact,bench_full_load_end_ns,49382
 dpu_cluster_compact,bench_full_load_start_ns,45015
-dpu_cluster_compact,cell_area_um2,2100.66
+dpu_cluster_compact,cell_area_um2,2115.7
 dpu_cluster_compact,core_area_um2,229186
 dpu_cluster_compact,die_area_um2,231317
-dpu_cluster_compact,excepted_endpoints,9296
+dpu_cluster_compact,excepted_endpoints,9476
 dpu_cluster_compact,exceptions,30
-dpu_cluster_compact,hold_slack_ns,0.017712
+dpu_cluster_compact,hold_slack_ns,0.017561
 dpu_cluster_compact,max_delays_ns,51.25
 dpu_cluster_compact,period_ns,1.25
-dpu_cluster_compact,power_mw,389.775
+dpu_cluster_compact,power_mw,390.027
 dpu_cluster_compact,setup_slack_ns,0
-dpu_cluster_compact,synth_cells,8946
-dpu_cluster_compact,timed_endpoints,32162
-dpu_cluster_compact,wire_length_um,336316
+dpu_cluster_compact,synth_cells,8923
+dpu_cluster_compact,timed_endpoints,32164
+dpu_cluster_compact,wire_length_um,346718
 dpu_cluster_eco1,bench_cycles,47860
 dpu_cluster_eco1,bench_full_load_cycles,3493
 dpu_cluster_eco1,bench_full_load_end_ns,49382
@@ -105,19 +105,19 @@ dpu_compact,bench_dma_2kb_cycles,267
 dpu_compact,bench_dma_store_cycles,267
 dpu_compact,bench_ipc_permille,1000
 dpu_compact,bench_replay_permille,60
-dpu_compact,cell_area_um2,3373.72
+dpu_compact,cell_area_um2,3391.16
 dpu_compact,core_area_um2,24108.4
 dpu_compact,die_area_um2,24790.6
 dpu_compact,excepted_endpoints,708
 dpu_compact,exceptions,16
-dpu_compact,hold_slack_ns,0.018275
+dpu_compact,hold_slack_ns,0.016926
 dpu_compact,max_delays_ns,1.25
 dpu_compact,period_ns,1.25
-dpu_compact,power_mw,48.4611
-dpu_compact,setup_slack_ns,0.070114
+dpu_compact,power_mw,48.4911
+dpu_compact,setup_slack_ns,0.063959
 dpu_compact,synth_cells,19171
 dpu_compact,timed_endpoints,35102
-dpu_compact,wire_length_um,461914
+dpu_compact,wire_length_um,460190
 dpu_eco1,bench_dma_2kb_cycles,267
 dpu_eco1,bench_dma_store_cycles,267
 dpu_eco1,bench_ipc_permille,1000
