@@ -151,6 +151,8 @@ Sign-off
 ``make signoff-compact`` from a clean clone of ``44ddb2d`` gave SIGNOFF PASS on
 ``dpu_compact`` (29 checks) and ``dpu_cluster_compact`` (30 checks), and every
 own script of that run passed on the compact layouts, the port-by-port
-comparison with the top's run included (*Sign-off of release 1.3*). The
-release runs are made from a fresh clone of the commit that records these
-figures.
+comparison with the top's run included (*Sign-off of release 1.3*). From a
+fresh clone of ``b56f0ef``, which commits those figures, with a copy of that
+build, ``signoff run --release`` gave SIGNOFF PASS on ``dpu_compact`` (30
+checks) and ``dpu_cluster_compact`` (31 checks), and ``make handoff-compact``
+built ``build/handoff-1.3``. Release 1.3 is commit ``b56f0ef``.

@@ -967,7 +967,8 @@ and flat timing then read the same parasitics inside the partition.
 
 ``make handoff`` builds them in ``build/handoff-1.3/`` beside the earlier
 releases' (``make handoff-compact`` alone), with the same manifests and the
-same check of the top's views. Each DRAM input of the partition drives one
+same check of the top's views, which passed within 0.8 ps from the release
+commit ``b56f0ef``. Each DRAM input of the partition drives one
 BUFx4 next to its pin, so the pin's load in the timing view is that buffer and
 a short wire, and the top's timing through the views agrees with flat timing
 within 1.35 ps on every DRAM and host port (*Compact cluster: flat timing

@@ -623,3 +623,13 @@ sign-off command's markers. Area is the standard cells' area unless noted.
      - -
      - -
      - Compact cluster: flat timing against the top's run, port by port
+   * - dpu_compact, dpu_cluster_compact
+     - signoff run --release, fresh clone of b56f0ef
+     - release sign-off, PASS at both levels
+     - +64.0 / +127.7
+     - 0
+     - +16.9 / +17.6
+     - -
+     - 0
+     - 3,391 / 2,116
+     - Sign-off of release 1.3

@@ -175,5 +175,35 @@ setup and +17.6 ps of hold, where the view and flat timing agree.
 Release runs
 ------------
 
-The release runs are made from a fresh clone of the commit that records these
-figures, and are recorded here when they have run.
+The figures were committed in ``b56f0ef``. In a fresh clone of it, with a copy
+of the clean-clone build, ``signoff run --release`` ran on each compact level
+in turn, at eight jobs:
+
+.. code-block:: text
+
+    SIGNOFF PASS dpu_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS dpu_cluster_compact: 31 passed; not applicable: antenna, rebuilt, faults
+
+The partition's run took 21 min 11 s and the top's 47 min 11 s (drc
+2,815 s); a CI run at the lowest priority shared the machine during the
+partition's run and the first half of the top's. ``record`` held 19 of 19
+figures at each level to ``runs/signoff.csv``. ``make handoff-compact`` then
+built ``build/handoff-1.3`` in 52 s: 15 files a level, the manifests clean at
+``b56f0ef``, the top's Liberty written with ``constraints/dpu_cluster_compact``,
+and the check of the top's views passed within 0.8 ps (host link setup
+-233.0 ps in the views against -233.8 ps in sign-off's timing of the port,
+DRAM 0 setup -135.2 against -135.6 ps):
+
+.. code-block:: text
+
+    manifest: build/handoff-1.3/dpu/manifest.tsv, 15 files, commit b56f0ef8f273 (clean)
+    manifest: build/handoff-1.3/dpu_cluster/manifest.tsv, 15 files, commit b56f0ef8f273 (clean)
+    views: PASS (0 failures, tolerance 2.0 ps)
+
+Release 1.3 is commit ``b56f0ef``, tagged ``release-1.3``.
+
+Not run
+-------
+
+``make signoff`` has not run with all eight configurations; 1.0 to 1.2 stand
+on their own runs, and nothing that they build from has changed.
