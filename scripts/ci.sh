@@ -51,7 +51,11 @@ dpu_900_function=$!
 step flow-dpu make place-dpu
 step check-floorplan-dpu make check-floorplan-dpu
 step equiv-dpu make equiv-dpu
-step early-dpu make early-dpu
+# The early runs read the placed layout only, so each runs beside its partition's flow to the views.
+# They call the sign-off command as make early-dpu and early-dpu_compact do, because a second make
+# on the same stages would race on their stamps.
+step early-dpu signoff run signoff/dpu.toml --early build/dpu/3_place.def &
+dpu_early=$!
 # The top is synthesized against the partition's own views, so the partition goes on to them
 step views-dpu make final-dpu
 
@@ -64,18 +68,22 @@ step views-dpu make final-dpu
     step flow-dpu_compact make place-dpu_compact
     step check-floorplan-dpu_compact make check-floorplan-dpu_compact
     step equiv-dpu_compact make equiv-dpu_compact
-    step early-dpu_compact make early-dpu_compact
+    step early-dpu_compact signoff run signoff/dpu_compact.toml --early build/dpu_compact/3_place.def \
+        --out build/signoff/early-dpu_compact &
+    compact_early=$!
     step views-dpu_compact make final-dpu_compact
     step flow-dpu_cluster_compact make synth-dpu_cluster_compact floorplan-dpu_cluster_compact
     step check-floorplan-dpu_cluster_compact make check-floorplan-dpu_cluster_compact
     step early-dpu_cluster_compact make early-dpu_cluster_compact
     step check-floorplan-compact-bad-input make check-floorplan-compact-bad-input
+    wait $compact_early
 ) &
 compact=$!
 
 step flow-dpu_cluster make synth-dpu_cluster
 step early-dpu_cluster make early-dpu_cluster
 wait $compact
+wait $dpu_early
 
 wait_function() {
     local status=0
