@@ -49,21 +49,13 @@ signoff run signoff/dpu_900.toml --only design,bench --out build/signoff/ci-dpu_
 dpu_900_function=$!
 
 step flow-dpu make place-dpu
-step check-floorplan-dpu make check-floorplan-dpu
-step equiv-dpu make equiv-dpu
-# The early runs read the placed layout only, so each runs beside its partition's flow to the views.
-# They call the sign-off command as make early-dpu and early-dpu_compact do, because a second make
-# on the same stages would race on their stamps.
-step early-dpu signoff run signoff/dpu.toml --early build/dpu/3_place.def &
-dpu_early=$!
-# The top is synthesized against the partition's own views, so the partition goes on to them
-step views-dpu make final-dpu
 
-# The compact outline beside 1.0's top: its partition's flow through placement, the floorplan check
-# with the compact figures, equivalence with the patched RTL and early sign-off, then its views from
-# the sign-off extraction, the top's synthesis and floorplan against them, the top's floorplan check
-# and early sign-off, and both floorplan checks on their bad inputs. The 900 MHz grade's inputs are
-# locked, so its layout lane runs in make signoff only.
+# The compact outline beside 1.0's lane, from the point where 1.0's placement stands, which one of
+# the bad inputs reads: its partition's flow through placement, the floorplan check with the compact
+# figures, equivalence with the patched RTL and early sign-off, then its views from the sign-off
+# extraction, the top's synthesis and floorplan against them, the top's floorplan check and early
+# sign-off, and both floorplan checks on their bad inputs. The 900 MHz grade's inputs are locked, so
+# its layout lane runs in make signoff only.
 (
     step flow-dpu_compact make place-dpu_compact
     step check-floorplan-dpu_compact make check-floorplan-dpu_compact
@@ -79,6 +71,16 @@ step views-dpu make final-dpu
     wait $compact_early
 ) &
 compact=$!
+
+step check-floorplan-dpu make check-floorplan-dpu
+step equiv-dpu make equiv-dpu
+# The early runs read the placed layout only, so each runs beside its partition's flow to the views.
+# They call the sign-off command as make early-dpu and early-dpu_compact do, because a second make
+# on the same stages would race on their stamps.
+step early-dpu signoff run signoff/dpu.toml --early build/dpu/3_place.def &
+dpu_early=$!
+# The top is synthesized against the partition's own views, so the partition goes on to them
+step views-dpu make final-dpu
 
 step flow-dpu_cluster make synth-dpu_cluster
 step early-dpu_cluster make early-dpu_cluster
