@@ -96,6 +96,10 @@ include flow/dpu_900.mk
 include flow/dpu_compact.mk
 -include flow/dpu_cluster_compact.mk
 
+# The compact outline with spare cells, built again from the patched copies of ECO 1
+include flow/dpu_spare.mk
+-include flow/dpu_cluster_spare.mk
+
 # Every landing: the test command of the README
 .PHONY: ci
 ci:
