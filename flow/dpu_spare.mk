@@ -132,4 +132,18 @@ floorplan-dpu_spare: $(DPU_SPARE_BUILD)/2_floorplan.odb
 place-dpu_spare: $(DPU_SPARE_BUILD)/3_place.odb
 clock-dpu_spare: $(DPU_SPARE_BUILD)/4_cts.odb
 route-dpu_spare: $(DPU_SPARE_BUILD)/5_route.odb
-final-dpu_spare: $(DPU_SPARE_BUILD)/6_final.gds $(DPU_SPARE_VIEWS) runs/dpu_spare-layout.png
+final-dpu_spare: $(DPU_SPARE_BUILD)/6_final.gds $(DPU_SPARE_VIEWS) runs/dpu_spare-layout.png runs/dpu_spare-congestion.png
+
+# Congestion map of the final layout's last global route, with the spare groups marked
+runs/dpu_spare-congestion.png: $(DPU_SPARE_BUILD)/6_final.odb flow/spare/dump.tcl flow/spare/congestion_map.py flow/spare/sites.py
+	@mkdir -p $(SPARE_SITES_BUILD)
+	DB=$(DPU_SPARE_BUILD)/6_final.odb OUT=$(SPARE_SITES_BUILD)/dpu_spare $(PNR_RUN) $(PNR_LOG) $(SPARE_SITES_BUILD)/dpu_spare_dump.log \
+	    flow/spare/dump.tcl > /dev/null
+	python3 flow/spare/congestion_map.py --cells $(SPARE_SITES_BUILD)/dpu_spare.cells.tsv --guides $(SPARE_SITES_BUILD)/dpu_spare.guide \
+	    --adjust M2=0.25 M3=0.25 M4=0.25 M5=0.25 M6=0.10 --png $@
+
+# M6 over the cell regions against the macros: the global route's demand and the detailed route's use
+# per gcell, for the layer-wide M6 adjustment (runs/dpu_spare-layout.rst)
+.PHONY: layer-use-dpu_spare layer-use-dpu_compact
+layer-use-dpu_spare layer-use-dpu_compact: layer-use-%:
+	python3 scripts/layer_use.py $* --tool "$(PNR) -exit -threads 2"

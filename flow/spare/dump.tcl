@@ -1,5 +1,6 @@
 # Cells of a saved layout for the spare site choice: place, size, kind and clock branch of each
-# instance, and the global route's guides. Run on a level's final database with DB and OUT set.
+# instance, and the global route's guides. Run on a level's database with DB and OUT set, and GUIDES
+# set to 0 for one that has no global route.
 
 source flow/lib/kit.tcl
 source flow/lib/flow.tcl
@@ -23,6 +24,11 @@ puts $file [format "#die\t%.3f\t%.3f\t%.3f\t%.3f" [expr {[$die xMin] / double($d
     [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
 puts $file [format "#core\t%.3f\t%.3f\t%.3f\t%.3f" [expr {[$core xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu)}] \
     [expr {[$core xMax] / double($dbu)}] [expr {[$core yMax] / double($dbu)}]]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    puts $file [format "#row\t%.3f\t%.3f\t%.3f\t%.3f" [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+        [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
 foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
     puts $file [format "#blockage\t%.3f\t%.3f\t%.3f\t%.3f" [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
@@ -49,4 +55,7 @@ foreach inst [$block getInsts] {
 }
 close $file
 
-write_guides $out.guide
+# A placed layout has no global route yet
+if {![info exists ::env(GUIDES)] || $::env(GUIDES)} {
+    write_guides $out.guide
+}

@@ -22,7 +22,7 @@ MACRO_BLOCKED = {"M1", "M2", "M3", "M4"}
 
 def read_cells(path):
     die = core = None
-    blockages, macros, points = [], [], []
+    blockages, macros, points, rows = [], [], [], []
     with open(path) as handle:
         for line in handle:
             fields = line.rstrip("\n").split("\t")
@@ -30,6 +30,8 @@ def read_cells(path):
                 die = [float(value) for value in fields[1:5]]
             elif fields[0] == "#core":
                 core = [float(value) for value in fields[1:5]]
+            elif fields[0] == "#row":
+                rows.append([float(value) for value in fields[1:5]])
             elif fields[0] == "#blockage":
                 blockages.append([float(value) for value in fields[1:5]])
             elif line.startswith("#"):
@@ -43,7 +45,7 @@ def read_cells(path):
                     points.append((name, kind, branch, (box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
     if die is None or core is None or not points:
         sys.exit(f"spare_sites: {path} gives no die, core or cells")
-    return die, core, blockages, macros, points
+    return die, core, blockages, macros, points, rows
 
 
 def congestion_map(guide_path, die, macros, adjustments, gcell):
@@ -144,22 +146,31 @@ def main():
     parser.add_argument("--gcell", type=float, default=0.57, help="gcell size, um")
     parser.add_argument("--near", type=float, default=0.95,
                         help="among sites that cover at least this share of the best, the least crowded is taken")
+    parser.add_argument("--placed", nargs="*", default=[],
+                        help="cells files of placements with earlier sites, whose cells must be covered too")
+    parser.add_argument("--keep", help="sites file whose groups stay, the new ones coming after them")
     parser.add_argument("--source", default="", help="what the cells came from, for the header")
     parser.add_argument("--out", required=True)
     parser.add_argument("--png")
     args = parser.parse_args()
 
-    die, core, blockages, macros, points = read_cells(args.cells)
+    die, core, blockages, macros, points, rows = read_cells(args.cells)
+    row_spans = {}
+    for x0, y0, x1, _ in rows:
+        row_spans.setdefault(round(y0, 3), []).append((x0, x1))
+    row_height = min(y1 - y0 for _, y0, _, y1 in rows)
     adjustments = {}
     for entry in args.adjust:
         layer, _, value = entry.partition("=")
         adjustments[layer] = float(value)
+    for placed in args.placed:
+        points += [point for point in read_cells(placed)[4] if not point[0].startswith("spare_")]
     fill = congestion_map(args.guides, die, macros, adjustments, args.gcell)
     columns, rows = fill.shape
     tile = 4 * args.gcell
 
-    # Candidates: the group's box inside the core, clear of macros, blockages and the excluded boxes,
-    # on gcells no fuller than the bar
+    # Candidates: the group's box on four rows, clear of macros, blockages and the excluded boxes, on
+    # tiles no fuller than the bar
     width, height = args.footprint
     keep = [(box[0] - args.keepout, box[1] - args.keepout, box[2] + args.keepout, box[3] + args.keepout)
             for _, _, box in macros]
@@ -169,6 +180,9 @@ def main():
     for x in np.arange(core[0], core[2] - width + 1e-6, args.step[0]):
         for y in np.arange(core[1], core[3] - height + 1e-6, args.step[1]):
             if any(x < box[2] and x + width > box[0] and y < box[3] and y + height > box[1] for box in keep):
+                continue
+            levels = [round(y + level * row_height, 3) for level in range(round(height / row_height))]
+            if not all(any(x0 <= x and x + width <= x1 for x0, x1 in row_spans.get(level, [])) for level in levels):
                 continue
             c0, c1 = int(x / tile), int((x + width) / tile) + 1
             r0, r1 = int(y / tile), int((y + height) / tile) + 1
@@ -194,6 +208,21 @@ def main():
     flops_left = {branch: flop_of[branch].copy() for branch in branches}
 
     chosen = []
+    if args.keep:
+        with open(args.keep) as handle:
+            for line in handle:
+                if line.startswith("#") or not line.strip():
+                    continue
+                _, x, y, branch = line.split()
+                x, y = float(x), float(y)
+                centre = np.array([x + width / 2, y + height / 2])
+                reach = (np.abs(where[:, 0] - centre[0]) + np.abs(where[:, 1] - centre[1])) <= args.radius
+                fill_here = fill[int(x / tile):int((x + width) / tile) + 1, int(y / tile):int((y + height) / tile) + 1].max()
+                chosen.append(((x, y, fill_here), branch))
+                cells_left &= ~reach
+                if branch in flops_left:
+                    flops_left[branch] &= ~reach
+        kept = len(chosen)
     while cells_left.any() or any(left.any() for left in flops_left.values()):
         gain_cells = covers[:, cells_left].sum(axis=1)
         gain_branch = np.stack([covers[:, flops_left[branch]].sum(axis=1) for branch in branches])
@@ -229,6 +258,8 @@ def main():
 
     with open(args.out, "w") as handle:
         handle.write(f"# Spare group sites, written by flow/spare/sites.py from {args.source or args.cells}.\n")
+        if args.keep:
+            handle.write(f"# Groups after g{kept:02d} cover what {len(args.placed)} placements with the earlier ones left out.\n")
         handle.write(f"# Cover radius {args.radius:g} um, no group above {100 * args.max_fill:.0f}% fill; on that layout\n")
         handle.write(f"# every cell is within {worst_cell:.1f} um of a group and every flop within\n")
         for branch, value in worst_flop.items():
@@ -238,7 +269,7 @@ def main():
             handle.write(f"g{index:02d} {x:.3f} {y:.3f} {branch}\n")
     print(f"spare_sites: {len(chosen)} groups, cells within {worst_cell:.1f} um, fill at sites up to "
           f"{100 * max(value for (_, _, value), _ in chosen):.0f}%, map up to {100 * fill.max():.0f}%, "
-          f"{100 * (fill > 1).mean():.1f}% of gcells above 100%")
+          f"{100 * (fill > 1).mean():.1f}% of tiles above 100%")
     for branch, value in worst_flop.items():
         print(f"spare_sites: flops on {branch} within {value:.1f} um")
 
@@ -264,4 +295,5 @@ def main():
         write_png(args.png, image)
 
 
-main()
+if __name__ == "__main__":
+    main()

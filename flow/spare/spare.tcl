@@ -177,7 +177,7 @@ proc spare_insert {sites_file clock_port enable_port} {
             }
             dict set insts $role $inst
             if {$tie eq "-"} {
-                set net [odb::dbNet_create $block spare_${group}_$role]
+                set net [odb::dbNet_create $block spare_${group}_low[string index $role end]]
                 [$inst findITerm L] connect $net
                 dict set ties $role $net
             }
@@ -201,18 +201,34 @@ proc spare_insert {sites_file clock_port enable_port} {
             }
         }
 
-        # Four rows from the site upward, each about 1.9 um long, so that a group takes few gcells
+        # Four rows, each about 1.9 um long, so that a group takes few gcells. The group goes to the
+        # nearest place to its site, within 10 um across and 12 rows up or down, where every row of it is
+        # free of fixed cells.
         set row_cells {{flop0 tie0 inv0 inv1} {flop1 tie1 buf0} {nand0 nand1 nor0 nor1 aoi0} {oai0 xor0 ao0}}
-        for {set offset 0} {$offset < 20} {incr offset} {
+        set widths {}
+        foreach cells $row_cells {
+            set width 0
+            foreach role $cells {
+                incr width [[[dict get $insts $role] getMaster] getWidth]
+            }
+            lappend widths $width
+        }
+        set tries {}
+        for {set rows_off -12} {$rows_off <= 12} {incr rows_off} {
+            for {set sites_off -185} {$sites_off <= 185} {incr sites_off} {
+                set dx [expr {$sites_off * $site_width}]
+                set dy [expr {$rows_off * $row_height}]
+                lappend tries [list [expr {abs($dx) + abs($dy)}] $dx $dy]
+            }
+        }
+        set places {}
+        foreach try [lsort -integer -index 0 $tries] {
+            lassign $try distance dx dy
             set places {}
-            set row_y [expr {$y + $offset * $row_height}]
-            foreach cells $row_cells {
-                set width 0
-                foreach role $cells {
-                    incr width [[[dict get $insts $role] getMaster] getWidth]
-                }
-                set fit [spare_fit $rows $spans $row_y $x $width]
-                if {$fit eq "" || [lindex $fit 0] - $x > 2 * $dbu} {
+            set row_y [expr {$y + $dy}]
+            foreach cells $row_cells width $widths {
+                set fit [spare_fit $rows $spans $row_y [expr {$x + $dx}] $width]
+                if {$fit eq "" || [lindex $fit 0] != $x + $dx} {
                     set places {}
                     break
                 }
@@ -224,7 +240,7 @@ proc spare_insert {sites_file clock_port enable_port} {
             }
         }
         if {$places eq ""} {
-            error "spare: no room for group $group at its site"
+            error "spare: no room for group $group near its site"
         }
         foreach place $places {
             lassign $place row_y cell_x orient cells
