@@ -32,12 +32,14 @@ early-dpu_cluster: $(DPU_CLUSTER_SYNTH)/dpu_cluster.v
 -include scripts/scan_chains.mk
 -include scripts/handoff.mk
 
-# Sign-off of release 1.0, ECO 1, the 900 MHz grade and the compact outline from a clean checkout: each level's flow to GDS
+# Sign-off of release 1.0, ECO 1, the 900 MHz grade and the compact outline with and without spare cells
+# from a clean checkout: each level's flow to GDS
 # and views, its whole run of the sign-off command with the figures recorded, then every own script
 # on each release's layouts (scripts/signoff.sh). A level passes only on the verdict SIGNOFF PASS.
 SIGNOFF_JOBS := 8
 SIGNOFF_RUN := build/signoff-run
 SIGNOFF_LEVELS := dpu dpu_cluster dpu_eco1 dpu_cluster_eco1 dpu_900 dpu_cluster_900 dpu_compact dpu_cluster_compact
+SIGNOFF_LEVELS += dpu_spare dpu_cluster_spare
 SIGNOFF_SCRIPTS := scan-shift-dpu scan-shift-dpu_cluster reset-xcheck-dpu reset-xcheck-dpu_cluster bist-sim tap-sim \
     scan-chains flat-timing slvt-share hold-buffers idle-power ir-sum clock-tree clock-slew
 
@@ -61,6 +63,13 @@ signoff-compact:
 	@git rev-parse HEAD > $(SIGNOFF_RUN)/commit; git status --porcelain > $(SIGNOFF_RUN)/changes
 	@SIGNOFF_SET=compact SIGNOFF_RUN=$(SIGNOFF_RUN) SIGNOFF_SCRIPTS="$(SIGNOFF_SCRIPTS)" scripts/signoff.sh
 
+# The spare cells alone, with the compact layouts that are their [frozen] start
+.PHONY: signoff-spare
+signoff-spare:
+	@mkdir -p $(SIGNOFF_RUN)
+	@git rev-parse HEAD > $(SIGNOFF_RUN)/commit; git status --porcelain > $(SIGNOFF_RUN)/changes
+	@SIGNOFF_SET=spare SIGNOFF_RUN=$(SIGNOFF_RUN) SIGNOFF_SCRIPTS="$(SIGNOFF_SCRIPTS)" scripts/signoff.sh
+
 signoff-level-dpu: signoff/dpu.toml
 signoff-level-dpu_cluster: signoff/dpu_cluster.toml
 signoff-level-dpu_eco1: signoff/dpu_eco1.toml
@@ -69,6 +78,8 @@ signoff-level-dpu_900: signoff/dpu_900.toml
 signoff-level-dpu_cluster_900: signoff/dpu_cluster_900.toml
 signoff-level-dpu_compact: signoff/dpu_compact.toml
 signoff-level-dpu_cluster_compact: signoff/dpu_cluster_compact.toml
+signoff-level-dpu_spare: signoff/dpu_spare.toml
+signoff-level-dpu_cluster_spare: signoff/dpu_cluster_spare.toml
 $(addprefix signoff-level-,$(SIGNOFF_LEVELS)):
 	@mkdir -p $(SIGNOFF_RUN)
 	@signoff run signoff/$(@:signoff-level-%=%).toml -j $(SIGNOFF_JOBS) --record > $(SIGNOFF_RUN)/$@.log 2>&1; \
@@ -87,6 +98,9 @@ include scripts/grade900.mk
 # The own scripts and floorplan checks on the compact outline
 include scripts/compact.mk
 -include scripts/floorplan_compact.mk
+
+# The own scripts, floorplan checks and hand-off of the spare cells
+-include scripts/spare.mk
 
 # The 900 MHz grade, on the patched copies of ECO 1
 include flow/dpu_900.mk

@@ -50,32 +50,40 @@ dpu_900_function=$!
 
 step flow-dpu make place-dpu
 
-# The compact outline beside 1.0's lane, from the point where 1.0's placement stands, which one of
-# the bad inputs reads: its partition's flow through placement, the floorplan check with the compact
-# figures, equivalence with the patched RTL and early sign-off, then its views from the sign-off
-# extraction, the top's synthesis and floorplan against them, the top's floorplan check and early
-# sign-off, and both floorplan checks on their bad inputs. The 900 MHz grade's inputs are locked, so
-# its layout lane runs in make signoff only.
+# The spare cells beside 1.0's lane, from the point where 1.0's placement stands, which one of the
+# bad inputs reads: the spare partition's flow through placement, the floorplan check with the compact
+# figures, the spare check on the placed partition and on its bad input, equivalence with the patched
+# RTL and early sign-off, then its views from the sign-off extraction, the top's synthesis and
+# floorplan against them, the top's floorplan check and early sign-off, and the compact floorplan
+# checks on their bad inputs. The inputs of the 900 MHz grade and of the compact outline are locked,
+# so their layout lanes run in make signoff only.
 (
-    step flow-dpu_compact make place-dpu_compact
-    step check-floorplan-dpu_compact make check-floorplan-dpu_compact
-    step equiv-dpu_compact make equiv-dpu_compact
-    step early-dpu_compact signoff run signoff/dpu_compact.toml --early build/dpu_compact/3_place.def \
-        --out build/signoff/early-dpu_compact &
-    compact_early=$!
-    step views-dpu_compact make final-dpu_compact
-    step flow-dpu_cluster_compact make synth-dpu_cluster_compact floorplan-dpu_cluster_compact
-    step check-floorplan-dpu_cluster_compact make check-floorplan-dpu_cluster_compact
-    step early-dpu_cluster_compact make early-dpu_cluster_compact
-    step check-floorplan-compact-bad-input make check-floorplan-compact-bad-input
-    wait $compact_early
+    step flow-dpu_spare make place-dpu_spare
+    step check-floorplan-dpu_spare make check-floorplan-dpu_spare
+    step spare-check-place-dpu_spare make spare-check-dpu SPARE_CHECK_DPU_DEF=build/dpu_spare/3_place.def \
+        SPARE_CHECK_BUILD=build/spare_check/place
+    step spare-check-bad make spare-check-bad
+    step equiv-dpu_spare make equiv-dpu_spare
+    step early-dpu_spare signoff run signoff/dpu_spare.toml --early build/dpu_spare/3_place.def \
+        --out build/signoff/early-dpu_spare &
+    spare_early=$!
+    step views-dpu_spare make final-dpu_spare
+    step flow-dpu_cluster_spare make synth-dpu_cluster_spare floorplan-dpu_cluster_spare
+    step check-floorplan-dpu_cluster_spare make check-floorplan-dpu_cluster_spare
+    step early-dpu_cluster_spare make early-dpu_cluster_spare
+    # The bad inputs start from the spare layouts, which share the compact floorplan. The compact
+    # settings name the compact partition's synthesized netlist, which takes seconds to write.
+    step check-floorplan-compact-bad-input make synth-dpu_compact check-floorplan-compact-bad-input \
+        FLOORPLAN_COMPACT_DEF=build/dpu_spare/3_place.def FLOORPLAN_CLUSTER_COMPACT_DEF=build/dpu_cluster_spare/floorplan.def \
+        FLOORPLAN_CLUSTER_COMPACT_BUMPS=build/dpu_cluster_spare/bumps.csv FLOORPLAN_CLUSTER_COMPACT_LEF=build/dpu_spare/dpu.lef
+    wait $spare_early
 ) &
-compact=$!
+spare=$!
 
 step check-floorplan-dpu make check-floorplan-dpu
 step equiv-dpu make equiv-dpu
 # The early runs read the placed layout only, so each runs beside its partition's flow to the views.
-# They call the sign-off command as make early-dpu and early-dpu_compact do, because a second make
+# They call the sign-off command as make early-dpu and early-dpu_spare do, because a second make
 # on the same stages would race on their stamps.
 step early-dpu signoff run signoff/dpu.toml --early build/dpu/3_place.def &
 dpu_early=$!
@@ -84,7 +92,7 @@ step views-dpu make final-dpu
 
 step flow-dpu_cluster make synth-dpu_cluster
 step early-dpu_cluster make early-dpu_cluster
-wait $compact
+wait $spare
 wait $dpu_early
 
 wait_function() {

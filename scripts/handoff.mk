@@ -114,6 +114,25 @@ endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES_$(level)), \
     $(eval $(call handoff_mode,$(level),$(word 1,$(subst =, ,$(mode))),$(word 2,$(subst =, ,$(mode)))))))
 
+# Spare lists of the levels in HANDOFF_SPARE_LEVELS, each from the copied database and DEF. The top's
+# dump reads the copied abstract of the partition.
+HANDOFF_SPARE_LEVELS ?=
+HANDOFF_SPARE_VIEWS_dpu_cluster = $(HANDOFF_DIR)/dpu
+
+define handoff_spares
+$(eval $(call handoff_file,$(1),$(1)_spares.tsv,$(HANDOFF_WORK)/$(1)/spares.tsv,spare list (flow/spare/dump.tcl and scripts/handoff/spare_list.py) on the copied database))
+$(HANDOFF_DIR)/$(1)/$(1)_spares.tsv: $(HANDOFF_DIR)/$(1)/$(1).odb $(HANDOFF_DIR)/$(1)/$(1).def \
+    $(if $(HANDOFF_SPARE_VIEWS_$(1)),$(HANDOFF_SPARE_VIEWS_$(1))/dpu.lef) flow/spare/dump.tcl scripts/handoff/spare_list.py
+	@mkdir -p $(HANDOFF_WORK)/$(1)
+	DB=$(HANDOFF_DIR)/$(1)/$(1).odb OUT=$(HANDOFF_WORK)/$(1)/spares $(if $(HANDOFF_SPARE_VIEWS_$(1)),VIEWS=$(HANDOFF_SPARE_VIEWS_$(1))) \
+	    $$(PNR_RUN) $$(PNR_LOG) $(HANDOFF_WORK)/$(1)/spares_dump.log flow/spare/dump.tcl > /dev/null
+	python3 scripts/handoff/spare_list.py --level $(1) --cells $(HANDOFF_WORK)/$(1)/spares.cells.tsv \
+	    --def $(HANDOFF_DIR)/$(1)/$(1).def --out $(HANDOFF_WORK)/$(1)/spares.tsv
+	cp $(HANDOFF_WORK)/$(1)/spares.tsv $$@
+endef
+
+$(foreach level,$(HANDOFF_SPARE_LEVELS),$(eval $(call handoff_spares,$(level))))
+
 # Manifests. The partition's files are held against the top's sign-off too, which read its views.
 HANDOFF_REPORTS_dpu = $(HANDOFF_SIGNOFF_dpu)/report.json $(HANDOFF_SIGNOFF_dpu_cluster)/report.json
 HANDOFF_REPORTS_dpu_cluster = $(HANDOFF_SIGNOFF_dpu_cluster)/report.json

@@ -4,6 +4,7 @@
 # (make signoff-compact) the compact outline alone. Whole sign-off runs go one at a time, and the
 # next level's flow and the own scripts run beside them. Every step runs; the exit status is 1 if any
 # step failed, and a level passes only on the verdict SIGNOFF PASS.
+# The spare cells come last, and SIGNOFF_SET=spare (make signoff-spare) runs them alone.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -38,6 +39,24 @@ scripts_on() {
     done
 }
 
+# The spare cells once the partition's flow has run: its sign-off run beside the top's flows given as
+# arguments, then the top's run beside the spare checks, then the own scripts on the spare layouts
+spare() {
+    ( for flow in "$@"; do step "$flow" make "$flow"; done ) &
+    local top_flow=$!
+    level dpu_spare
+    wait $top_flow
+    step spare-check-dpu make spare-check-dpu &
+    local partition_check=$!
+    step spare-check-dpu_cluster make spare-check-dpu_cluster &
+    local top_check=$!
+    level dpu_cluster_spare
+    wait $partition_check $top_check
+    scripts_on spare-
+    step spare-scan-chains make spare-scan-chains
+    step spare-flat-ports make spare-flat-ports
+}
+
 # The grade alone: the 1.0 layouts only give its footprint, and are not signed off here
 if [ "${SIGNOFF_SET:-all}" = grade ]; then
     step final-dpu make final-dpu
@@ -70,6 +89,21 @@ if [ "${SIGNOFF_SET:-all}" = compact ]; then
     scripts_on compact-
     step compact-scan-chains make compact-scan-chains
     step compact-flat-ports make compact-flat-ports
+    if [ ! -f "$failed" ] || [ -s "$failed" ]; then
+        echo "signoff: steps failed: $(tr '\n' ' ' < "$failed" 2>/dev/null || echo "$failed is gone")"
+        exit 1
+    fi
+    echo "signoff: every step passed"
+    exit 0
+fi
+
+# The spare cells alone, with the compact layouts that are their [frozen] start. These are not signed
+# off here, and the 1.0 layouts are not needed. The tops wait for both partitions: every flow on the
+# patched copies of ECO 1 checks their stamp, and two makes at once would race on it.
+if [ "${SIGNOFF_SET:-all}" = spare ]; then
+    step final-dpu_compact make final-dpu_compact
+    step final-dpu_spare make final-dpu_spare
+    spare final-dpu_cluster_compact final-dpu_cluster_spare
     if [ ! -f "$failed" ] || [ -s "$failed" ]; then
         echo "signoff: steps failed: $(tr '\n' ' ' < "$failed" 2>/dev/null || echo "$failed is gone")"
         exit 1
@@ -114,6 +148,10 @@ level dpu_cluster_compact
 scripts_on compact-
 step compact-scan-chains make compact-scan-chains
 step compact-flat-ports make compact-flat-ports
+
+# The spare cells, on the compact layouts above
+step final-dpu_spare make final-dpu_spare
+spare final-dpu_cluster_spare
 
 if [ ! -f "$failed" ] || [ -s "$failed" ]; then
     echo "signoff: steps failed: $(tr '\n' ' ' < "$failed" 2>/dev/null || echo "$failed is gone")"

@@ -17,6 +17,7 @@ LATCH_LOW = re.compile(r"^DLL")
 LATCH_HIGH = re.compile(r"^DHL")
 FLOP = re.compile(r"^(DFF|SDF|ASYNC_DFF)")
 CLOCK_GATE = re.compile(r"^ICG")
+SPARE = re.compile(r"^spare_g\d+_\w+$")
 
 # Repeaters on a scan or clock net are a few cells deep, so a longer walk has lost its way
 MAX_DEPTH = 200
@@ -273,7 +274,8 @@ class Tracer:
                 elements.append({"kind": "partition", "instance": unescape(instance), "cell": cell,
                                  "position": flops, "inverted": inverted, "clock": clock,
                                  "chain": description["chain"], "length": description["flops"],
-                                 "latches": description["latches"], "clocks": description["clocks"]})
+                                 "latches": description["latches"], "clocks": description["clocks"],
+                                 "spares": description["spares"]})
                 flops += description["flops"]
                 inverted ^= description["inverted"]
                 net = self.net_of(instance, description["scan_out"])
@@ -324,7 +326,8 @@ def read_partition(path):
         entry = dict(zip(header, row))
         chains[entry["scan_in"]] = {"chain": int(entry["chain"]), "scan_out": entry["scan_out"],
                                     "flops": int(entry["flops"]), "latches": int(entry["lockup_latches"]),
-                                    "inverted": int(entry["scan_out_inverted"]), "clocks": entry["clocks"]}
+                                    "inverted": int(entry["scan_out_inverted"]), "clocks": entry["clocks"],
+                                    "spares": int(entry.get("spare_flops", 0))}
     return chains
 
 
@@ -352,7 +355,8 @@ def main():
     parser.add_argument("--partition", action="append", default=[], metavar="CELL=CHAINS",
                         help="chain description (the _chains.tsv) of a partition placed in this level")
     parser.add_argument("--out", required=True, metavar="PREFIX",
-                        help="writes PREFIX_chains.tsv, PREFIX_order.tsv and PREFIX_unscanned.tsv")
+                        help="writes PREFIX_chains.tsv, PREFIX_order.tsv and PREFIX_unscanned.tsv, "
+                        "and PREFIX_spares.tsv for a layout with spare flops")
     parser.add_argument("--scan-in", default=r"scan_in\[\d+\]", help="pattern of scan input ports and pins")
     parser.add_argument("--scan-out", default=r"scan_out\[\d+\]", help="pattern of scan output ports")
     parser.add_argument("--clocks", default="clk,ring_clk", help="clock roots allowed on a chain")
@@ -441,13 +445,31 @@ def main():
                 order.append((chain["chain"], element["position"], element["kind"], element["instance"],
                               element["cell"], root, branch, edge(element), element["inverted"], "-"))
 
-    write(f"{args.out}_chains.tsv", header,
-          ("chain", "scan_in", "scan_out", "flops", "lockup_latches", "partitions", "all_lockup_latches",
-           "scan_out_inverted", "clocks", "unlatched_crossings"), summary)
+    # Spare flops, the level's own and those that the partitions' descriptions count. A layout without
+    # spares keeps the tables of earlier releases, column for column.
+    spares = []
+    spare_counts = []
+    for chain in chains:
+        own = [element for element in chain["elements"]
+               if element["kind"] == "flop" and SPARE.match(element["instance"])]
+        spares += [(chain["chain"], element["position"], element["instance"], element["cell"], *element["clock"][:2])
+                   for element in own]
+        spare_counts.append((len(own), sum(element.get("spares", 0) for element in chain["elements"])))
+    stray_spares = [row[0] for row in unscanned if SPARE.match(row[0]) and FLOP.match(row[1])]
+    columns = ("chain", "scan_in", "scan_out", "flops", "lockup_latches", "partitions", "all_lockup_latches",
+               "scan_out_inverted", "clocks", "unlatched_crossings")
+    with_spares = bool(spares or stray_spares or any(inner for _, inner in spare_counts))
+    if with_spares:
+        columns += ("spare_flops",)
+        summary = [(*row, own + inner) for row, (own, inner) in zip(summary, spare_counts)]
+
+    write(f"{args.out}_chains.tsv", header, columns, summary)
     write(f"{args.out}_order.tsv", header,
           ("chain", "position", "kind", "instance", "cell", "clock", "branch", "timing", "inverted", "partition"),
           order)
     write(f"{args.out}_unscanned.tsv", header, ("instance", "cell", "clock", "timing", "branch"), unscanned)
+    if with_spares:
+        write(f"{args.out}_spares.tsv", header, ("chain", "position", "instance", "cell", "clock", "branch"), spares)
 
     # Report
     lengths = [chain["flops"] for chain in chains]
@@ -459,7 +481,19 @@ def main():
     crossings = sum(row[9] for row in summary)
     if crossings:
         print(f"scan-chains: {layout.design}: WARNING {crossings} branch changes between flops with no lockup latch")
-    print(f"scan-chains: wrote {args.out}_chains.tsv, {args.out}_order.tsv, {args.out}_unscanned.tsv")
+    if with_spares:
+        own = sum(count for count, _ in spare_counts)
+        inner = sum(count for _, count in spare_counts)
+        counts = [own_count + inner_count for own_count, inner_count in spare_counts]
+        print(f"scan-chains: {layout.design}: {own + inner} spare flops on the chains, {min(counts)} to {max(counts)} "
+              f"a chain" + (f", {own} of the level and {inner} in its partitions" if inner else ""))
+        if stray_spares:
+            print(f"scan-chains: {layout.design}: WARNING {len(stray_spares)} spare flops on no chain "
+                  f"({', '.join(stray_spares[:3])})")
+        print(f"scan-chains: wrote {args.out}_chains.tsv, {args.out}_order.tsv, {args.out}_unscanned.tsv, "
+              f"{args.out}_spares.tsv")
+    else:
+        print(f"scan-chains: wrote {args.out}_chains.tsv, {args.out}_order.tsv, {args.out}_unscanned.tsv")
     return 0
 
 

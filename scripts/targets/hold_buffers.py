@@ -7,6 +7,8 @@ import sys
 
 from targets import PARTITION, Unreadable, Verdict, components, is_standard_cell, lef_masters
 
+SPARE = re.compile(r"spare_g\d+_\w+")
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
@@ -41,7 +43,9 @@ def main():
                            f"no LEF size for {', '.join(unknown[:5])}" if unknown else f"{path} holds no standard cell")
             continue
         area = {instance: masters[master][1] * masters[master][2] for instance, master in cells}
-        hold = [(instance, master) for instance, master in cells if pattern.fullmatch(instance)]
+        hold = [(instance, master) for instance, master in cells
+                if pattern.fullmatch(instance) and not SPARE.fullmatch(instance)]
+        spares = [instance for instance, _ in cells if SPARE.fullmatch(instance)]
         total, held = sum(area.values()), sum(area[instance] for instance, _ in hold)
         share = 100.0 * held / total
         kinds = sorted({master for _, master in hold})
@@ -50,6 +54,9 @@ def main():
                      + (f" ({', '.join(kinds[:6])})" if kinds else ""))
         if stray := [master for master in kinds if not master.startswith(("BUF", "HB"))]:
             verdict.note(f"{name}: cells named as hold buffers that are not buffers: {', '.join(stray)}")
+        if spares:
+            verdict.note(f"{name}: {len(spares)} spare cells, {sum(area[instance] for instance in spares):.1f} um2, "
+                         "counted in the standard-cell area and none as hold buffers")
         areas[name] = (total, held)
         if name != PARTITION:
             copies = sum(master == PARTITION for _, master in pairs)
