@@ -57,9 +57,11 @@ global_placement -timing_driven -density 0.55 -pad_left 1 -pad_right 1
 
 # Spare groups
 # They go in after global placement, legal and firm where the sites put them, so that the scan
-# segments, the tree and the router take them as they take every other cell.
+# segments, the tree and the router take them as they take every other cell. The TAP's registers are
+# on no chain, since tck keeps its own 40 ns period in shift, so a spare flop on tck joins none
+# either: it goes in after the segments, with SI tied low.
 source flow/spare/spare.tcl
-spare_insert flow/dpu_cluster_spare/spare_sites.txt clk scan_en
+spare_insert flow/dpu_cluster_spare/spare_sites.txt clk scan_en tck
 
 # Scan segments, by place
 source flow/lib/scan.tcl
@@ -67,6 +69,7 @@ source flow/dpu_cluster_compact/scan.tcl
 set reports $out/reports
 file mkdir $reports
 cluster_scan_stitch 16 SDFHx1 DLLx1 scan_out $reports/scan_segments.txt
+spare_insert_unscanned
 
 # The channel regions have served. Repair and clock buffers join no group, and the legalizer
 # would push them out of every region, so the regions go before repair.

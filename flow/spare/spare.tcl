@@ -142,10 +142,11 @@ proc spare_fit {rows spans y start width} {
     return ""
 }
 
-# Inserts every group of the sites file, each in two rows from its site eastward, legal and firm. The
-# gates and ties are dont_touch, with their tie nets, so that no repair removes or resizes them.
-proc spare_insert {sites_file clock_port enable_port} {
-    global spare_roles spare_flavour
+# Inserts every group of the sites file, legal and firm. The gates and ties are dont_touch, with their
+# tie nets, so that no repair removes or resizes them. A local flop on a branch named in unscanned is
+# left for spare_insert_unscanned, after the chains are stitched, and its place is kept free.
+proc spare_insert {sites_file clock_port enable_port {unscanned {}}} {
+    global spare_roles spare_flavour spare_unscanned
     set db [ord::get_db]
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -156,6 +157,7 @@ proc spare_insert {sites_file clock_port enable_port} {
     set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
     set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
     set inserted 0
+    set spare_unscanned {}
 
     foreach site [spare_read_sites $sites_file] {
         lassign $site group x y branch
@@ -166,10 +168,15 @@ proc spare_insert {sites_file clock_port enable_port} {
         # Cells and nets
         set ties {}
         set insts {}
+        set masters {}
         foreach {role master_name tie} $spare_roles {
             set master [$db findMaster ${master_name}_ASAP7_75t_$spare_flavour]
             if {$master eq "NULL"} {
                 error "spare: no cell ${master_name}_ASAP7_75t_$spare_flavour"
+            }
+            dict set masters $role $master
+            if {$role eq "flop1" && $branch in $unscanned} {
+                continue
             }
             set inst [odb::dbInst_create $block $master spare_${group}_$role]
             if {$inst eq "NULL"} {
@@ -183,10 +190,10 @@ proc spare_insert {sites_file clock_port enable_port} {
             }
         }
         foreach {role master_name tie} $spare_roles {
-            set inst [dict get $insts $role]
-            if {$tie eq "-"} {
+            if {$tie eq "-" || ![dict exists $insts $role]} {
                 continue
             }
+            set inst [dict get $insts $role]
             set low [dict get $ties $tie]
             if {[string match flop* $role]} {
                 [$inst findITerm D] connect $low
@@ -209,7 +216,7 @@ proc spare_insert {sites_file clock_port enable_port} {
         foreach cells $row_cells {
             set width 0
             foreach role $cells {
-                incr width [[[dict get $insts $role] getMaster] getWidth]
+                incr width [[dict get $masters $role] getWidth]
             }
             lappend widths $width
         }
@@ -246,11 +253,16 @@ proc spare_insert {sites_file clock_port enable_port} {
             lassign $place row_y cell_x orient cells
             set left $cell_x
             foreach role $cells {
-                set inst [dict get $insts $role]
-                $inst setOrient $orient
-                $inst setLocation $cell_x $row_y
-                $inst setPlacementStatus FIRM
-                set cell_x [expr {$cell_x + [[$inst getMaster] getWidth]}]
+                if {[dict exists $insts $role]} {
+                    set inst [dict get $insts $role]
+                    $inst setOrient $orient
+                    $inst setLocation $cell_x $row_y
+                    $inst setPlacementStatus FIRM
+                } else {
+                    lappend spare_unscanned [list spare_${group}_$role [dict get $masters $role] $cell_x $row_y $orient \
+                        $local_clock [dict get $ties tie1] $enable]
+                }
+                set cell_x [expr {$cell_x + [[dict get $masters $role] getWidth]}]
             }
             dict lappend spans $row_y [list $left $cell_x]
         }
@@ -264,6 +276,28 @@ proc spare_insert {sites_file clock_port enable_port} {
         }
         incr inserted
     }
-    puts "spare: $inserted groups inserted"
+    puts "spare: $inserted groups inserted, [llength $spare_unscanned] local flops left for after the chains"
     return $inserted
+}
+
+# The local flops that spare_insert left out, on branches that have no scan chain: in their kept
+# places, with SI tied low as well as D, and on no chain.
+proc spare_insert_unscanned {} {
+    global spare_unscanned
+    set block [ord::get_db_block]
+    foreach flop $spare_unscanned {
+        lassign $flop name master x y orient clock low enable
+        set inst [odb::dbInst_create $block $master $name]
+        $low setDoNotTouch 0
+        [$inst findITerm D] connect $low
+        [$inst findITerm SI] connect $low
+        $low setDoNotTouch 1
+        [$inst findITerm SE] connect $enable
+        [$inst findITerm CLK] connect $clock
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+    }
+    puts "spare: [llength $spare_unscanned] local flops inserted off the chains"
+    return [llength $spare_unscanned]
 }
