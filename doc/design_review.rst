@@ -467,3 +467,69 @@ came out without a fault. The findings are rows C1 to C4.
        engine is planned into the north band's free region under its pins.
      - *Compact partition: floorplan trials*, "Cell area by module" (``make
        module-areas-dpu_compact``)
+
+The spare cells were reviewed once before their layout, by a reader who had
+the requirements and the plan with its spare section, against the clock and
+scan structure, the idle control, the compact partition's congestion and the
+sign-off checks. Group size, cell counts and shares, placeable area and the
+top's distances came out without a fault. The findings are rows S1 to S5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The plan put each region's spare flops on one gated branch. A fix that
+       delays the DMA-done flag with a spare flop on the pipeline branch hangs
+       the DPU: every thread sleeps on a transfer, the pipeline gate closes
+       and the flop sees no edge. The idle-power reason was wrong at the top,
+       where the west strip's flops are on free-running clocks.
+     - high
+     - Each group holds one flop on the ungated clock and one on the branch
+       that its site needs (``ring_clk`` and ``tck`` in some west-strip
+       groups). The spare check holds every flop to a spare flop on its own
+       branch within the bound.
+     - ``make spare-check-dpu`` and ``spare-check-dpu_cluster`` on the final
+       layouts (*Sign-off of release 1.4*); the metal-only trial's flop
+       (*Spare partition: metal-only trial*)
+   * - S2
+     - The tightest gcell (123%) is about 11 um into the north band at the
+       lower register file's pin edge, and 14.4% of the die above 100% lies
+       mostly in the pair gaps. With groups only at the ends of an 84 um gap,
+       a cell halfway up is about 40 um from a group.
+     - medium
+     - Sites from 1.3's final congestion map (no group on a tile above 95%,
+       the least crowded site among the near-best, none at the register
+       files' pin edge), groups inside the gaps, and the spare partition's
+       global route compared with 1.3's.
+     - *Spare partition: layout* (global route against 1.3's, M6 use);
+       the spare check's distances
+   * - S3
+     - The south band's macros reach the core's edge, so there is no south
+       strip, and one column of groups in the 33 um east region leaves cells
+       31.5 um from a group.
+     - low
+     - Sites cover the coordinates of 1.3's placed cells, not strips; the
+       east region takes as many columns as the cover needs.
+     - the spare check's distances on the final layouts
+   * - S4
+     - A metal-only trial checked by the frozen table alone can pass with a
+       short, an open or a hold miss, and never tries a flop.
+     - medium
+     - The trial uses one gate and one flop, one of them in a crowded gap,
+       and runs sign-off on the copy with ``frozen`` keeping
+       ``base_layers``, equivalence, DRC, LVS and timing; 1.4 waits on it.
+     - *Spare partition: metal-only trial*
+   * - S5
+     - An unscanned spare flop becomes an untestable register once used, and
+       a plain flop can never be put on a chain by metal.
+     - low
+     - Spare flops are the level's scan cell with D tied low, stitched into
+       the chains of their branch within the 5% balance.
+     - the scan chain descriptions and the shift simulations on the final
+       layouts, with the spare flops counted (*Sign-off of release 1.4*)

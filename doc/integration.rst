@@ -973,3 +973,51 @@ BUFx4 next to its pin, so the pin's load in the timing view is that buffer and
 a short wire, and the top's timing through the views agrees with flat timing
 within 1.35 ps on every DRAM and host port (*Compact cluster: flat timing
 against the top's run, port by port*).
+
+Spare cells
+-----------
+
+Release 1.4 (levels ``dpu_spare`` and ``dpu_cluster_spare`` in sign-off) is
+the compact outline with spare cells for metal-only changes (the plan's
+"Spare cells"). Chip integration sees 1.3: the outlines, ports, pin shapes,
+the order of pins along each edge, the partitions' places and the bump map
+are 1.3's, which each spare sign-off run holds against 1.3's final DEF of its
+level (the ``frozen`` check, keeping ``ports``, ``pins``, ``pin_order`` and
+``outline``). The function, clocks, modes and port budgets are 1.1's, and the
+sections above stand for 1.4 as for 1.3.
+
+The spare list
+~~~~~~~~~~~~~~
+
+The hand-off holds one spare list a level, written from the final database
+(``dpu_spares.tsv``, ``dpu_cluster_spares.tsv``): each spare's instance,
+kind, master, clock branch for the flops, and place and orientation. The
+partition has 61 groups of 15 cells and the top 48. Each group holds two
+inverters, a buffer, two NAND2, two NOR2, an AOI22, an OAI22, an XOR2, an
+AO22, two scan flops and two tie cells, all at the regular threshold.
+``flop0`` is on the level's ungated clock and ``flop1`` on the branch named in
+the list. Within 25 um (partition) or 50 um (top) of every cell there is a
+spare of each kind, and within that distance of every flop a spare flop on
+its own branch (``make spare-check-dpu``, ``make spare-check-dpu_cluster``).
+
+How a metal-only change uses them
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A change takes the spares nearest to the logic it changes, in the right
+clock branch for a flop. Every gate input comes off its tie net and onto the
+nets that the change needs, and the output joins the load's net. A spare
+flop's D comes off its tie net; its clock, scan enable and scan chain stay as
+they are, so the flop is on the branch of the list and in its chain, and the
+scan description needs no change beyond that flop's new function. The cells
+stay where they are and nothing is added or resized: only the nets of the
+used pins are routed again, with an incremental global route and a detailed
+route of those nets. The base layers (the cells, their places and the fill)
+must be equal to 1.4's, which a ``frozen`` check keeping ``base_layers``
+against 1.4's database shows, beside equivalence with the changed RTL, DRC,
+LVS and timing in every mode. ``flow/dpu_spare/metal_trial.tcl`` is such a
+change, run before 1.4's release on a scratch copy (*Spare partition:
+metal-only trial*), and the starting point for the first real one.
+
+Used spares leave their groups short. The spare check then fails on the
+kinds used wherever no other group is within the bound, which the change's
+own record states.

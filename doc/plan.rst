@@ -865,3 +865,177 @@ The 3% static drop at 1.25 times full load is split 0.5% to the partition and
 grid 1.1's top drop of 2.0% would become about 2.35% to 2.65%, and about 1.8%
 to 2.0% with straps every 5.4 um. The bars at sign-off's workload run are
 0.4% and 2.0%, and ``make compact-ir-sum`` holds the sum to the split.
+
+Spare cells
+-----------
+
+Release 1.4 is the compact outline with spare cells at both levels, so that a
+late logic change after the base layers are made can be done in metal alone.
+Its function, clocks, modes, port budgets, targets, outlines, ports and pins
+are 1.3's, and the sign-off names are ``dpu_spare`` and
+``dpu_cluster_spare``. The layouts are built again from synthesis: every
+stage but placement is the compact outline's own script, run on the spare
+build (``flow/dpu_spare/stage.tcl`` for the partition, the environment of
+``flow/dpu_cluster_spare.mk`` for the top).
+
+Groups
+~~~~~~
+
+A group covers one late change of the usual kinds: a term added to an enable
+or a decode, an inverted polarity, a mux on a data bit or a flag held for a
+cycle.
+
+.. list-table:: Spare group
+   :header-rows: 1
+
+   * - Role
+     - Cell
+     - Use
+   * - ``inv0``, ``inv1``
+     - INVx1
+     - polarity, or a pair as a delay or buffer
+   * - ``buf0``
+     - BUFx2
+     - a split load
+   * - ``nand0``, ``nand1``, ``nor0``, ``nor1``
+     - NAND2x1, NOR2x1
+     - a term added to an enable or decode
+   * - ``aoi0``, ``oai0``
+     - AOI22x1, OAI22x1
+     - two terms at once
+   * - ``xor0``
+     - XOR2x1
+     - a conditional inversion
+   * - ``ao0``
+     - AO22x1
+     - a mux on a data bit, with ``inv0`` for the select's complement
+   * - ``flop0``, ``flop1``
+     - SDFHx1
+     - a flag held for a cycle, or a register copy
+   * - ``tie0``, ``tie1``
+     - TIELOx1
+     - ties every gate input and each flop's D
+
+All fifteen cells are at the kit's regular threshold (``_R``), so they add
+nothing to the SLVT share, and take 1.92 um2. The regular library has no
+MUX2, which is why the AO22 is there. Every gate input is tied low by its
+group's tie cells, every gate output is open, and the gates, the tie cells
+and their nets are dont_touch, so that no repair removes or resizes them.
+Instances are named ``spare_gNN_ROLE`` and the tie nets ``spare_gNN_low0``
+and ``spare_gNN_low1``. The cells of a group stand in four rows about 1.9 um
+long, so a group covers few gcells.
+
+Flip-flops and clock branches
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A spare flop helps only logic on its own clock branch. A flop on the
+pipeline's gated clock sees no edge while that gate is closed, so it could
+never delay a DMA completion whose thread is asleep. Each group therefore
+holds one flop (``flop0``) on the clock that reaches the level ungated,
+``clk`` at the partition's pin and the top's free-running ``clk``, and one
+(``flop1``) on the branch that its site needs. The insertion connects both
+clock pins before the clock tree, which only buffers the net a pin is already
+on. Both flops are the level's scan cell with D tied low and SE on
+``scan_en``, and the chain stitching takes them like any other flop, in the
+order of place within their branch, so a later change that uses one keeps
+scan. Their D never changes, so they cost only clock power: about 1 uW each
+on the free-running clocks.
+
+The branches are those of the level's flops, traced from each clock pin
+through the tree's buffers to a clock gate or a port:
+
+.. list-table:: Flops by clock branch (1.3's final layouts)
+   :header-rows: 1
+
+   * - Level
+     - Branch
+     - Flops
+   * - partition
+     - ``clk`` (ungated)
+     - 1,256
+   * - partition
+     - ``u_cg_dma`` / ``u_cg_pipe`` / ``u_cg_wmem``
+     - 1,371 / 550 / 139
+   * - partition
+     - ``ring_clk``
+     - 87
+   * - partition
+     - ``u_cg_imem`` / ``u_cg_rf`` (the memories' BIST compare registers)
+     - 6 / 6
+   * - top
+     - ``clk`` (free-running)
+     - 780
+   * - top
+     - the four columns' channel gates
+     - 366 / 364 / 362 / 342
+   * - top
+     - ``ring_clk`` / ``tck``
+     - 147 / 122
+
+Sites and bounds
+~~~~~~~~~~~~~~~~
+
+Every standard cell of a level must lie within 25 um (partition) or 50 um
+(top), Manhattan, of a spare of each kind, and every flop within that
+distance of a spare flop on its own branch. ``scripts/targets/spare_check.py``
+measures both on a layout and fails over the bound.
+
+The sites follow the cells, not strips. ``flow/spare/sites.py`` reads 1.3's
+final layout of the level (``flow/spare/dump.tcl``: each cell's place and each
+flop's branch, and the global route's guides) and picks sites greedily until
+every cell lies within a cover radius of a group and every flop within it of
+a group whose ``flop1`` is on its branch. Each pick is the site that serves
+the most cells and flops not yet served, and the branch of its ``flop1`` is
+the one with the most flops around it that no group serves yet. The radius is
+20 um in the partition and 42 um at the top, about 5 and 8 um under the
+bounds, since the cells are placed again around the spares.
+
+A site must take the group on four free rows, clear of macros by their 2 um
+halo (partition) and of placement blockages, and the congestion map must read
+no more than 95% on the tiles under it. The map counts the guides of 1.3's
+last global route that cross each gcell edge against the tracks left after
+the router's adjustments, summed over tiles of four by four gcells, which is
+the unit of the router's own tightest-area report. On 1.3's partition it
+reads 104% at worst, at (98.0, 95.8) um, against the router's 123% on its
+own measure of what detailed routing can fill, and both put the tightest
+spot at the lower register file's pin edge. No site is taken there: the
+band from that edge 6 um east (100.6 to 106.7 um, from y = 95.8 to 165.3 um)
+is left out. Among the sites that serve at least 90% of the best, the least
+crowded is taken, so groups inside the pair gaps go to their least crowded
+tiles.
+
+Flops move between layouts: from 1.3's final layout to the first placement
+with the spares, the median flop of a branch moved 3.5 to 11 um and some
+moved more than 90 um.
+The first 48 partition sites passed on every kind but left three branches
+over the bound (DMA 31.4 um, working memory 52.9 um, instruction memory
+25.4 um), so the site choice was run twice more, each time keeping the
+earlier sites and adding groups for what the latest placement left out,
+until a placement held every distance under 23 um. The partition has 61
+groups (915 cells, 117 um2, against about 2,950 um2 of free placeable area),
+and the top 48 (720 cells). The plan's first estimate of about 20 and 30
+groups counted the cells alone; the branch rule needs the rest, since each
+group carries one local flop.
+
+Placement
+~~~~~~~~~
+
+The groups are inserted after the first global placement and before the
+scan chains (partition) or after global placement and before the scan
+segments (top), legal and FIRM at the nearest free place to their site
+within 10 um across and 12 rows, so that the chains, the tree, repair and the
+router take them as they take every other cell. ``flow/spare/spare.tcl``
+holds the group's contents and the insertion.
+
+Routing
+~~~~~~~
+
+The partition's router keeps 1.3's adjustments: 0.25 on M2 to M5 and 0.10
+on M6 for the whole layer. The 0.10 was chosen because M6 over a macro has no
+pins and few vias, which does not hold over the cell regions. The detailed
+routes of 1.3 and 1.4 show that the cell regions need it too: they use more
+than 75% of the M6 tracks left after the straps in about 2,700 cell-region
+gcells (mostly in the middle band) and route clean, and at 0.25 the global
+route's demand would exceed the capacity in about 2,750 to 3,000 of them
+(``scripts/layer_use.py``; *Spare partition: layout*). Only the east region
+stays under 75%, so a region setting of its own would change little.

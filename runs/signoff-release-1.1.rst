@@ -215,8 +215,7 @@ The partition's release run took 13 min 30 s and the top's 44 min 51 s (drc
 2,681 s). Both held their figures to those that ``make signoff`` had recorded
 (``record``, 19 of 19 items each), both passed ``frozen`` and their goals
 again, and the top's ``levels`` check found the patched partition's own run
-passed on the same GDS and RTL. Release 1.1 is commit ``01b3a3c``, tagged
-``release-1.1`` in the repository.
+passed on the same GDS and RTL. Release 1.1 is commit ``01b3a3c``.
 
 ``make handoff`` in the same clone first failed on the 1.1 partition's
 manifest: it matched sign-off's inputs by file name under ``build/dpu``, where

@@ -251,7 +251,7 @@ run passed::
     PASS  drc          3 of 3 items passed, 3294 s       (dpu_cluster_900)
     PASS  record       19 of 19 items passed, 0 s
 
-Release 1.2 is commit ``c419470``, tagged ``release-1.2`` in the repository.
+Release 1.2 is commit ``c419470``.
 
 Hand-off
 --------

@@ -200,7 +200,7 @@ DRAM 0 setup -135.2 against -135.6 ps):
     manifest: build/handoff-1.3/dpu_cluster/manifest.tsv, 15 files, commit b56f0ef8f273 (clean)
     views: PASS (0 failures, tolerance 2.0 ps)
 
-Release 1.3 is commit ``b56f0ef``, tagged ``release-1.3``.
+Release 1.3 is commit ``b56f0ef``.
 
 Not run
 -------

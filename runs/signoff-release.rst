@@ -90,7 +90,7 @@ The partition's release run took 12 min 18 s and the top's 45 min 25 s
 (drc 2,715 s). Both held their figures to the ones that ``make signoff`` had
 recorded (``record``, 19 of 19 items each), and the top's ``levels`` check
 found the partition's own whole run passed on the same GDS and RTL. Release
-1.0 is commit ``26958f4``, tagged ``release-1.0`` in the repository.
+1.0 is commit ``26958f4``.
 
 Not checked
 -----------
