@@ -133,6 +133,15 @@ endef
 
 $(foreach level,$(HANDOFF_SPARE_LEVELS),$(eval $(call handoff_spares,$(level))))
 
+# Scan chain descriptions of the levels in HANDOFF_SCAN_LEVELS, as the own script wrote them from the
+# final layouts into HANDOFF_SCAN_DIR
+HANDOFF_SCAN_LEVELS ?=
+HANDOFF_SCAN_DIR ?=
+HANDOFF_SCAN_KINDS := chains order unscanned spares
+$(foreach level,$(HANDOFF_SCAN_LEVELS),$(foreach kind,$(HANDOFF_SCAN_KINDS), \
+    $(eval $(call handoff_file,$(level),$(level)_scan_$(kind).tsv,$(HANDOFF_SCAN_DIR)/$(level)_$(kind).tsv,scan chain description (scripts/scan_chains/chains.py) on the final DEF)) \
+    $(eval $(call handoff_copy,$(level),$(level)_scan_$(kind).tsv,$(HANDOFF_SCAN_DIR)/$(level)_$(kind).tsv))))
+
 # Manifests. The partition's files are held against the top's sign-off too, which read its views.
 HANDOFF_REPORTS_dpu = $(HANDOFF_SIGNOFF_dpu)/report.json $(HANDOFF_SIGNOFF_dpu_cluster)/report.json
 HANDOFF_REPORTS_dpu_cluster = $(HANDOFF_SIGNOFF_dpu_cluster)/report.json

@@ -67,7 +67,8 @@ check-floorplan-dpu_cluster_spare: $(DPU_CLUSTER_SPARE_BUILD)/floorplan.odb
 	    status=$$?; grep -E '^(PASS|FAIL|note|check_floorplan|Error)' $(DPU_CLUSTER_SPARE_BUILD)/reports/check_floorplan.log; exit $$status
 
 # Hand-off of release 1.4 beside the earlier releases: the spare layouts, views and sign-off results
-# at both levels under the module names dpu and dpu_cluster, and each level's list of spare cells.
+# at both levels under the module names dpu and dpu_cluster, each level's list of spare cells and its
+# scan chain descriptions, which list the spare flops by chain.
 # The partition's stages are the compact outline's scripts run by its own stage script. A trial goes
 # to another folder through SPARE_HANDOFF, because the HANDOFF_DIR below overrides one given on the
 # command line.
@@ -86,6 +87,7 @@ handoff-spare:
 	    HANDOFF_STAGE_dpu_cluster="final stage (flow/dpu_cluster_compact/finish.tcl)" \
 	    HANDOFF_VIEWS_SCRIPT="flow/dpu_compact/views.tcl run by flow/dpu_spare/stage.tcl" \
 	    HANDOFF_TOP_VIEWS_SCRIPT=flow/dpu_cluster_compact/views.tcl HANDOFF_SPARE_LEVELS="dpu dpu_cluster" \
+	    HANDOFF_SCAN_LEVELS="dpu dpu_cluster" HANDOFF_SCAN_DIR=$(SPARE_SCAN_CHAINS_BUILD)/scan \
 	    HANDOFF_NOTE="release 1.4: the compact outline with spare cells, clk at 1.25 ns"
 
 ifeq ($(HANDOFF_DIR),build/handoff)
