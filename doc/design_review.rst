@@ -530,6 +530,9 @@ top's distances came out without a fault. The findings are rows S1 to S5.
        a plain flop can never be put on a chain by metal.
      - low
      - Spare flops are the level's scan cell with D tied low, stitched into
-       the chains of their branch within the 5% balance.
+       the chains of their branch within the 5% balance. The three on
+       ``tck`` at the top join no chain, as the TAP's own registers join
+       none, and have SI tied low; a change that uses one is tested by the
+       TAP run.
      - the scan chain descriptions and the shift simulations on the final
        layouts, with the spare flops counted (*Sign-off of release 1.4*)

@@ -996,7 +996,8 @@ partition has 61 groups of 15 cells and the top 48. Each group holds two
 inverters, a buffer, two NAND2, two NOR2, an AOI22, an OAI22, an XOR2, an
 AO22, two scan flops and two tie cells, all at the regular threshold.
 ``flop0`` is on the level's ungated clock and ``flop1`` on the branch named in
-the list. Within 25 um (partition) or 50 um (top) of every cell there is a
+the list. Every spare flop is on a scan chain but the top's three on
+``tck``, which join no chain, as the TAP's registers join none. Within 25 um (partition) or 50 um (top) of every cell there is a
 spare of each kind, and within that distance of every flop a spare flop on
 its own branch (``make spare-check-dpu``, ``make spare-check-dpu_cluster``).
 

@@ -941,6 +941,15 @@ order of place within their branch, so a later change that uses one keeps
 scan. Their D never changes, so they cost only clock power: about 1 uW each
 on the free-running clocks.
 
+The top's TAP registers (122 flops on ``tck``) are on no chain: ``tck`` keeps
+its own 40 ns period in shift, where the chains run on the 10 ns tester clock,
+and the TAP is tested by its own run. A spare flop on ``tck`` has no chain of
+its branch to join, and stitched into a ``clk`` segment it broke the shift
+timing (-2,894.9 ps at the first clock stage). The three groups whose local
+flop is on ``tck`` therefore get it after the scan segments are stitched, with
+SI tied low as well as D, on no chain (``spare_insert_unscanned``). A change
+that uses one is tested as the TAP's own registers are.
+
 The branches are those of the level's flops, traced from each clock pin
 through the tree's buffers to a clock gate or a port:
 
