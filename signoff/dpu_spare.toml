@@ -117,8 +117,5 @@ scheme = "static"
 from = ["dpu_id"]
 reason = "the partition's number, tied at the top"
 
-[[crossing]]
-scheme = "other"
-from = ["scan_lockup_*_end"]
-to = ["scan_out"]
-reason = "a chain's end latch, which moves data only in shift, where clk and ring_clk are one clock and the path is timed"
+# Every chain of the spare partition ends on a clk branch or a clock gate's, so no chain's end latch
+# crosses to scan_out as the compact partition's ring_clk end did.
