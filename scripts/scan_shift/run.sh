@@ -38,6 +38,21 @@ dpu_scan=$(count_cells SDFH "$dpu_netlist")
 test "$dpu_scan" -gt 0 || fail "$dpu_netlist has no scan flops (chains not stitched)"
 echo "scan-shift-$level: partition $dpu_netlist, $dpu_scan scan flops, $(count_cells DLL "$dpu_netlist") lockup latches"
 expected=$dpu_scan
+
+# Spare flops count like any other scan flop. Those whose SI is tied to their group's tie net are on
+# no chain by design (the top's spares on tck, as the TAP's own flops) and are left out.
+spare_flops() {
+    grep -cE "^ *SDFH[A-Za-z0-9]*_ASAP7_75t_[A-Z]+ +spare_g[0-9]+_" "$1"
+}
+spare_unchained() {
+    grep -cE '\.SI\(spare_g[0-9]+_low[01]\)' "$1"
+}
+dpu_spares=$(spare_flops "$dpu_netlist")
+dpu_unchained=$(spare_unchained "$dpu_netlist")
+if [ "$dpu_spares" -gt 0 ]; then
+    echo "scan-shift-$level: partition spare flops: $((dpu_spares - dpu_unchained)) counted on the chains, $dpu_unchained left out"
+fi
+expected=$((dpu_scan - dpu_unchained))
 defines=
 if [ "$level" = dpu_cluster ]; then
     top_scan=$(count_cells SDFH "$cluster_netlist")
@@ -45,7 +60,13 @@ if [ "$level" = dpu_cluster ]; then
     top_kept=$(grep -cE '^ *DFFHQN[A-Za-z0-9]*_ASAP7_75t_[A-Z]+ +\\?u_(tap|reset)\.' "$cluster_netlist")
     top_plain=$(( $(count_cells DFFHQN "$cluster_netlist") - top_kept ))
     top_async=$(count_cells DFFASRHQN "$cluster_netlist")
-    expected=$((8 * dpu_scan + top_scan))
+    top_spares=$(spare_flops "$cluster_netlist")
+    top_unchained=$(spare_unchained "$cluster_netlist")
+    expected=$((8 * (dpu_scan - dpu_unchained) + top_scan - top_unchained))
+    if [ "$top_spares" -gt 0 ]; then
+        echo "scan-shift-$level: top spare flops: $((top_spares - top_unchained)) counted on the chains," \
+            "$top_unchained left out (SI tied, on no chain)"
+    fi
     defines=+define+CLUSTER
     echo "scan-shift-$level: top $cluster_netlist, $top_scan scan flops, $top_plain flops without scan," \
         "$top_kept TAP and reset flops and $top_async asynchronous flops (TAP and reset synchronizers), not scanned"
