@@ -147,3 +147,6 @@ runs/dpu_spare-congestion.png: $(DPU_SPARE_BUILD)/6_final.odb flow/spare/dump.tc
 .PHONY: layer-use-dpu_spare layer-use-dpu_compact
 layer-use-dpu_spare layer-use-dpu_compact: layer-use-%:
 	python3 scripts/layer_use.py $* --tool "$(PNR) -exit -threads 2"
+
+# Trial of a metal-only change on a copy of the routed partition, signed off against it
+include flow/dpu_spare/metal_trial.mk
