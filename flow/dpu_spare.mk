@@ -101,11 +101,14 @@ runs/dpu_spare-layout.png: $(DPU_SPARE_BUILD)/6_final.def flow/dpu/image.tcl
 	    > $(DPU_SPARE_BUILD)/image.log 2>&1
 
 # Spare sites from the compact outline's final layout: its cells, their clock branches and its global
-# route. The sites file is committed; this target writes it again, with a picture of the congestion
-# map and the sites, for a comparison with the committed one.
+# route. The committed sites came in three rounds, the second and third adding groups for what a
+# placement with the earlier ones left out; those placements were made while the insertion was being
+# written, so this target runs the first round alone and compares it with the committed file's first
+# 48 groups, writing a picture of the congestion map and the sites beside it.
 SPARE_SITES_BUILD := build/spare_sites
 SPARE_SITES_DPU_ARGS := --free-clock clk --radius 20 --near 0.9 --adjust M2=0.25 M3=0.25 M4=0.25 M5=0.25 M6=0.10 \
     --exclude 100.6,95.8,106.7,165.3
+SPARE_SITES_DPU_FIRST := 48
 
 .PHONY: spare-sites-dpu
 spare-sites-dpu: $(DPU_COMPACT_BUILD)/6_final.odb flow/spare/dump.tcl flow/spare/sites.py
@@ -115,7 +118,9 @@ spare-sites-dpu: $(DPU_COMPACT_BUILD)/6_final.odb flow/spare/dump.tcl flow/spare
 	python3 flow/spare/sites.py --cells $(SPARE_SITES_BUILD)/dpu_compact.cells.tsv --guides $(SPARE_SITES_BUILD)/dpu_compact.guide \
 	    $(SPARE_SITES_DPU_ARGS) --source "release 1.3's final partition layout" --out $(SPARE_SITES_BUILD)/dpu_spare_sites.txt \
 	    --png $(SPARE_SITES_BUILD)/dpu_sites.png
-	diff flow/dpu_spare/spare_sites.txt $(SPARE_SITES_BUILD)/dpu_spare_sites.txt && echo "spare-sites-dpu: the committed sites stand"
+	grep '^g' $(SPARE_SITES_BUILD)/dpu_spare_sites.txt > $(SPARE_SITES_BUILD)/dpu_first_round.txt
+	grep '^g' flow/dpu_spare/spare_sites.txt | head -$(SPARE_SITES_DPU_FIRST) | diff - $(SPARE_SITES_BUILD)/dpu_first_round.txt && \
+	    echo "spare-sites-dpu: the first $(SPARE_SITES_DPU_FIRST) committed sites stand"
 
 # Equivalence of the placed netlist with the patched RTL
 equiv-dpu_spare: $(DPU_SPARE_BUILD)/3_place.odb
