@@ -1020,7 +1020,10 @@ The first 48 partition sites passed on every kind but left three branches
 over the bound (DMA 31.4 um, working memory 52.9 um, instruction memory
 25.4 um), so the site choice was run twice more, each time keeping the
 earlier sites and adding groups for what the latest placement left out,
-until a placement held every distance under 23 um. The partition has 61
+until a placement held every distance under 23 um (``make spare-sites-dpu``
+repeats the first round and compares it with the committed file; the two
+later rounds read placements made during the work, one of them with an
+earlier form of the insertion's search). The partition has 61
 groups (915 cells, 117 um2, against about 2,950 um2 of free placeable area),
 and the top 48 (720 cells). The plan's first estimate of about 20 and 30
 groups counted the cells alone; the branch rule needs the rest, since each

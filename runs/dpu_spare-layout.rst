@@ -97,20 +97,26 @@ taken off the tracks:
 
    * - Figure
      - 1.3
-     - 1.4 (48 groups)
+     - 1.4, 48 groups
+     - 1.4, 61 groups
    * - Gcells in cell regions
+     - 29,588
      - 29,588
      - 29,588
    * - Detailed use above 75% of the tracks left
      - 2,755
      - 2,708
+     - 2,846
    * - Detailed use above 90% of the tracks left
      - 1,134
      - 1,083
+     - 1,092
    * - Global demand above 75% (over capacity at 0.25)
      - 2,756
      - 2,998
+     - 2,872
    * - Route markers
+     - 0
      - 0
      - 0
 
@@ -118,7 +124,7 @@ The middle band fills M6 most (median use 67% to 72% of the tracks left, and
 the 90th percentile at 99% to 100%), the pair gaps have about 500 gcells
 above 75%, and the east region stays under 75% but for a few dozen gcells.
 The detailed route fills the cell regions' M6 beyond what 0.25 would allow
-in about 2,700 gcells and routes clean, so the layer-wide 0.10 is borne out
+in about 2,700 to 2,850 gcells and routes clean, so the layer-wide 0.10 is borne out
 there, and a region adjustment of 0.25 would overflow where the demand is.
 It would only suit the east region, which does not need it. We kept the
 layer-wide figure. No global route at 0.25 was run; the comparison rests on
@@ -144,4 +150,5 @@ Not checked
 
 The site rounds used one placement seed. A later layout that moves flops
 again may need another round; the spare check in CI fails when it does. The
-M6 figures for 1.4 are from the 48-group layout.
+M6 reading counts demand and use per gcell with the supply straps taken off;
+it is not the router's own accounting.

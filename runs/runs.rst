@@ -633,3 +633,83 @@ sign-off command's markers. Area is the standard cells' area unless noted.
      - 0
      - 3,391 / 2,116
      - Sign-off of release 1.3
+   * - dpu_spare
+     - spare groups from 1.3's final layout (48), working build
+     - final, and one whole sign-off run
+     - +56.1 (flow)
+     - 0
+     - +16.6 (flow)
+     - 38 edges one track over (free tracks)
+     - 0
+     - -
+     - Spare partition: layout
+   * - dpu_spare
+     - sites again with two spare placements (61 groups), working build
+     - final; spare check within 22.4 um
+     - +88.6 (flow), +95.9 (sign-off)
+     - 0
+     - +18.4 (flow), +17.5 (sign-off)
+     - 30 edges one track over (free tracks)
+     - 0 (router)
+     - 3,482
+     - Spare partition: layout
+   * - dpu_cluster_spare
+     - spare flops on tck off the chains, working build
+     - final; spare check within 47.2 um
+     - +89.3 (flow), +95.6 (sign-off)
+     - 0
+     - +16.9 (flow), +14.1 (sign-off)
+     - none at the route stage's global routes
+     - 0 (router)
+     - -
+     - Spare cluster: layout
+   * - dpu_spare
+     - metal-only trial on a copy (make spare-trial signoff-spare_trial)
+     - 11 sign-off checks, every one PASS
+     - +95.9
+     - 0
+     - +17.5
+     - -
+     - 0
+     - 3,482
+     - Spare partition: metal-only trial
+   * - dpu_spare
+     - make signoff-spare, clean clone of ff30635
+     - sign-off, FAIL on crossings (28 passed); stopped
+     - +95.9
+     - 0
+     - +17.5
+     - -
+     - 0
+     - 3,482
+     - Sign-off of release 1.4
+   * - dpu_spare
+     - make signoff-spare, clean clone of 8558d42
+     - stopped after the partitions' flows (the own scan shift check had failed on the working top)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Sign-off of release 1.4
+   * - dpu_spare, dpu_cluster_spare
+     - make signoff-spare, clean clone of 5f83bfb
+     - sign-off, PASS at both levels; every own script passed
+     - +95.9 / +95.6
+     - 0
+     - +17.5 / +14.1
+     - none at the top's global routes
+     - 0
+     - 3,482 / 2,199
+     - Sign-off of release 1.4
+   * - dpu_cluster_spare
+     - capture-mode setup traced, flat against the top's run (1.3 and 1.4)
+     - read, three sessions a release
+     - +50.6 flat / +95.6 top
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Spare cluster: capture-mode setup, flat against the top's run

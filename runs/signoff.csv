@@ -101,6 +101,23 @@ dpu_cluster_eco1,setup_slack_ns,0
 dpu_cluster_eco1,synth_cells,8893
 dpu_cluster_eco1,timed_endpoints,32166
 dpu_cluster_eco1,wire_length_um,384550
+dpu_cluster_spare,bench_cycles,47860
+dpu_cluster_spare,bench_full_load_cycles,3493
+dpu_cluster_spare,bench_full_load_end_ns,49382
+dpu_cluster_spare,bench_full_load_start_ns,45015
+dpu_cluster_spare,cell_area_um2,2199.2
+dpu_cluster_spare,core_area_um2,229186
+dpu_cluster_spare,die_area_um2,231317
+dpu_cluster_spare,excepted_endpoints,8444
+dpu_cluster_spare,exceptions,30
+dpu_cluster_spare,hold_slack_ns,0.014126
+dpu_cluster_spare,max_delays_ns,51.25
+dpu_cluster_spare,period_ns,1.25
+dpu_cluster_spare,power_mw,391.595
+dpu_cluster_spare,setup_slack_ns,0
+dpu_cluster_spare,synth_cells,8902
+dpu_cluster_spare,timed_endpoints,32536
+dpu_cluster_spare,wire_length_um,332282
 dpu_compact,bench_dma_2kb_cycles,267
 dpu_compact,bench_dma_store_cycles,267
 dpu_compact,bench_ipc_permille,1000
@@ -135,3 +152,20 @@ dpu_eco1,setup_slack_ns,0.120175
 dpu_eco1,synth_cells,19171
 dpu_eco1,timed_endpoints,35102
 dpu_eco1,wire_length_um,482138
+dpu_spare,bench_dma_2kb_cycles,267
+dpu_spare,bench_dma_store_cycles,267
+dpu_spare,bench_ipc_permille,1000
+dpu_spare,bench_replay_permille,60
+dpu_spare,cell_area_um2,3482.35
+dpu_spare,core_area_um2,24108.4
+dpu_spare,die_area_um2,24790.6
+dpu_spare,excepted_endpoints,696
+dpu_spare,exceptions,16
+dpu_spare,hold_slack_ns,0.017509
+dpu_spare,max_delays_ns,1.25
+dpu_spare,period_ns,1.25
+dpu_spare,power_mw,48.6338
+dpu_spare,setup_slack_ns,0.09594
+dpu_spare,synth_cells,19171
+dpu_spare,timed_endpoints,35590
+dpu_spare,wire_length_um,462413
