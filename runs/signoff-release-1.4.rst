@@ -168,6 +168,16 @@ The worst setup paths:
     top (func SS)        +95.6 ps  host_req_dpu[7] -> u_host_west.u_input.out_data[153]$_DFFE_PP_/D
     flat (capture slow)  +50.6 ps  rst_n -> g_dpu[7].u_dpu/u_execute.ma_result[17]$_SDFF_PP0_/D
 
+CI
+--
+
+``.ci/run`` from a clean clone of ``ac0d32d``, the commit that records these
+figures, with an empty HOME on an idle machine: 25 checks passed, none failed,
+in 15 min 3 s, the spare lane's flow through placement, floorplan check, spare
+check and its bad input, equivalence, early runs of both spare levels and the
+partition's views among them. A clean clone of ``21fc2b6`` had passed the same
+25 at the lowest priority beside ``make signoff-spare`` in 25 min 28 s.
+
 Not checked
 -----------
 
