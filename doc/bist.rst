@@ -328,7 +328,9 @@ the words stay 0 through that reset.
      - Stops the run. BIST_STATUS reads not done and not busy
      - Clears done, busy and refused, and BIST_STATUS reads all 0
    * - ``trst_n``
-     - The run goes on, and its result is read after the reset
+     - The run goes on, and its result is read after the reset. ``trst_n``
+       within four ``clk`` cycles of the start toggle may cancel that start,
+       and then no run begins
      - Done, refused and the fail bits are kept
    * - ``ring_rst_n``
      - The run goes on

@@ -72,7 +72,7 @@ What a reset of one domain alone does:
      - Logic reset
      - Seen from the other domains
    * - ``rst_n``
-     - Every DPU's ``clk`` logic (threads halted, DMA idle, pipeline empty,
+     - Every DPU's ``clk`` logic (threads halted with PC 0, DMA idle, pipeline empty,
        host interface empty, error causes and counters cleared), the host link
        pipeline and order FIFOs, the BIST sequencer and its status, the idle
        control. Memory contents are kept.
@@ -338,7 +338,7 @@ Cluster ports
      - out
      - 3
      - clk
-     - The DPU that the read named (0 for a read without exactly one target)
+     - The DPU that the read named (0 for a refused read)
    * - ``host_rsp_error``
      - out
      - 1
@@ -395,10 +395,11 @@ instructions, no multiply) with these differences.
    * - ``dma rs1, rs2``
      - opcode ``0001011``, funct3 ``000``, rd 0
      - Starts the thread's DMA descriptor from ``rs1`` and ``rs2`` and puts the
-       thread to sleep until it completes (see DMA)
+       thread to sleep until it completes (see DMA). Bits 31:25 are ignored
    * - ``halt``
      - opcode ``0001011``, funct3 ``001``, all other fields 0
-     - Stops the thread with cause NONE
+     - Stops the thread with cause NONE. Its PC register then holds the
+       address after the ``halt``, so that START resumes there
    * - ``csrr rd, mhartid``
      - ``csrrs rd, 0xf14, x0``
      - ``rd`` = ``dpu_id * 16 + thread``
@@ -442,9 +443,12 @@ instruction's own address.
      - 5
      - A ``dma`` with a bad descriptor
 
+When MISALIGNED and RANGE both apply, the cause is MISALIGNED.
+
 A thread's PC runs over its 8 KB of instruction memory. Sequential execution
-past ``0x1ffc`` continues at ``0x0000``. ``jalr`` clears bit 0 of the target
-as usual before the check.
+past ``0x1ffc`` continues at ``0x0000``. The link of ``jal`` and ``jalr`` is
+the instruction's address plus 4, ``0x2000`` at ``0x1ffc``. ``jalr`` clears
+bit 0 of the target as usual before the check.
 
 Loads and stores address the 32 KB working memory from ``0x0000``. The
 instruction memory cannot be read by loads.
@@ -466,6 +470,9 @@ Working memory
 
 The working memory has eight banks of 256 words of 128 bits. Byte address
 ``a`` is in bank ``a[6:4]``, row ``a[14:7]``, 32-bit lane ``a[3:2]``.
+Byte ``a[3:0]`` is bits ``8*a[3:0]+7 : 8*a[3:0]`` of its 128-bit word at every
+port (``host_req_data``, ``host_rsp_data``, and the word that DRAM beats ``2k``
+and ``2k + 1`` carry), so lane ``l`` is bits ``32l+31 : 32l``.
 Each bank serves one access a cycle. The requesters are, in priority order:
 
 1. the write of a store whose read this bank served in the previous cycle;
@@ -553,7 +560,8 @@ A ``dma rs1, rs2`` starts one descriptor:
      - 0 DRAM to working memory, 1 working memory to DRAM
 
 ``rs2[30:23]`` are ignored. The descriptor is bad, and the thread stops with
-cause DMA, when ``rs1[3:0]`` is not zero or word plus length is above 2048. A
+cause DMA, when ``rs1[3:0]`` is not zero, whatever the length, or word plus
+length is above 2048. A
 descriptor of length 0 completes at once: there is no DRAM command and no
 memory access, and the thread does not sleep. Any other descriptor puts the
 thread to sleep until the transfer completes, and the thread is eligible in the
@@ -689,7 +697,8 @@ All registers are 32 bits. Bits for threads ``THREADS`` and above read 0.
      - W1
      - Writing 1 to bit ``t`` stops the thread at its next pick with cause
        NONE. An instruction already issued completes; a thread asleep on DMA
-       stops when the DMA completes. Reads 0
+       stops when the DMA completes. A stopped thread is not affected, so a
+       fault's cause stays. Reads 0
    * - ``0x04``
      - DMA_WAIT
      - RO
@@ -701,7 +710,8 @@ All registers are 32 bits. Bits for threads ``THREADS`` and above read 0.
    * - ``0x06``
      - STATUS
      - RO
-     - Bit 0 idle, bit 1 DMA busy, bit 2 host interface busy
+     - Bit 0 idle, not counting the access that reads it, bit 1 DMA busy,
+       bit 2 host interface busy
    * - ``0x08``
      - CYCLES
      - RO, W clears
@@ -710,8 +720,8 @@ All registers are 32 bits. Bits for threads ``THREADS`` and above read 0.
    * - ``0x09``
      - RETIRED
      - RO
-     - Instructions retired since reset or the last clear (replayed ones not
-       counted)
+     - Instructions retired since reset or the last clear (replayed and
+       faulting instructions not counted, ``halt`` and ``dma`` counted)
    * - ``0x0a``
      - REPLAYS
      - RO
@@ -725,11 +735,13 @@ All registers are 32 bits. Bits for threads ``THREADS`` and above read 0.
      - RW
      - Thread ``t``'s PC (bits 12:2; other bits read 0). Writable only while
        the thread is stopped; a write to a running thread is ignored. After a
-       fault, the faulting instruction's address
+       fault, the faulting instruction's address. For ``t`` from ``THREADS``
+       to 15 it reads 0 with status OK
    * - ``0x20`` + ``t``
      - CAUSE
      - RO
-     - Thread ``t``'s cause in bits 2:0
+     - Thread ``t``'s cause in bits 2:0. For ``t`` from ``THREADS`` to 15 it
+       reads 0 with status OK
 
 Every other address is UNMAPPED. A write to a read-only register is ignored
 with status OK. Counters wrap. A ring access and a thread's own progress on the
