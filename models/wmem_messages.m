@@ -5,6 +5,7 @@ const
   USE_MARK: true;
   MARK_HELD: true;
   HOST_CREDIT: true;
+  MARK_ON_WRITE: true;
 
   HOST_DEPTH: 2;
   SEQ_COUNT: 4;
@@ -69,6 +70,8 @@ var
   thread_state: array[thread_t] of thread_state_t;
   attempts: array[thread_t] of attempt_t;
   host_losses: array[thread_t] of 0..2;
+  lost_to_write: array[thread_t] of boolean;
+  host_after_write: array[thread_t] of boolean;
 
   -- core and store messages
   core_request: core_request_t;
@@ -327,7 +330,7 @@ begin
     pop_host();
   endswitch;
 
-  -- losing core access is replayed, and marked if the host won
+  -- losing core access is replayed, and marked if the host or a store's write won
   if core_request.valid & winner != MARKED_CORE & winner != CORE then
     core_thread := core_request.thread;
     send_core_reply(core_thread, REPLAY);
@@ -335,7 +338,17 @@ begin
       if host_losses[core_thread] < 2 then
         host_losses[core_thread] := host_losses[core_thread] + 1;
       endif;
+      if lost_to_write[core_thread] then
+        host_after_write[core_thread] := true;
+      endif;
       mark[core_thread] := USE_MARK;
+    elsif winner = WRITE_BACK then
+      lost_to_write[core_thread] := true;
+      if MARK_ON_WRITE then
+        mark[core_thread] := USE_MARK;
+      elsif !MARK_HELD then
+        mark[core_thread] := false;
+      endif;
     elsif !MARK_HELD then
       mark[core_thread] := false;
     endif;
@@ -355,6 +368,8 @@ begin
     thread_state[thread] := READY;
     attempts[thread] := 0;
     host_losses[thread] := 0;
+    lost_to_write[thread] := false;
+    host_after_write[thread] := false;
     core_reply[thread].kind := NO_REPLY;
     undefine core_reply[thread].data;
   endfor;
@@ -391,6 +406,9 @@ invariant "reservation belongs to the store"
 
 invariant "core access waits for the host at most once"
   host_losses[LOADER] <= 1 & host_losses[STORER] <= 1;
+
+invariant "core access does not lose to the host after a loss to a store's write"
+  !host_after_write[LOADER] & !host_after_write[STORER];
 
 invariant "core access completes within bounded attempts"
   attempts[LOADER] <= MAX_ATTEMPTS & attempts[STORER] <= MAX_ATTEMPTS;

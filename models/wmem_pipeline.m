@@ -5,16 +5,19 @@ const
   USE_MARK: true;
   HOST_CREDIT: true;
   DMA_BUFFER: 2;
-  STORE_RUN: 2;
+  STORE_RULE: true;
+  REFUSE_MARKED: false;
 
   THREADS: 2;
   BANKS: 2;
-  REISSUE: 3;
+  REISSUE: 2;
   HOST_DEPTH: 1;
   SEQ_COUNT: 4;
   DMA_WORDS: 2;
   MAX_HOST_WAIT: 8;
   MAX_DMA_CYCLES: 2 * DMA_WORDS + 3;
+  MAX_LOSSES: 2;
+  MAX_REFUSALS: 1 + DMA_WORDS / BANKS;
 
 type
   thread_t: 0..THREADS-1;
@@ -51,10 +54,10 @@ type
     replay: boolean;
     mark: boolean;
     instruction: instruction_t;
-    store_run: 0..STORE_RUN;
     host_losses: 0..2;
     dma_losses: 0..DMA_WORDS+1;
-    write_losses: 0..STORE_RUN+1;
+    write_losses: 0..MAX_LOSSES+DMA_WORDS+1;
+    refusals: 0..MAX_REFUSALS+1;
   end;
 
   host_request_t: record
@@ -154,7 +157,7 @@ begin
   return result;
 end;
 
-function start_allowed(start: 0..3): boolean;
+function start_allowed(start: 0..THREADS+1): boolean;
 begin
   if start = 1 then
     return !dma_active & !dma_done;
@@ -164,11 +167,46 @@ begin
   return true;
 end;
 
+-- the thread that the round robin picks next, or THREADS if none has waited out its reissue time
+function next_pick(): 0..THREADS;
+var
+  pick: 0..THREADS;
+begin
+  pick := THREADS;
+  for offset: 1..THREADS do
+    if pick = THREADS & threads[(last_picked + offset) % THREADS].running
+       & threads[(last_picked + offset) % THREADS].countdown = 0 then
+      pick := (last_picked + offset) % THREADS;
+    endif;
+  endfor;
+  return pick;
+end;
+
+-- inputs that change nothing: a skip with no thread to pick, a choice of instruction for a replay
+function skip_used(): boolean;
+begin
+  return next_pick() != THREADS;
+end;
+
+function pick_choice_used(skip: boolean; start: 0..THREADS+1): boolean;
+var
+  pick: 0..THREADS;
+begin
+  pick := next_pick();
+  if start = 1 then
+    return true;
+  elsif skip | pick = THREADS then
+    return false;
+  endif;
+  return !threads[pick].replay;
+end;
+
 procedure clear_losses(thread: thread_t);
 begin
   threads[thread].host_losses := 0;
   threads[thread].dma_losses := 0;
   threads[thread].write_losses := 0;
+  threads[thread].refusals := 0;
 end;
 
 
@@ -178,24 +216,56 @@ ruleset
   pick_choice: choice_t;
   host_choice: 0..4;
   host_take: boolean;
-  start: 0..3
+  start: 0..THREADS+1;
+  skip: boolean
 do
   rule "clock"
     -- inputs that would change nothing are not enumerated
     (host_choice = 0 | host_count < HOST_DEPTH)
     & (!host_take | host_response.valid)
     & start_allowed(start)
+    & (!skip | skip_used())
+    & (pick_choice = 0 | pick_choice_used(skip, start))
   ==>
   var
     winner: array[bank_t] of winner_t;
     thread: thread_t;
     picked: boolean;
     pick: thread_t;
-    eligible: array[thread_t] of boolean;
     new_instruction: instruction_t;
+    incoming: core_stage_t;
+    refused: boolean;
     held_response: boolean;
   begin
     held_response := host_response.valid;
+
+    -- PK to EX: one thread that has waited out its reissue time, unless a thread that the model
+    -- leaves out, and that never accesses the memory, takes the slot
+    picked := !skip & next_pick() != THREADS;
+    if picked then
+      pick := next_pick();
+    endif;
+    undefine incoming;
+    incoming.valid := false;
+    if picked then
+      assert !execute.valid | execute.thread != pick "thread picked while its access is at MA";
+      if threads[pick].replay then
+        new_instruction := threads[pick].instruction;
+      else
+        new_instruction := decode(pick_choice);
+      endif;
+      if new_instruction.kind != OTHER then
+        incoming.valid := true;
+        incoming.thread := pick;
+        incoming.kind := new_instruction.kind;
+        incoming.bank := new_instruction.bank;
+      endif;
+    endif;
+
+    -- store refusal: a store at MA does not request the bank of a marked access in EX
+    refused := STORE_RULE & execute.valid & execute.kind = STORE
+               & (REFUSE_MARKED | !threads[execute.thread].mark)
+               & incoming.valid & threads[incoming.thread].mark & incoming.bank = execute.bank;
 
     -- MA arbitration per bank, from the registers at the start of the cycle
     for bank: bank_t do
@@ -203,11 +273,11 @@ do
         winner[bank] := WRITE_BACK;
       elsif dma_wants(bank) then
         winner[bank] := DMA;
-      elsif execute.valid & execute.bank = bank & threads[execute.thread].mark then
+      elsif execute.valid & !refused & execute.bank = bank & threads[execute.thread].mark then
         winner[bank] := MARKED_CORE;
       elsif host_presented(bank) then
         winner[bank] := HOST;
-      elsif execute.valid & execute.bank = bank then
+      elsif execute.valid & !refused & execute.bank = bank then
         winner[bank] := CORE;
       else
         winner[bank] := NOBODY;
@@ -301,27 +371,35 @@ do
     -- replay of a losing core access, with its mark
     if execute.valid then
       thread := execute.thread;
-      switch winner[execute.bank]
-      case MARKED_CORE, CORE:
-      case HOST:
+      if refused then
         threads[thread].replay := true;
-        threads[thread].mark := USE_MARK;
-        if threads[thread].host_losses < 2 then
-          threads[thread].host_losses := threads[thread].host_losses + 1;
+        if threads[thread].refusals <= MAX_REFUSALS then
+          threads[thread].refusals := threads[thread].refusals + 1;
         endif;
-        threads[thread].write_losses := 0;
-      case DMA:
-        threads[thread].replay := true;
-        if threads[thread].dma_losses <= DMA_WORDS then
-          threads[thread].dma_losses := threads[thread].dma_losses + 1;
-        endif;
-        threads[thread].write_losses := 0;
-      case WRITE_BACK:
-        threads[thread].replay := true;
-        if threads[thread].write_losses <= STORE_RUN then
-          threads[thread].write_losses := threads[thread].write_losses + 1;
-        endif;
-      endswitch;
+      else
+        switch winner[execute.bank]
+        case MARKED_CORE, CORE:
+        case HOST:
+          threads[thread].replay := true;
+          threads[thread].mark := USE_MARK;
+          if threads[thread].host_losses < 2 then
+            threads[thread].host_losses := threads[thread].host_losses + 1;
+          endif;
+        case DMA:
+          threads[thread].replay := true;
+          if threads[thread].dma_losses <= DMA_WORDS then
+            threads[thread].dma_losses := threads[thread].dma_losses + 1;
+          endif;
+        case WRITE_BACK:
+          threads[thread].replay := true;
+          if STORE_RULE then
+            threads[thread].mark := true;
+          endif;
+          if threads[thread].write_losses <= MAX_LOSSES + DMA_WORDS then
+            threads[thread].write_losses := threads[thread].write_losses + 1;
+          endif;
+        endswitch;
+      endif;
     endif;
     undefine execute;
     execute.valid := false;
@@ -402,17 +480,7 @@ do
       dma_cycles := 0;
     endif;
 
-    -- dispatcher: pick one thread that has waited out its reissue time
-    picked := false;
-    for t: thread_t do
-      eligible[t] := threads[t].running & threads[t].countdown = 0;
-    endfor;
-    for offset: 1..THREADS do
-      if !picked & eligible[(last_picked + offset) % THREADS] then
-        picked := true;
-        pick := (last_picked + offset) % THREADS;
-      endif;
-    endfor;
+    -- dispatcher: reissue countdowns, the picked thread's access into EX to MA
     for t: thread_t do
       if threads[t].running & threads[t].countdown > 0 then
         threads[t].countdown := threads[t].countdown - 1;
@@ -421,25 +489,9 @@ do
     if picked then
       last_picked := pick;
       threads[pick].countdown := REISSUE - 1;
-      if !threads[pick].replay then
-        new_instruction := decode(pick_choice);
-        if new_instruction.kind = STORE & threads[pick].store_run = STORE_RUN then
-          -- program assumption: no longer runs of stores
-          new_instruction.kind := OTHER;
-          undefine new_instruction.bank;
-        endif;
-        if new_instruction.kind = STORE then
-          threads[pick].store_run := threads[pick].store_run + 1;
-        else
-          threads[pick].store_run := 0;
-        endif;
+      if incoming.valid then
         threads[pick].instruction := new_instruction;
-      endif;
-      if threads[pick].instruction.kind != OTHER then
-        execute.valid := true;
-        execute.thread := pick;
-        execute.kind := threads[pick].instruction.kind;
-        execute.bank := threads[pick].instruction.bank;
+        execute := incoming;
       else
         undefine threads[pick].instruction;
       endif;
@@ -448,6 +500,27 @@ do
       threads[start - 2].running := true;
       threads[start - 2].countdown := 0;
     endif;
+
+    -- Two cuts of the state space. A bank's flag matters only from a store's read to its write, and
+    -- read numbers only relative to the next expected one.
+    for bank: bank_t do
+      if !memory_data.valid | memory_data.kind != STORE | memory_data.bank != bank then
+        touched[bank] := false;
+      endif;
+    endfor;
+    for slot: host_slot_t do
+      if slot < host_count & host_queue[slot].op = READ then
+        host_queue[slot].seq := (host_queue[slot].seq + SEQ_COUNT - host_expect_seq) % SEQ_COUNT;
+      endif;
+    endfor;
+    if host_in_md.valid then
+      host_in_md.seq := (host_in_md.seq + SEQ_COUNT - host_expect_seq) % SEQ_COUNT;
+    endif;
+    if host_response.valid then
+      host_response.seq := (host_response.seq + SEQ_COUNT - host_expect_seq) % SEQ_COUNT;
+    endif;
+    host_next_seq := (host_next_seq + SEQ_COUNT - host_expect_seq) % SEQ_COUNT;
+    host_expect_seq := 0;
   end;
 end;
 
@@ -460,7 +533,6 @@ begin
     threads[t].replay := false;
     threads[t].mark := false;
     undefine threads[t].instruction;
-    threads[t].store_run := 0;
     clear_losses(t);
   endfor;
   last_picked := 0;
@@ -502,8 +574,13 @@ invariant "core access waits for the host at most once"
 invariant "core access waits for the DMA at most once per word"
   forall t: thread_t do threads[t].dma_losses <= DMA_WORDS / BANKS endforall;
 
-invariant "core access loses to store writes only while the store run lasts"
-  forall t: thread_t do threads[t].write_losses <= STORE_RUN endforall;
+invariant "core access loses to the host and to store writes a bounded number of times"
+  forall t: thread_t do
+    threads[t].host_losses + threads[t].write_losses <= MAX_LOSSES + threads[t].dma_losses
+  endforall;
+
+invariant "store is refused a bounded number of times"
+  forall t: thread_t do threads[t].refusals <= MAX_REFUSALS endforall;
 
 invariant "host waits a bounded time"
   host_wait <= MAX_HOST_WAIT;
