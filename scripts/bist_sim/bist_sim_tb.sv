@@ -168,6 +168,24 @@ module bist_sim_tb;
     tap_step(1'b0);
   endtask
 
+  // All 100 bits of one BIST_STATUS capture, from Run-Test/Idle. The rising tck edge two ahead of Capture-DR is
+  // one tck cycle after the call, if it is made at a rising edge.
+  task automatic capture_status(output logic [STATUS_LENGTH-1:0] status);
+    status = 'x;
+    tap_step(1'b1);
+    tap_step(1'b0);
+    @(negedge tck);
+    tms = 1'b0;
+    @(posedge tck);
+    for (int i = 0; i < STATUS_LENGTH; i++) begin
+      logic bit_out;
+      tap_clock(i == STATUS_LENGTH - 1, 1'b0, bit_out);
+      status[i] = bit_out;
+    end
+    tap_step(1'b1);
+    tap_step(1'b0);
+  endtask
+
   // Faults
   // Each macro gets its own word, bit and stuck value, so the sweep touches many of each.
   function automatic string macro_path(int dpu, int macro);
@@ -274,6 +292,72 @@ module bist_sim_tb;
     end
   endtask
 
+  // rst_n after a failed run, while the TAP captures BIST_STATUS. The sequencer clears its status about three clk
+  // cycles after the pin, and the pin is stepped four clk cycles at a time so that the clear falls from eight clk
+  // cycles before the rising edge two ahead of Capture-DR to a quarter of a tck cycle after Capture-DR. The done
+  // synchronizer still shows the run's done at a capture in that window, so each capture must read the run's
+  // status or all 0, never a pass or a mix, and the status after the reset must read all 0.
+  int reset_captures = 0;
+  int reset_kept = 0;
+  int reset_cleared = 0;
+
+  task automatic reset_run(int dpu, int macro);
+    logic [STATUS_LENGTH-1:0] status;
+    logic [STATUS_LENGTH-1:0] expected;
+    real edge_time;
+    real offset;
+    int kept;
+    int cleared;
+
+    expected = '0;
+    expected[3:0] = 4'b1001;
+    expected[4 + MACROS * dpu + macro] = 1'b1;
+    kept = 0;
+    cleared = 0;
+    offset = -8 * CLK_PERIOD;
+    while (offset <= 2.25 * TCK_PERIOD) begin
+      run_bist(dpu, macro);
+      @(posedge tck);
+      edge_time = $realtime + TCK_PERIOD;
+      fork
+        begin
+          #(edge_time + offset - 3 * CLK_PERIOD - $realtime);
+          rst_n = 1'b0;
+          repeat (64) @(posedge clk);
+          #0.1 rst_n = 1'b1;
+        end
+        capture_status(status);
+      join
+      reset_captures++;
+      if (status === expected) begin
+        kept++;
+        $display("BIST rst_n, clear %0.1f ns after the edge two ahead of Capture-DR: the run's status", offset);
+      end else if (status === '0) begin
+        cleared++;
+        $display("BIST rst_n, clear %0.1f ns after the edge two ahead of Capture-DR: all 0", offset);
+      end else begin
+        $error("rst_n with the clear %0.1f ns after the edge two ahead of Capture-DR: status %b, fail bits %h%0s", offset,
+               status[3:0], status[STATUS_LENGTH-1:4], status[3:0] === 4'b0001 && status[STATUS_LENGTH-1:4] === '0
+               ? ", which reads as a pass" : ", neither the run's nor all 0");
+        errors++;
+      end
+      offset += 4 * CLK_PERIOD;
+    end
+    reset_kept += kept;
+    reset_cleared += cleared;
+
+    capture_status(status);
+    if (status !== '0) begin
+      $error("BIST_STATUS after rst_n: status %b, fail bits %h, expected all 0", status[3:0], status[STATUS_LENGTH-1:4]);
+      errors++;
+    end
+    if (kept == 0 || cleared == 0) begin
+      $error("DPU %0d macro %0d: %0d captures kept the run's status and %0d read all 0, expected some of each", dpu,
+             macro, kept, cleared);
+      errors++;
+    end
+  endtask
+
   // Resets at their minimum lengths, tms high throughout, then Test-Logic-Reset to Run-Test/Idle
   task automatic reset_cluster();
     fork
@@ -294,7 +378,8 @@ module bist_sim_tb;
     tap_step(1'b0);
   endtask
 
-  // Runs: +runs=none,D:M,... in order, or +sweep for none, then every macro in turn, then none again
+  // Runs: +runs=none,D:M,... in order, or +sweep for none, then every macro in turn, then none again.
+  // +reset_runs=D:M,... runs instead the rst_n sweep above after a fault in each macro named.
   initial begin
     string runs_text;
     int dpu;
@@ -303,7 +388,26 @@ module bist_sim_tb;
 
     reset_cluster();
 
-    if ($test$plusargs("sweep")) begin
+    if ($value$plusargs("reset_runs=%s", runs_text)) begin
+      position = 0;
+      while (position < runs_text.len()) begin
+        int comma;
+        string item;
+        comma = position;
+        while (comma < runs_text.len() && runs_text[comma] != ",") begin
+          comma++;
+        end
+        item = runs_text.substr(position, comma - 1);
+        position = comma + 1;
+        if ($sscanf(item, "%d:%d", dpu, macro) == 2 && dpu >= 0 && dpu < DPUS && macro >= 0 && macro < MACROS) begin
+          reset_run(dpu, macro);
+        end else begin
+          $fatal(1, "bad run %0s in +reset_runs", item);
+        end
+      end
+      $display("BIST rst_n sweep: %0d captures, %0d kept the run's status, %0d read all 0", reset_captures, reset_kept,
+               reset_cleared);
+    end else if ($test$plusargs("sweep")) begin
       run_bist(-1, 0);
       for (int d = 0; d < DPUS; d++) begin
         for (int m = 0; m < MACROS; m++) begin

@@ -2,7 +2,8 @@
 # Memory BIST from the TAP on the cluster netlist, with the partition's netlist in every DPU.
 # Usage: run.sh OUT DPU_NETLIST CLUSTER_NETLIST
 # Environment: CHECKS_CELLS (cell model list), SIM and SIM_THREADS for tools/sim_netlist.sh,
-# CHECKS_TIMEOUT in seconds, BIST_FAULT_RUNS (+runs list of the fault runs; every macro in turn if empty).
+# CHECKS_TIMEOUT in seconds, BIST_FAULT_RUNS (+runs list of the fault runs; every macro in turn if empty),
+# BIST_RESET_RUNS (D:M,... for a third simulation: rst_n at the status capture after a fault in each macro named).
 set -u
 
 out=$1
@@ -51,6 +52,7 @@ simulate() {
     status=$?
     seconds=$(echo "$start $(date +%s.%N)" | awk '{printf "%.1f", $2 - $1}')
     grep -E '^BIST (run with|PASS|FAIL)' "$folder/sim.log" | tail -3
+    grep -E '^BIST rst_n sweep' "$folder/sim.log"
     grep -E '^(ERROR|BIST   bit)' "$folder/sim.log" | head -40
     test $status -ne 124 || fail "$name timed out after ${CHECKS_TIMEOUT:-1800} s ($folder/sim.log)"
     test $status -eq 0 || fail "$name ended with status $status after $seconds s ($folder/sim.log)"
@@ -69,5 +71,13 @@ if [ -n "${BIST_FAULT_RUNS:-}" ]; then
     simulate "fault runs $BIST_FAULT_RUNS" "$out/faults" +runs="$BIST_FAULT_RUNS"
 else
     simulate "fault runs in each of the 96 macros" "$out/faults" +sweep
+fi
+
+# rst_n while the TAP captures a failed run's status, on request, because releases up to 1.4 fail it
+if [ -n "${BIST_RESET_RUNS:-}" ]; then
+    file_list "$out/reset" "$faults/bist_fault_pkg.sv" "$faults/fakeram_256x128.sv" \
+        "$faults/fakeregfile_128x64.sv" "+define+FAULT_MODELS"
+    simulate "rst_n at the status capture after fault runs $BIST_RESET_RUNS" "$out/reset" \
+        +reset_runs="$BIST_RESET_RUNS"
 fi
 echo "bist-sim: PASS"

@@ -1,0 +1,493 @@
+--- a/tb/dpu_cluster_tb.sv
++++ b/tb/dpu_cluster_tb.sv
+@@ -1928,6 +1928,101 @@
+       end
+     end
+     clk_reset_pulse();
++    status_reset_sweep();
++  endtask
++
++  // A cell of word 171 in DPU 5's working memory bank 3 stuck at 0, which
++  // sets fail bit 67
++  localparam string STUCK_MACRO = "g_dpu[5].u_dpu.u_wmem.g_pair[1].u_pair.g_bank[1].u_bank.u_macro";
++  localparam int STUCK_FAIL_BIT = 67;
++
++  // rst_n after a failed run, with the TAP capturing BIST_STATUS. The pin is
++  // asserted so that the sequencer's clear, about three clk cycles later,
++  // falls in steps of four clk cycles from eight cycles before the rising
++  // edge two ahead of Capture-DR to a quarter of a tck cycle after Capture-DR.
++  // The capture must give the run's status or the cleared one, never a pass
++  // and never a mix.
++  task automatic status_reset_sweep();
++    logic [99:0] failed;
++    logic [99:0] status;
++    logic [3:0] flags;
++    real start_time;
++    real capture_time;
++    real edge_time;
++    real offset;
++    longint ticket;
++    int kept;
++    int cleared;
++    bit first;
++
++    failed = '0;
++    failed[3:0] = 4'b1001;
++    failed[STUCK_FAIL_BIT] = 1'b1;
++    macro_fault_pkg::target = STUCK_MACRO;
++    macro_fault_pkg::address = 171;
++    macro_fault_pkg::bit_index = 40;
++    macro_fault_pkg::value = 1'b0;
++    -> macro_fault_pkg::moved;
++
++    step("rst_n at the capture of a failed run's BIST_STATUS");
++    kept = 0;
++    cleared = 0;
++    first = 1;
++    for (offset = -8.0 * clk_period; offset <= 4.5 * tck_half; offset += 4.0 * clk_period) begin
++      clk_cycles(100);
++      bist_start();
++      start_time = $realtime;
++      if (first) begin
++        first = 0;
++        bist_run_to_done(start_time, status);
++        if (status !== failed)
++          fail($sformatf("BIST_STATUS after a run with a stuck cell: flags %b, fail bits %h, expected %b and %h",
++                         status[3:0], status[99:4], failed[3:0], failed[99:4]));
++      end else begin
++        tap_load(IR_BIST_STATUS);
++        do bist_poll(flags, capture_time);
++        while (flags[0] !== 1'b1 && capture_time - start_time < 20000.0 * clk_period);
++        if (flags !== 4'b1001) fail($sformatf("BIST_STATUS %b at the end of a run with a stuck cell, expected 1001", flags));
++      end
++
++      // The scan starts at the next falling edge, so the rising edge two
++      // ahead of Capture-DR comes one tck cycle from here
++      repeat (4) @(posedge tck);
++      edge_time = $realtime + 2.0 * tck_half;
++      tap_requests.push_back('{kind: TAP_DR, tms: 1'b0, length: 104, data_in: 128'hb, check: TAP_STATUS});
++      tap_tickets++;
++      ticket = tap_tickets;
++      #(edge_time + offset - 3.0 * clk_period - $realtime);
++      rst_n = 0;
++      release_clk_go = 1;
++      while (tap_served < ticket) @(tap_served);
++      status = tap_data_out[99:0];
++      if (tap_capture_time < edge_time + 4.0 * tck_half - 0.1 || tap_capture_time > edge_time + 4.0 * tck_half + 0.1)
++        fail($sformatf("Capture-DR at %0.3f ns, expected %0.3f", tap_capture_time, edge_time + 4.0 * tck_half));
++      if (status === failed) begin
++        kept++;
++        $display("clear %0.1f ns after the edge two ahead of Capture-DR: the run's status", offset);
++      end else if (status === '0) begin
++        cleared++;
++        $display("clear %0.1f ns after the edge two ahead of Capture-DR: cleared", offset);
++      end else if (status[3:0] === 4'b0001 && status[99:4] === '0) begin
++        fail($sformatf("clear %0.1f ns after the edge two ahead of Capture-DR: BIST_STATUS reads as a pass", offset));
++      end else begin
++        fail($sformatf("clear %0.1f ns after the edge two ahead of Capture-DR: flags %b, fail bits %h, neither the run's nor all 0",
++                       offset, status[3:0], status[99:4]));
++      end
++      wait (rst_n === 1'b1);
++    end
++    $display("%0d captures gave the failed run's status, %0d the cleared one", kept, cleared);
++    if (kept == 0 || cleared == 0) fail("the clears did not fall on both sides of the capture");
++
++    step("BIST_STATUS after rst_n");
++    bist_read_all(status);
++    if (status !== '0) fail($sformatf("BIST_STATUS after rst_n: flags %b, fail bits %h, expected all 0", status[3:0], status[99:4]));
++    macro_fault_pkg::target = "";
++    -> macro_fault_pkg::moved;
++    shadow.delete();
++    clk_reset_pulse();
+   endtask
+ 
+   // ---------------------------------------------------------------------
+@@ -2781,6 +2876,112 @@
+   endtask
+ 
+   // ---------------------------------------------------------------------
++  // Test: bist_ring_reset
++
++  // First ring_req_ready seen out of ring_rst_n while the watch is on
++  bit ready_watch = 0;
++  real ready_time = 0.0;
++
++  always @(posedge ring_clk) begin
++    if (ready_watch && ring_rst_n && ring_req_ready === 1'b1 && ready_time == 0.0) ready_time = $realtime;
++  end
++
++  // One accepted run with ring_rst_n at its minimum length from `offset` clk
++  // cycles after the start toggle. A read of DPU 0's ID is raised with the
++  // reset and held through it, or raised after the release, and must wait
++  // for done.
++  task automatic ring_reset_in_run(int offset, bit held);
++    logic [3:0] flags;
++    logic [99:0] status;
++    logic [1:0] ring_status;
++    logic [31:0] ring_data;
++    bit dropped;
++    real issued;
++    real toggle_time;
++    real capture_time;
++    real last_busy;
++    real lag;
++    longint ticket;
++    string label;
++
++    label = $sformatf("ring_rst_n %0d clk cycles after the start toggle, read %s", offset,
++                      held ? "held through it" : "raised after it");
++    clk_cycles(100);
++    bist_start();
++
++    // The start toggles on the falling tck edge in Update-DR, half a cycle
++    // before the scan ends
++    toggle_time = $realtime - tck_half;
++    if (toggle_time + offset * clk_period < $realtime) fail($sformatf("%s: the start scan ended after that", label));
++    else #(toggle_time + offset * clk_period - $realtime);
++    ring_rst_n = 0;
++    ready_time = 0.0;
++    ready_watch = 1;
++    if (held) ticket = ring_submit(0, 0, REG_ID, '0, 0, RING_EXPECT, id_value(0), '1);
++    #(8.0 * 2.0 * ring_half);
++    ring_rst_n = 1;
++    if (!held) ticket = ring_submit(0, 0, REG_ID, '0, 1, RING_EXPECT, id_value(0), '1);
++
++    tap_load(IR_BIST_STATUS);
++    last_busy = toggle_time;
++    forever begin
++      bist_poll(flags, capture_time);
++      if (flags[0]) break;
++      if (flags[2:1] !== 2'b01) begin
++        fail($sformatf("%s: BIST_STATUS %b, expected busy", label, flags));
++        break;
++      end
++      last_busy = capture_time;
++      if (capture_time - toggle_time > 20000.0 * clk_period) begin
++        fail($sformatf("%s: BIST not done within 20,000 clk cycles of the start", label));
++        break;
++      end
++    end
++    ready_watch = 0;
++    ring_collect(ticket, ring_status, ring_data, dropped, issued);
++
++    // Done reaches tck through two flip-flops, so a capture that saw busy
++    // places done no earlier than three tck cycles before it
++    lag = 3.0 * 2.0 * tck_half;
++    $display("%s: busy seen %0.0f and done %0.0f clk cycles after the toggle; ring_req_ready high from %0.0f, read taken at %0.0f",
++             label, (last_busy - toggle_time) / clk_period, (capture_time - toggle_time) / clk_period,
++             ready_time == 0.0 ? -1.0 : (ready_time - toggle_time) / clk_period, (issued - toggle_time) / clk_period);
++    if (ready_time != 0.0 && ready_time < last_busy - lag)
++      fail($sformatf("%s: ring_req_ready high %0.0f clk cycles after the toggle, while BIST was busy until at least %0.0f",
++                     label, (ready_time - toggle_time) / clk_period, (last_busy - lag - toggle_time) / clk_period));
++    if (!dropped && issued < last_busy - lag)
++      fail($sformatf("%s: the read was taken %0.0f clk cycles after the toggle, while BIST was busy until at least %0.0f",
++                     label, (issued - toggle_time) / clk_period, (last_busy - lag - toggle_time) / clk_period));
++    bist_read_all(status);
++    if (status[2:0] !== 3'b001 || status[99:3] !== '0)
++      fail($sformatf("%s: BIST_STATUS after the run: flags %b, fail bits %h", label, status[3:0], status[99:4]));
++    shadow.delete();
++  endtask
++
++  task automatic test_bist_ring_reset();
++    step("ring_rst_n during a run, with a ring read held through it");
++    ring_reset_in_run(200, 1);
++    ring_reset_in_run(1000, 1);
++
++    step("ring_rst_n during a run, with a ring read raised after it");
++    ring_reset_in_run(600, 0);
++
++    // The sequencer takes the start five cycles after the toggle and holds
++    // the host link and the ring off for 48 before it checks them
++    step("ring_rst_n in the hold-off of the start");
++    ring_reset_in_run(25, 1);
++    ring_reset_in_run(45, 0);
++
++    step("the ring and the host link after the runs");
++    clk_reset_pulse();
++    clk_cycles(10);
++    ring_expect(0, REG_ID, id_value(0));
++    host_write(8'h01, 12'h010, random128());
++    host_read(0, 12'h010);
++    host_drain();
++  endtask
++
++  // ---------------------------------------------------------------------
+   // Run
+ 
+   // Each test runs in a process of its own once the resets are done. The
+@@ -2788,9 +2989,10 @@
+   // each generated function small. Concurrent steps run as processes started
+   // by flags, because a fork in such a copy can break when the simulator
+   // splits a long function.
+-  localparam int TEST_COUNT = 11;
++  localparam int TEST_COUNT = 12;
+   localparam string TEST_NAMES [TEST_COUNT] = '{"workload", "broadcast", "refused", "ring", "ring_wake",
+-                                                "tap", "bist", "idle", "reset", "isa", "bist_reset"};
++                                                "tap", "bist", "idle", "reset", "isa", "bist_reset",
++                                                "bist_ring_reset"};
+   int test_index;
+   bit test_started;
+   bit test_finished;
+@@ -2862,6 +3064,12 @@
+     test_finished = 1;
+   end
+ 
++  always begin
++    wait (test_started && !test_finished && test_index == 11);
++    test_bist_ring_reset();
++    test_finished = 1;
++  end
++
+   initial begin
+     wait (limit_ns > 0.0);
+     #(limit_ns);
+@@ -2968,7 +3176,7 @@
+     for (int i = 0; i < TEST_COUNT; i++) if (test_name == TEST_NAMES[i]) test_index = i;
+     case (test_name)
+       "workload": limit_ns = 150000.0;
+-      "bist": limit_ns = 250000.0;
++      "bist": limit_ns = 500000.0;
+       "reset": limit_ns = 200000.0;
+       "ring_wake": limit_ns = 300000.0;
+       "isa": limit_ns = 250000.0;
+--- a/tb/dpu_tb.sv
++++ b/tb/dpu_tb.sv
+@@ -3127,6 +3127,77 @@
+   endtask
+ 
+   // ---------------------------------------------------------------------------
++  // store_run: every thread stores to working memory word 0 at every pick
++
++  // Each store reads bank 0 and writes it in the next cycle, the MA cycle of
++  // the thread picked after it, so every access meets a neighbour's write.
++  // Every thread must still retire. With no host or DMA traffic an access is
++  // replayed at most three times: twice for a store's write and once refused.
++  // The dma_store run ends with this one.
++  task automatic test_store_run();
++    logic [31:0] every;
++    logic [31:0] pc[THREADS];
++    logic [31:0] retired;
++    logic [31:0] replays;
++    longint unsigned advanced;
++    int unsigned fewest;
++    int unsigned most;
++    string stuck;
++    int stuck_count;
++    watchdog_us = int'($realtime / 1000.0) + 200;
++    every = 32'((64'd1 << THREADS) - 1);
++    ring_write(REG_STOP, every);
++    wait_idle(1000, "store run start");
++
++    // sw x0, 0(x0) in every lane, so that sequential flow wraps at 0x1ffc
++    for (int w = 0; w < IMEM_WORDS; w++) begin
++      host_write(imem_host_addr(w), {4{enc_sw(0, 0, 0)}});
++      imem_shadow[w] = model.imem[w];
++      imem_known[w] = 1;
++    end
++    host_write(12'h000, '0);
++    host_wait();
++
++    for (int t = 0; t < THREADS; t++) ring_write(REG_PC + 8'(t), 32'h80 * t);
++    ring_write(REG_CYCLES, 32'h0);
++    ring_write(REG_START, every);
++    repeat (20000) @(posedge clk);
++    ring_write(REG_STOP, every);
++    wait_idle(1000, "store run stopped");
++
++    for (int t = 0; t < THREADS; t++) ring_read(REG_PC + 8'(t), pc[t]);
++    ring_read(REG_RETIRED, retired);
++    ring_read(REG_REPLAYS, replays);
++
++    // Every instruction is a store that moves its thread's PC on by 4, and
++    // no thread can go round the 8 KB in 20,000 cycles
++    advanced = 0;
++    fewest = 32'hffff_ffff;
++    most = 0;
++    stuck = "";
++    stuck_count = 0;
++    for (int t = 0; t < THREADS; t++) begin
++      int unsigned moved;
++      moved = ((pc[t] - 32'h80 * t) & 32'h1fff) / 4;
++      advanced += moved;
++      if (moved < fewest) fewest = moved;
++      if (moved > most) most = moved;
++      if (moved == 0) begin
++        stuck = {stuck, $sformatf(" %0d", t)};
++        stuck_count++;
++      end
++    end
++    $display("store run: %0d threads, %0d retired, %0d replays in 20000 cycles, PCs advanced %0d instructions (%0d to %0d a thread), %0d threads at their start PC",
++             THREADS, retired, replays, advanced, fewest, most, stuck_count);
++    if (stuck_count != 0)
++      fail($sformatf("store run: threads%s still at their start PC after 20000 cycles (RETIRED %0d, REPLAYS %0d)", stuck, retired, replays));
++    if (advanced != retired)
++      fail($sformatf("store run: the PCs advanced %0d instructions in all, RETIRED is %0d", advanced, retired));
++    if (replays > 3 * (retired + THREADS))
++      fail($sformatf("store run: REPLAYS %0d, above three for each of RETIRED %0d and the %0d instructions in flight", replays, retired, THREADS));
++  endtask
++
++  // ---------------------------------------------------------------------------
+   // Run selection
+ 
+   initial begin
+@@ -3205,7 +3276,10 @@
+ 
+   initial begin
+     wait (test_started);
+-    if (test_name == "dma_store") test_dma_store();
++    if (test_name == "dma_store") begin
++      test_dma_store();
++      test_store_run();
++    end
+     test_finished |= (test_name == "dma_store");
+   end
+ 
+@@ -3223,7 +3297,14 @@
+ 
+   initial begin
+     wait (test_started);
+-    if (!(test_name inside {"isa", "random", "host", "dma", "ring", "bist", "reset", "workload", "ipc", "dma_store", "clear", "clear_reset"})) begin
++    if (test_name == "store_run") test_store_run();
++    test_finished |= (test_name == "store_run");
++  end
++
++  initial begin
++    wait (test_started);
++    if (!(test_name inside {"isa", "random", "host", "dma", "ring", "bist", "reset", "workload", "ipc", "dma_store", "clear", "clear_reset",
++                            "store_run"})) begin
+       fail($sformatf("unknown test %s", test_name));
+       test_finished = 1;
+     end
+--- a/tb/models/fakeram_256x128.v
++++ b/tb/models/fakeram_256x128.v
+@@ -1,4 +1,38 @@
+ // Simulation model of the fakeram_256x128 macro: plain write, registered read.
++
++// Stuck-at cell that a testbench can plant in one macro. Both macro models
++// carry this package, so each defines it only if the other has not.
++`ifndef MACRO_FAULT_PKG
++`define MACRO_FAULT_PKG
++package macro_fault_pkg;
++
++  // Tail of the faulty macro's instance path, dots only; empty for none
++  string target = "";
++  int    address = 0;
++  int    bit_index = 0;
++  bit    value = 1'b0;
++
++  // Raised after every change above
++  event  moved;
++
++  // Netlist paths hold escaped names, so backslashes and spaces are dropped
++  function automatic bit selects(string path);
++    string plain;
++    plain = "";
++    for (int i = 0; i < path.len(); i++) begin
++      if (path[i] != "\\" && path[i] != " ") begin
++        plain = {plain, path.substr(i, i)};
++      end
++    end
++    if (target.len() == 0 || target.len() > plain.len()) begin
++      return 1'b0;
++    end
++    return plain.substr(plain.len() - target.len(), plain.len() - 1) == target;
++  endfunction
++
++endpackage
++`endif
++
+ module fakeram_256x128 (
+   input              clk,
+   input              ce_in,
+@@ -10,6 +44,16 @@
+ 
+   reg [127:0] mem [0:255];
+ 
++  // A fault that the bench plants is looked up again whenever it moves
++  bit faulty = 1'b0;
++
++  initial begin
++    forever begin
++      faulty = macro_fault_pkg::selects($sformatf("%m"));
++      @(macro_fault_pkg::moved);
++    end
++  end
++
+   // A write cycle also returns the old word; a disabled cycle holds rd_out
+   always @(posedge clk) begin
+     if (ce_in) begin
+@@ -17,6 +61,9 @@
+         mem[addr_in] <= wd_in;
+       end
+       rd_out <= mem[addr_in];
++      if (faulty && addr_in == macro_fault_pkg::address) begin
++        rd_out[macro_fault_pkg::bit_index] <= macro_fault_pkg::value;
++      end
+     end
+   end
+ 
+--- a/tb/models/fakeregfile_128x64.v
++++ b/tb/models/fakeregfile_128x64.v
+@@ -1,4 +1,38 @@
+ // Simulation model of the fakeregfile_128x64 macro: masked write, registered read.
++
++// Stuck-at cell that a testbench can plant in one macro. Both macro models
++// carry this package, so each defines it only if the other has not.
++`ifndef MACRO_FAULT_PKG
++`define MACRO_FAULT_PKG
++package macro_fault_pkg;
++
++  // Tail of the faulty macro's instance path, dots only; empty for none
++  string target = "";
++  int    address = 0;
++  int    bit_index = 0;
++  bit    value = 1'b0;
++
++  // Raised after every change above
++  event  moved;
++
++  // Netlist paths hold escaped names, so backslashes and spaces are dropped
++  function automatic bit selects(string path);
++    string plain;
++    plain = "";
++    for (int i = 0; i < path.len(); i++) begin
++      if (path[i] != "\\" && path[i] != " ") begin
++        plain = {plain, path.substr(i, i)};
++      end
++    end
++    if (target.len() == 0 || target.len() > plain.len()) begin
++      return 1'b0;
++    end
++    return plain.substr(plain.len() - target.len(), plain.len() - 1) == target;
++  endfunction
++
++endpackage
++`endif
++
+ module fakeregfile_128x64 (
+   input             rclk,
+   input             ren_in,
+@@ -13,10 +47,23 @@
+ 
+   reg [63:0] mem [0:127];
+ 
++  // A fault that the bench plants is looked up again whenever it moves
++  bit faulty = 1'b0;
++
++  initial begin
++    forever begin
++      faulty = macro_fault_pkg::selects($sformatf("%m"));
++      @(macro_fault_pkg::moved);
++    end
++  end
++
+   // Read before write on the same address; a disabled cycle holds rdata_out
+   always @(posedge rclk) begin
+     if (ren_in) begin
+       rdata_out <= mem[raddr_in];
++      if (faulty && raddr_in == macro_fault_pkg::address) begin
++        rdata_out[macro_fault_pkg::bit_index] <= macro_fault_pkg::value;
++      end
+     end
+   end
+ 
