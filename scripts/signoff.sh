@@ -4,7 +4,8 @@
 # (make signoff-compact) the compact outline alone. Whole sign-off runs go one at a time, and the
 # next level's flow and the own scripts run beside them. Every step runs; the exit status is 1 if any
 # step failed, and a level passes only on the verdict SIGNOFF PASS.
-# The spare cells come last, and SIGNOFF_SET=spare (make signoff-spare) runs them alone.
+# The spare cells come next, and SIGNOFF_SET=spare (make signoff-spare) runs them alone. ECO 2 comes
+# last, and SIGNOFF_SET=eco2 (make signoff-eco2) runs it alone.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -55,6 +56,24 @@ spare() {
     scripts_on spare-
     step spare-scan-chains make spare-scan-chains
     step spare-flat-ports make spare-flat-ports
+}
+
+# ECO 2 once its partition's flow has run, as for the spare cells: the top's flows given as arguments
+# beside the partition's sign-off run, then the top's run beside the spare checks, then the own scripts
+eco2() {
+    ( for flow in "$@"; do step "$flow" make "$flow"; done; step eco2-power-sources make eco2-power-sources ) &
+    local top_flow=$!
+    level dpu_eco2
+    wait $top_flow
+    step eco2-spare-check-dpu make eco2-spare-check-dpu &
+    local partition_check=$!
+    step eco2-spare-check-dpu_cluster make eco2-spare-check-dpu_cluster &
+    local top_check=$!
+    level dpu_cluster_eco2
+    wait $partition_check $top_check
+    scripts_on eco2-
+    step eco2-scan-chains make eco2-scan-chains
+    step eco2-flat-ports make eco2-flat-ports
 }
 
 # The grade alone: the 1.0 layouts only give its footprint, and are not signed off here
@@ -112,6 +131,20 @@ if [ "${SIGNOFF_SET:-all}" = spare ]; then
     exit 0
 fi
 
+# ECO 2 alone, with release 1.4's layouts that are its [frozen] start. These are not signed off here,
+# and the compact layouts are not needed.
+if [ "${SIGNOFF_SET:-all}" = eco2 ]; then
+    step final-dpu_spare make final-dpu_spare
+    step final-dpu_eco2 make final-dpu_eco2
+    eco2 final-dpu_cluster_spare final-dpu_cluster_eco2
+    if [ ! -f "$failed" ] || [ -s "$failed" ]; then
+        echo "signoff: steps failed: $(tr '\n' ' ' < "$failed" 2>/dev/null || echo "$failed is gone")"
+        exit 1
+    fi
+    echo "signoff: every step passed"
+    exit 0
+fi
+
 # Partition 1.0, then its ECO, whose stage starts from the routed 1.0 database, then the grade's
 # partition, whose floorplan takes the 1.0 pins
 step final-dpu make final-dpu
@@ -152,6 +185,10 @@ step compact-flat-ports make compact-flat-ports
 # The spare cells, on the compact layouts above
 step final-dpu_spare make final-dpu_spare
 spare final-dpu_cluster_spare
+
+# ECO 2, on the spare layouts above
+step final-dpu_eco2 make final-dpu_eco2
+eco2 final-dpu_cluster_eco2
 
 if [ ! -f "$failed" ] || [ -s "$failed" ]; then
     echo "signoff: steps failed: $(tr '\n' ' ' < "$failed" 2>/dev/null || echo "$failed is gone")"

@@ -259,7 +259,8 @@ def main():
     with open(args.out, "w") as handle:
         handle.write(f"# Spare group sites, written by flow/spare/sites.py from {args.source or args.cells}.\n")
         if args.keep:
-            handle.write(f"# Groups after g{kept:02d} cover what {len(args.placed)} placements with the earlier ones left out.\n")
+            placements = "one placement" if len(args.placed) == 1 else f"{len(args.placed)} placements"
+            handle.write(f"# Groups after g{kept:02d} cover what {placements} with the earlier ones left out.\n")
         handle.write(f"# Cover radius {args.radius:g} um, no group above {100 * args.max_fill:.0f}% fill; on that layout\n")
         handle.write(f"# every cell is within {worst_cell:.1f} um of a group and every flop within\n")
         for branch, value in worst_flop.items():
