@@ -713,3 +713,13 @@ sign-off command's markers. Area is the standard cells' area unless noted.
      - -
      - -
      - Spare cluster: capture-mode setup, flat against the top's run
+   * - dpu_spare, dpu_cluster_spare
+     - signoff run --release, fresh clone of ac0d32d, its flows rebuilt
+     - release sign-off, PASS at both levels
+     - +95.9 / +95.6
+     - 0
+     - +17.5 / +14.1
+     - -
+     - 0
+     - 3,482 / 2,199
+     - Sign-off of release 1.4

@@ -178,12 +178,44 @@ check and its bad input, equivalence, early runs of both spare levels and the
 partition's views among them. A clean clone of ``21fc2b6`` had passed the same
 25 at the lowest priority beside ``make signoff-spare`` in 25 min 28 s.
 
+Release runs
+------------
+
+The figures were committed in ``ac0d32d``. In a fresh clone of it, on a new
+machine with an empty build folder, the flows of the compact outline (the
+frozen start) and of both spare levels were rebuilt with ``make
+final-dpu_compact final-dpu_spare final-dpu_cluster_compact
+final-dpu_cluster_spare`` (46 min), and the committed pictures of both spare
+layouts and of the partition's congestion came out byte for byte. Then
+``signoff run --release`` ran on each spare level in turn, at eight jobs:
+
+.. code-block:: text
+
+    SIGNOFF PASS dpu_spare: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS dpu_cluster_spare: 31 passed; not applicable: antenna, rebuilt, faults
+
+The partition's run took 26 min (drc 1,372 s) and the top's 79 min 48 s (drc
+4,779 s, mutants 3,116 s), longer than the figures run's because the work of
+release 1.5 shared the machine. ``record`` held 19 of 19 figures at each level
+to ``runs/signoff.csv``, so the rebuilt layouts give the committed figures.
+``make spare-scan-chains`` and ``make handoff-spare`` then built
+``build/handoff-1.4``: 20 files a level with the spare lists and the scan
+descriptions, the manifests clean at ``ac0d32d``, and the check of the top's
+views passed (worst setup in func 95.6 ps in the views and in sign-off's
+timing, every port group within 0.6 ps):
+
+.. code-block:: text
+
+    manifest: build/handoff-1.4/dpu/manifest.tsv, 20 files, commit ac0d32dddff8 (clean)
+    manifest: build/handoff-1.4/dpu_cluster/manifest.tsv, 20 files, commit ac0d32dddff8 (clean)
+    views: PASS (0 failures, tolerance 2.0 ps)
+
+Release 1.4 is commit ``ac0d32d``.
+
 Not checked
 -----------
 
-The release runs (``signoff run --release`` on both spare levels from a fresh
-clone of the commit that records these figures) and ``make handoff-spare``
-have not run yet. ``make signoff`` over all ten configurations has not run.
+``make signoff`` over all ten configurations has not run.
 The spare partition's global route leaves 32 gcell edges one track over the
 adjusted capacity (free tracks, detailed route clean). The metal-only trial's
 limits are in its record.
