@@ -46,15 +46,16 @@
  
    // core port of the working memory
    logic core_req;
-@@ -157,6 +158,7 @@
+@@ -157,6 +158,8 @@
    logic core_marked;
    logic core_grant;
    logic core_lost_to_host;
 +  logic core_lost_to_write;
++  logic core_refused;
    logic [31:0] core_rdata;
    logic wmem_busy;
  
-@@ -481,6 +483,7 @@
+@@ -481,6 +484,7 @@
      .ma_rd_write(ma_rd_write),
      .ma_rd(ma_rd),
      .ma_result(ma_result),
@@ -62,15 +63,16 @@
      .dma_start_valid(dma_start_valid),
      .dma_start_thread(dma_start_thread),
      .dma_start_dram_addr(dma_start_dram_addr),
-@@ -522,6 +525,7 @@
+@@ -522,6 +526,8 @@
      .core_marked(core_marked),
      .core_grant(core_grant),
      .core_lost_to_host(core_lost_to_host),
 +    .core_lost_to_write(core_lost_to_write),
++    .core_refused(core_refused),
      .core_rdata(core_rdata),
      .update_thread(update_thread),
      .update_write_pc(update_write_pc),
-@@ -551,8 +555,10 @@
+@@ -551,8 +557,11 @@
      .core_wdata(core_wdata),
      .core_wmask(core_wmask),
      .core_marked(core_marked),
@@ -78,6 +80,7 @@
      .core_grant(core_grant),
      .core_lost_to_host(core_lost_to_host),
 +    .core_lost_to_write(core_lost_to_write),
++    .core_refused(core_refused),
      .core_rdata(core_rdata),
      .dma_wm_req(dma_wm_req),
      .dma_wm_write(dma_wm_write),
@@ -152,25 +155,26 @@
  // and a DMA sleep are written to the dispatcher at the end of the cycle. A request that loses is
  // replayed, so the dispatcher keeps the thread's PC and nothing is written, and a loss to the host
 -// marks the thread. In MD the word from the bank mux is narrowed and sign extended for WB.
-+// or to a store's write marks the thread. A store that the memory refused for a marked access in EX
-+// is replayed and not marked. In MD the word from the bank mux is narrowed and sign extended for WB.
++// or to a store's write marks the thread, as does a store that the memory refused for a marked
++// access in EX. In MD the word from the bank mux is narrowed and sign extended for WB.
  module dpu_lsu
    import dpu_pkg::*;
  (
-@@ -44,6 +45,7 @@
+@@ -44,6 +45,8 @@
    output logic core_marked,
    input  logic core_grant,
    input  logic core_lost_to_host,
 +  input  logic core_lost_to_write,
++  input  logic core_refused,
    input  logic [31:0] core_rdata,
  
    // dispatcher write-back
-@@ -98,7 +100,7 @@
+@@ -98,7 +101,7 @@
    assign update_stop = ma_stop;
    assign update_cause = ma_cause;
    assign update_sleep = ma_sleep;
 -  assign update_mark = replay && core_lost_to_host;
-+  assign update_mark = replay && (core_lost_to_host || core_lost_to_write);
++  assign update_mark = replay && (core_lost_to_host || core_lost_to_write || core_refused);
    assign update_unmark = ma_mem_req && core_grant;
  
    always_ff @(posedge clk) begin
@@ -181,13 +185,13 @@
  // interface from their own request registers, and the grants answer in the same cycle. A granted
  // store's bank, row and bytes are registered here, so its bank is taken by the write-back in the
 -// next cycle. Read data returns through one-hot bank selects that are registered at the grant.
-+// next cycle. An unmarked store does not request the bank of a marked access in EX and is replayed,
-+// so the marked access meets no unmarked store's write at its MA. Read data returns through one-hot
++// next cycle. An unmarked store does not request the bank of a marked access in EX and is replayed
++// and marked, so the marked access meets no unmarked store's write at its MA. Read data returns through one-hot
 +// bank selects that are registered at the grant.
  module dpu_wmem
    import dpu_pkg::*;
  (
-@@ -18,8 +20,10 @@
+@@ -18,8 +20,11 @@
    input  logic [31:0] core_wdata,
    input  logic [3:0] core_wmask,
    input  logic core_marked,
@@ -195,10 +199,11 @@
    output logic core_grant,
    output logic core_lost_to_host,
 +  output logic core_lost_to_write,
++  output logic core_refused,
    output logic [31:0] core_rdata,
  
    // DMA engine
-@@ -56,6 +60,7 @@
+@@ -56,6 +61,7 @@
    logic [WMEM_BANKS-1:0] dma_hit;
    logic [WMEM_BANKS-1:0] host_hit;
    logic [WMEM_BANKS-1:0] core_hit;
@@ -206,7 +211,7 @@
    logic [WMEM_BANKS-1:0] write_back_hit;
    logic [WMEM_BANKS-1:0] dma_grant;
    logic [WMEM_BANKS-1:0] host_grant;
-@@ -74,9 +79,13 @@
+@@ -74,9 +80,13 @@
    // requests per bank
    assign dma_hit = dma_wm_req ? WMEM_BANKS'(1) << dma_wm_addr[WMEM_BANK_W-1:0] : '0;
    assign host_hit = host_wm_req ? WMEM_BANKS'(1) << host_wm_addr[WMEM_BANK_W-1:0] : '0;
@@ -221,11 +226,12 @@
    for (genvar p = 0; p < PAIRS; p++) begin : g_pair
      dpu_wmem_pair u_pair (
        .clk(clk),
-@@ -113,6 +122,7 @@
+@@ -113,6 +123,8 @@
    assign host_wm_grant = |host_grant;
    assign core_grant = |core_bank_grant;
    assign core_lost_to_host = |(core_hit & host_grant);
 +  assign core_lost_to_write = |(core_hit & write_back_hit);
++  assign core_refused = core_req && |(core_bank & refused_bank);
  
    // store write-back and read selects
    always_ff @(posedge clk) begin

@@ -7,6 +7,7 @@ const
   DMA_BUFFER: 2;
   STORE_RULE: true;
   REFUSE_MARKED: false;
+  MARK_REFUSED: true;
 
   THREADS: 2;
   BANKS: 2;
@@ -14,7 +15,7 @@ const
   HOST_DEPTH: 1;
   SEQ_COUNT: 4;
   DMA_WORDS: 2;
-  MAX_HOST_WAIT: 8;
+  MAX_HOST_WAIT: 9;
   MAX_DMA_CYCLES: 2 * DMA_WORDS + 3;
   MAX_LOSSES: 2;
   MAX_REFUSALS: 1 + DMA_WORDS / BANKS;
@@ -373,6 +374,9 @@ do
       thread := execute.thread;
       if refused then
         threads[thread].replay := true;
+        if MARK_REFUSED then
+          threads[thread].mark := true;
+        endif;
         if threads[thread].refusals <= MAX_REFUSALS then
           threads[thread].refusals := threads[thread].refusals + 1;
         endif;
@@ -581,6 +585,9 @@ invariant "core access loses to the host and to store writes a bounded number of
 
 invariant "store is refused a bounded number of times"
   forall t: thread_t do threads[t].refusals <= MAX_REFUSALS endforall;
+
+invariant "a refused store, marked, is not refused again"
+  MARK_REFUSED -> forall t: thread_t do threads[t].refusals <= 1 endforall;
 
 invariant "host waits a bounded time"
   host_wait <= MAX_HOST_WAIT;
