@@ -325,21 +325,27 @@ the words stay 0 through that reset.
      - During a run
      - After a run
    * - ``rst_n``
-     - Stops the run. BIST_STATUS reads not done and not busy
-     - Clears done, busy and refused, and BIST_STATUS reads all 0
+     - Stops the run. BIST_STATUS reads not done and not busy once the
+       synchronizers into ``tck`` have followed, up to three ``tck`` cycles
+     - Clears done, busy and refused, and BIST_STATUS reads all 0. The fail
+       bits are kept, so a capture that still sees the run's done reads the
+       run's whole status
    * - ``trst_n``
      - The run goes on, and its result is read after the reset. ``trst_n``
        within four ``clk`` cycles of the start toggle may cancel that start,
        and then no run begins
      - Done, refused and the fail bits are kept
    * - ``ring_rst_n``
-     - The run goes on
+     - The run goes on, and ``ring_req_ready`` stays low until done
      - Nothing changes
 
 No reset starts a run (*Swamphen-DPU interface*, section Clocks and resets),
-and the cluster testbench checks this for each reset alone on the RTL. No
-check applies ``rst_n`` or ``ring_rst_n`` during a run, so those entries come
-from the interface and the RTL.
+and the cluster testbench checks this for each reset alone on the RTL. Its
+``bist_ring_reset`` run applies ``ring_rst_n`` during runs and in the hold-off
+and holds a ring read against it, and its ``bist`` run ends with ``rst_n``
+applied while the TAP captures a failed run's status, which ``bist-sim`` also
+does on the netlists from release 1.5. No check applies ``rst_n`` during a
+run, so that entry comes from the interface and the RTL.
 
 Checks
 ------

@@ -219,6 +219,17 @@ and runs once without a fault. The second uses the fault-injecting models and
 runs 98 times in one simulation: without a fault, with a fault in each of the
 96 macros in turn, and without a fault again.
 
+With ``BIST_RESET_RUNS`` set, as ``make eco2-bist-sim`` sets it for release
+1.5 (macros 0:0, 5:3 and 4:11), a third simulation makes a failed run for each
+macro named and applies ``rst_n`` while the TAP captures BIST_STATUS. The
+sequencer's clear is stepped four ``clk`` cycles at a time, from eight ``clk``
+cycles before the rising ``tck`` edge two ahead of Capture-DR to a quarter of a
+``tck`` cycle after Capture-DR, a fresh run for each step. Every capture must
+read the run's status or all 0, never a pass or a mix, and BIST_STATUS must
+read all 0 after the reset. Release 1.4's netlists fail it with captures that
+read as a pass (``make eco2-bist-reset-bad-input``), because their sequencer
+clears the fail bits with done.
+
 The project's macro models have no way to plant a fault, so the fault runs use
 copies under ``tests/cases/bist_fault/`` that behave the same and can make one
 bit of one word read as a fixed value (a stuck-at cell). The bench names the

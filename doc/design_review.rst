@@ -536,3 +536,54 @@ top's distances came out without a fault. The findings are rows S1 to S5.
        TAP run.
      - the scan chain descriptions and the shift simulations on the final
        layouts, with the spare flops counted (*Sign-off of release 1.4*)
+
+ECO 2 was reviewed once after its RTL mend and layout set-up and before its
+sign-off run, by a reader who had the requirements and the plan with its
+memory, ring, BIST and ECO 2 sections, against the working memory's progress
+and bounds, the resets around a BIST run and a TAP capture, and power-up. The
+fixed-neighbour bounds (random programs of 1 to 16 threads with host traffic),
+sixteen marked threads, a 2 KB DMA under stores, ``ring_rst_n`` at every point
+of a BIST start, stale fail bits with a new done, power-up without a run and
+``trst_n`` with ``rst_n`` came out without a fault. The findings are rows E1
+and E2; E3 is the DMA's own bound, which the change keeps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - T0 stores to bank 0 and T1 loads from it right behind; T2 and T3 issue
+       one-word DMAs into bank 0 timed so that a word lands in T1's MA cycle
+       at every round. T1, marked after one loss to T0's write, loses to the
+       DMA at every attempt and stays marked, so T0's unmarked store was
+       refused at every attempt: a starvation that the refusal made.
+     - medium
+     - A refused store is marked, and a marked store is never refused, so a
+       store is refused at most once; T0 then wins and its write beats the
+       DMA.
+     - the pipeline model's check that a refused store is not refused again
+       (*Working memory protocol models*); the model cannot time DMAs this
+       way, so the case itself rests on the argument
+   * - E2
+     - The interface reset every register not listed and reset the BIST
+       sequencer's status with ``rst_n``, while the plan and the TAP document
+       keep the fail bits; a capture within three ``tck`` cycles of ``rst_n``
+       also still reads busy after a run that ``rst_n`` stopped.
+     - low
+     - The fail bits are listed among the registers without reset and in the
+       ``rst_n`` row, and the BIST document gives the synchronizers' lag.
+     - the cluster bench's capture cut by ``rst_n`` and ``bist-sim``'s sweep
+   * - E3
+     - In E1's case T1 loses to the DMA at every attempt for as long as the
+       DMA words keep coming, which the interface allows (once per DMA word
+       on its bank).
+     - low
+     - None in ECO 2: a core access that lost to the DMA would have to win
+       over it, which moves the 270-cycle budget of a 2 KB transfer; the
+       interface's bound per DMA word stands and is listed as open.
+     - listed in the README

@@ -1022,3 +1022,41 @@ metal-only trial*), and the starting point for the first real one.
 Used spares leave their groups short. The spare check then fails on the
 kinds used wherever no other group is within the bound, which the change's
 own record states.
+
+ECO 2
+-----
+
+Release 1.5 (levels ``dpu_eco2`` and ``dpu_cluster_eco2`` in sign-off) is
+release 1.4 with ECO 2, laid out again at both levels (the plan's "ECO 2").
+Chip integration sees 1.4's outlines, ports, pin shapes, order of pins along
+each edge, partitions' places and bump map, which each ECO 2 sign-off run holds
+against 1.4's final DEF of its level. The clocks, modes and port budgets are
+1.4's. The hand-off goes to ``build/handoff-1.5`` (``make handoff-eco2``), with
+spare lists of 66 groups in the partition and 48 at the top, and new views.
+
+What a system sees differently from 1.4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where
+     - 1.4
+     - 1.5
+   * - A thread picked right behind a run of stores to its bank
+     - Replayed at every attempt while the run lasts
+     - Loses to their writes at most twice; an unmarked store in front of a
+       marked access is refused once (*Swamphen-DPU interface*, "Working
+       memory")
+   * - ``ring_req_ready`` after ``ring_rst_n`` alone
+     - Rises about three ``ring_clk`` cycles after the release, also during a
+       BIST run
+     - Rises at the sixth or seventh ``ring_clk`` edge that samples the pin
+       high, and stays low until done during a BIST run
+   * - BIST_STATUS captured within three ``tck`` cycles after ``rst_n`` that
+       follows a failed run
+     - Can read ``0001`` with every fail bit 0, a pass
+     - Reads the run's whole status or all 0
+
+Programs see other replay counts, so REPLAYS and a kernel's cycle count can
+differ from 1.4's for the same program where stores meet other accesses on a
+bank.

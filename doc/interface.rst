@@ -10,9 +10,10 @@ All handshakes are valid/ready: a transfer happens on a rising edge of the
 port's clock where both are high. A valid, once raised, stays high with its
 payload unchanged until the transfer. Ready may change freely. Every register
 is reset synchronously unless a section says otherwise. The exceptions are the
-TAP and the reset synchronizers, which reset asynchronously, and the payload
+TAP and the reset synchronizers, which reset asynchronously, the payload
 registers of the host link's channel stages, which have no reset and are read
-only under their valid.
+only under their valid, and the BIST sequencer's 96 fail bits, which have no
+reset and are read as 0 while done is clear (section Memory BIST).
 
 Clocks and resets
 -----------------
@@ -75,7 +76,7 @@ What a reset of one domain alone does:
      - Every DPU's ``clk`` logic (threads halted with PC 0, DMA idle, pipeline empty,
        host interface empty, error causes and counters cleared), the host link
        pipeline and order FIFOs, the BIST sequencer and its status, the idle
-       control. Memory contents are kept.
+       control. The BIST fail bits and memory contents are kept.
      - The host link drops every request and response in flight, and
        ``host_req_ready`` and ``host_rsp_valid`` are low during reset. A ring
        access to a DPU whose ``clk`` logic is in reset, or whose access was cut
@@ -86,7 +87,10 @@ What a reset of one domain alone does:
    * - ``ring_rst_n``
      - The ring master and the ``ring_clk`` side of every ring stop.
      - The master drops the access in flight, ``ring_req_ready`` and
-       ``ring_rsp_valid`` are low during reset. A register write whose request
+       ``ring_rsp_valid`` are low during reset. ``ring_req_ready`` rises at the
+       sixth or seventh rising ``ring_clk`` edge that samples the pin high,
+       once the BIST hold-off has come through its synchronizer, and stays low
+       until done during a BIST run. A register write whose request
        had reached the ``clk`` side takes effect; its answer is discarded. The
        wake requests of the master are withdrawn.
    * - ``trst_n``
@@ -478,7 +482,8 @@ Each bank serves one access a cycle. The requesters are, in priority order:
 1. the write of a store whose read this bank served in the previous cycle;
 2. the DMA engine;
 3. a core load or store whose thread is marked, because the same instruction
-   lost to the host at an earlier attempt and has not won since;
+   lost to the host or to a store's write at an earlier attempt and has not
+   won since;
 4. the host interface;
 5. any other core load or store.
 
@@ -486,11 +491,21 @@ A store reads its 128-bit word in one cycle and writes the merged word in the
 next, and no other requester can reach the bank between the two. A core access
 that loses is replayed: it changes no register and no memory, the thread's PC
 stays, and the thread runs the instruction again at its next pick. A thread
-whose access lost to the host is marked, and at its next attempt it wins over
-the host. The mark is cleared when the access wins or the thread stops. A loss to a
-store's write or to the DMA keeps it. A thread's access therefore waits for the
-host at most once, and a DMA can delay it at most once for each DMA word on its
-bank.
+whose access lost to the host or to a store's write is marked, and at its next
+attempt it wins over the host. The mark is cleared when the access wins or the
+thread stops, and a loss to the DMA keeps it.
+
+A store whose thread is not marked is refused at MA while the load or store in
+EX, picked one cycle after it, is marked and goes to the same bank: the store
+does not request the bank, is replayed and is marked. Its write would otherwise
+take the bank in the marked access's MA cycle. A marked store is never refused,
+because two marked stores that follow each other around a full round of picks
+would then refuse each other at every attempt. A store is therefore refused at
+most once, and while the threads picked next to it stay the same, a core access
+loses to the host at most once and to the host and to stores' writes together
+at most twice (the second time only to a marked store). The losses can grow by
+one for every DMA word on its bank, and by one for every change of the threads
+picked next to it.
 
 Further rules, settled by the working memory protocol models (*Working memory
 protocol models*):
@@ -503,10 +518,9 @@ protocol models*):
 * The DMA engine reads a word only while its buffer has room for it, counting
   its read in flight. A store's read cannot win against the DMA, so the DMA
   loses only to a store's write and never twice in a row.
-* A core access is also replayed when a store picked in the cycle before it
-  read the same bank. This repeats at each attempt for as long as that thread
-  issues stores to that bank, so the wait is bounded by the program and not by
-  the memory.
+* A core access loses to a store's write when the store, picked in the cycle
+  before it, read the same bank. The loss marks the access, so a thread that
+  keeps issuing stores to that bank delays it at most once more, as above.
 
 .. list-table:: Requests that meet on one bank in one cycle
    :header-rows: 1
@@ -514,7 +528,11 @@ protocol models*):
    * - Requests
      - Outcome
    * - A store's write and anything
-     - The write; the others wait (DMA, host) or are replayed (core)
+     - The write; the others wait (DMA, host) or are replayed and marked (core)
+   * - A store at MA, not marked, and a marked load or store to the same bank
+       in EX
+     - The store is refused, replayed and marked; the bank serves the other
+       requesters
    * - DMA and host
      - DMA; the host waits
    * - DMA and core
@@ -796,7 +814,8 @@ sequencer accepts a start only when every DPU is idle and the host link and the
 ring are empty, otherwise it sets the sticky refused flag. From start to done it
 drives ``bist_active`` high, which opens every DPU's root clock gate and its
 memory clock gates, holds ``idle`` low, and makes the host link and the ring
-master hold off new requests (``host_req_ready`` and ``ring_req_ready`` low).
+master hold off new requests (``host_req_ready`` and ``ring_req_ready`` low),
+through any ``ring_rst_n`` as well.
 
 The sequencer runs March C- over 256 addresses in every macro at once:
 

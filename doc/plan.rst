@@ -110,10 +110,16 @@ The merge sits beside the bank, in the logic between each facing pair, so the
 write follows the read by exactly one cycle and the bank is reserved for that
 one cycle.
 
-The bank arbitration and its priority order are in the interface document. The
-one rule added after the plan's review is the mark of a core access that lost
-to the host: it wins over the host at its next attempt, so a host that polls in
-step with a thread's store cannot starve it.
+The bank arbitration and its priority order are in the interface document. Two
+rules were added after the plan's review. A core access that lost to the host
+or to a store's write marks its thread, and the marked access wins over the
+host at its next attempt, so a host that polls in step with a thread's store
+cannot starve it. While a marked load or store is in EX, a store at MA whose
+thread is not marked and that goes to the same bank is refused, replayed and
+marked, so a thread picked right behind a run of stores to its bank cannot lose
+to their writes at every attempt, and the refused store wins at its next
+attempt over everything but a write or the DMA. EX finds that bank from a seven-bit add of the
+address's low bits, in the cycle in which MA arbitrates the store.
 
 DMA
 ~~~
@@ -222,7 +228,9 @@ its ``clk`` pin. The gate closes after the DPU's ``idle`` has been high for 16
 cycles with no host request, ring access or BIST run pending for it, and opens
 again for any of those and while ``rst_n`` is asserted. A host request reaches a
 stopped DPU at least two cycles after its column stage has opened the gate.
-Each column stage decodes its own two DPUs' enables.
+Each column stage decodes its own two DPUs' enables. The master takes the BIST
+hold-off through a synchronizer that resets to the held-off value, so a
+``ring_rst_n`` during a run cannot open ``ring_req_ready``.
 
 TAP and BIST
 ~~~~~~~~~~~~
@@ -260,6 +268,11 @@ bit would be lost at each hop.
 The phases are counted from the sequencer's RTL in the *Swamphen-DPU memory
 BIST* document. The requirement is 20,000 cycles, so a run finishes with a
 factor of seven in hand.
+
+The sequencer's register of the 96 fail bits has no reset. ``rst_n`` clears
+done, and the TAP takes the fail bits only while its two-flop copy of done is
+high, so the bits must stay still until that copy has fallen. A run rewrites
+all 96 in its shift phase, long after its start has cleared done.
 
 Resets
 ~~~~~~
@@ -1051,3 +1064,30 @@ gcells (mostly in the middle band) and route clean, and at 0.25 the global
 route's demand would exceed the capacity in about 2,750 to 3,000 of them
 (``scripts/layer_use.py``; *Spare partition: layout*). Only the east region
 stays under 75%, so a region setting of its own would change little.
+
+ECO 2
+-----
+
+Release 1.5 is release 1.4 with ECO 2, three mends of the function that 1.1
+to 1.4 share: the store rules of the working memory (section Memories), the
+ring master's hold-off through ``ring_rst_n`` (section Register ring and idle
+control) and the fail bits through ``rst_n`` (section TAP and BIST). Sign-off
+names the levels ``dpu_eco2`` and ``dpu_cluster_eco2``, with 1.4's limits,
+constraints, clocks, modes and port budgets, and the modules keep their names.
+Chip integration sees 1.4's outlines, ports, pin shapes and pin order, which a
+frozen-design check holds against 1.4's final layouts.
+
+The mend is new logic in the partition's memory stage, 96 flops that lose
+their reset and a synchronizer that resets to 1 at the top. 1.4's spare groups
+hold tied inputs and one tie cell kind, so a metal-only change could not
+remove the flops' reset or add the refusal's bank decode with its timing, and
+both levels are built again from synthesis by 1.4's stages on the patched
+RTL. The RTL and bench stay as they are, and the mend and its tests are
+patches applied after ECO 1's (*Swamphen-DPU ECO 2*).
+
+The top keeps 1.4's 48 spare groups. In the partition, cells move between
+layouts, and with 1.4's 61 sites the first placement of the patched design
+left one flop of the pipeline branch 25.7 um from a spare flop on its branch.
+``flow/spare/sites.py`` added five groups on 1.4's final layout and congestion
+map, with that placement's cells covered at the 20 um radius, so the partition
+has 66 groups (``flow/dpu_eco2/spare_sites.txt``).

@@ -70,7 +70,9 @@ Done, busy and refused come into ``tck`` through two-flop synchronizers, so the
 status lags the sequencer by up to three ``tck`` cycles. The fail bits are read
 as 0 while done is clear, since they are only stable once the run has shifted
 them out. Done, busy and refused are cleared by ``rst_n``, but not by
-``trst_n``.
+``trst_n``. The fail bits are not cleared by either, so a capture in the
+cycles in which the synchronized done still shows a run that ``rst_n`` has
+cleared reads that run's whole status, and later captures read all 0.
 
 A start is a toggle that changes on the falling edge of ``tck`` in Update-DR
 and reaches the sequencer through a synchronizer on ``clk``. The sequencer

@@ -1,0 +1,104 @@
+Swamphen-DPU ECO 2
+==================
+
+ECO 2 mends three defects in the function that releases 1.1 to 1.4 share,
+found after 1.4 was signed off. A thread picked right behind a run of stores to
+its bank could be replayed at every attempt and never retire. A ``ring_rst_n``
+during a BIST run let the ring master take an access inside the run. And an
+``rst_n`` that met a TAP capture of BIST_STATUS after a failed run could make
+it read as a pass. The result is release 1.5, under the sign-off names
+``dpu_eco2`` and ``dpu_cluster_eco2``. Releases 1.0 to 1.4 stay as they are,
+and ``make`` still rebuilds them.
+
+Function
+--------
+
+Stores. A store reads its bank at MA and writes it in the next cycle, the MA
+cycle of the thread picked after it, and the write wins over every requester.
+With an even number of running threads each thread has a fixed predecessor,
+so with every thread storing to one bank half of them lost to a write at every
+attempt. Now a loss to a store's write marks the thread as a loss to the host
+did, and while a marked load or store is in EX, a store at MA whose thread is
+not marked and that goes to the same bank does not request the bank, is
+replayed and is marked. A marked store is never refused, since two marked
+stores a full round apart would then refuse each other at every attempt, so a
+store is refused at most once. While the threads picked next to it stay the
+same, an access loses to the host at most once and to the host and stores'
+writes together at most twice, plus one for every DMA word on its bank. The rules and bounds
+are in *Swamphen-DPU interface*, "Working memory".
+
+Ring hold-off. The ring master takes the BIST hold-off through a two-flop
+synchronizer that ``ring_rst_n`` resets. It reset to 0, so for two ``ring_clk``
+edges after the release the master opened ``ring_req_ready`` whatever the
+hold-off was, and a request then went round the ring during the run. The
+synchronizer now resets to 1, the held-off value, so ``ring_req_ready`` stays
+low from a start's hold-off to done through any ``ring_rst_n``, and after a
+``ring_rst_n`` alone it rises two ``ring_clk`` edges later than before.
+
+BIST status. ``rst_n`` cleared done and the 96 fail bits at the same edge,
+while the TAP takes the fail bits only while its two-flop copy of done is high,
+up to three ``tck`` cycles behind. A capture in that window read done with
+every fail bit 0, a pass. The fail bits now have no reset, so such a capture
+reads the run's whole status and later ones read all 0 (*Swamphen-DPU memory
+BIST*, "Resets and BIST").
+
+In the RTL: ``dpu_execute`` decodes the bank of a marked load or store from a
+seven-bit add of the address, ``dpu_wmem`` gates an unmarked store's bank
+request with it and reports a loss to a write and a refusal, ``dpu_lsu`` marks
+on either,
+``cluster_ring_master`` sets its synchronizer's reset value to 1, and
+``cluster_bist_seq`` moves the fail bits' register to a block without reset.
+
+Sources
+-------
+
+The RTL, the bench and ECO 1's patches are not touched. The change is kept as
+patches that make applies, after ECO 1's, to copies under ``build/eco2``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``eco/eco2_rtl.patch``
+     - The three mends
+   * - ``eco/eco2_bench.patch``
+     - A test for each defect, and a fault hook in copies of the macro models
+   * - ``eco/eco2_config.py``
+     - Writes the ECO's design descriptions and sign-off configurations from
+       1.4's
+   * - ``eco/eco2.mk``
+     - The patched copies and the configurations' make rules
+   * - ``flow/dpu_eco2.mk``, ``flow/dpu_eco2/``
+     - The partition's layout with 1.4's stages, its settings and spare sites
+   * - ``flow/dpu_cluster_eco2.mk``
+     - The top's layout with 1.4's stages
+   * - ``scripts/eco2.mk``
+     - The own scripts, spare and floorplan checks and hand-off on the ECO's
+       layouts
+
+Layout
+------
+
+1.4's spare groups are for a change of a few gates: their inputs are tied by
+tie-low cells and each group holds two flops. The mend adds the refusal's bank
+decode in the EX-to-MA path of the partition, and at the top it takes the
+reset off 96 flops and changes a synchronizer's reset value, which a metal
+change cannot do without resetting or tying nets high. Both levels were
+therefore laid out again from synthesis by 1.4's own stages on the patched
+RTL, with 1.4's outlines, pins, floorplan, grid and spare groups, and each
+level's ``[frozen]`` table holds ports, pins, pin order and outline to 1.4's
+final DEF. Because cells move between layouts, five partition groups were
+added to 1.4's 61 (the plan's "ECO 2").
+
+Verification
+------------
+
+The bench patch keeps every run, and adds a store run at the end of the
+partition's ``dma_store`` run (a bench has at most 12 runs), the cluster run
+``bist_ring_reset`` and a capture cut by ``rst_n`` at the end of the cluster's
+``bist`` run. Each fails on 1.4's RTL and passes on the mend (*ECO 2: the
+three defects on 1.4's RTL and on the mend*). ``bist-sim`` makes the same
+``rst_n`` sweep on the final netlists. The working memory models carry the new
+rule, with checks of the loss and refusal bounds, and fail with the rule off
+(*Working memory protocol models*).
