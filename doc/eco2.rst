@@ -88,7 +88,7 @@ change cannot do without resetting or tying nets high. Both levels were
 therefore laid out again from synthesis by 1.4's own stages on the patched
 RTL, with 1.4's outlines, pins, floorplan, grid and spare groups, and each
 level's ``[frozen]`` table holds ports, pins, pin order and outline to 1.4's
-final DEF. Because cells move between layouts, five partition groups were
+final DEF. Because cells move between layouts, ten partition groups were
 added to 1.4's 61 (the plan's "ECO 2").
 
 Verification

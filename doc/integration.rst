@@ -1032,7 +1032,7 @@ Chip integration sees 1.4's outlines, ports, pin shapes, order of pins along
 each edge, partitions' places and bump map, which each ECO 2 sign-off run holds
 against 1.4's final DEF of its level. The clocks, modes and port budgets are
 1.4's. The hand-off goes to ``build/handoff-1.5`` (``make handoff-eco2``), with
-spare lists of 66 groups in the partition and 48 at the top, and new views.
+spare lists of 71 groups in the partition and 48 at the top, and new views.
 
 What a system sees differently from 1.4:
 

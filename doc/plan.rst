@@ -1088,6 +1088,6 @@ patches applied after ECO 1's (*Swamphen-DPU ECO 2*).
 The top keeps 1.4's 48 spare groups. In the partition, cells move between
 layouts, and with 1.4's 61 sites the first placement of the patched design
 left one flop of the pipeline branch 25.7 um from a spare flop on its branch.
-``flow/spare/sites.py`` added five groups on 1.4's final layout and congestion
-map, with that placement's cells covered at the 20 um radius, so the partition
-has 66 groups (``flow/dpu_eco2/spare_sites.txt``).
+``flow/spare/sites.py`` added groups on 1.4's final layout and congestion map,
+with the cells of two placements of the patched design covered at the 20 um
+radius, so the partition has 71 groups (``flow/dpu_eco2/spare_sites.txt``).

@@ -7,6 +7,6 @@ set build_dir build/dpu_eco2
 set netlist build/synth/dpu_eco2/dpu.v
 
 # Spare groups
-# 1.4's sites, and groups after them for what the patched design's first placement with 1.4's sites
-# left beyond the cover radius.
+# 1.4's sites, and groups after them for what placements of the patched design left beyond the
+# cover radius.
 set spare_sites flow/dpu_eco2/spare_sites.txt
