@@ -22,15 +22,14 @@ $(ECO2)/sources.done: $(ECO2)/sources.sha256
 .PHONY: eco2-sources
 eco2-sources: $(ECO2)/sources.done
 
-# Design descriptions and sign-off configurations of the ECO, written from release 1.4's
+# Design descriptions and sign-off configurations of the ECO, written from release 1.4's. They are
+# written on request only: 1.4's top configuration is rewritten by its flow on every run, and a rule
+# from it would start that flow from any sign-off run of the ECO.
 ECO2_CONFIGS := designs/dpu_eco2.json designs/dpu_cluster_eco2.json signoff/dpu_eco2.toml signoff/dpu_cluster_eco2.toml
 
-$(ECO2_CONFIGS) &: designs/dpu_spare.json designs/dpu_cluster_spare.json signoff/dpu_spare.toml \
-    signoff/dpu_cluster_spare.toml eco/eco2_config.py
-	python3 eco/eco2_config.py
-
 .PHONY: eco2-configs eco2-configs-check
-eco2-configs: $(ECO2_CONFIGS)
+eco2-configs:
+	python3 eco/eco2_config.py
 
 # The committed descriptions and configurations are the generator's output
 eco2-configs-check:
