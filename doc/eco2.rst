@@ -102,3 +102,57 @@ three defects on 1.4's RTL and on the mend*). ``bist-sim`` makes the same
 ``rst_n`` sweep on the final netlists. The working memory models carry the new
 rule, with checks of the loss and refusal bounds, and fail with the rule off
 (*Working memory protocol models*).
+
+Results
+-------
+
+The figures come from ``make signoff-eco2`` in a clean clone of commit
+``2ef04bf`` (*Sign-off of release 1.5*); 1.4's are from its own ``make
+signoff-spare`` (*Sign-off of release 1.4*). Both releases' sign-off figures
+are in ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.4
+     - 1.5
+   * - Partition setup and hold slack (sign-off)
+     - +95.9 ps, +17.5 ps
+     - +78.6 ps, +17.4 ps
+   * - Top setup and hold slack in func (sign-off)
+     - +95.6 ps, +14.1 ps
+     - +71.3 ps, +13.7 ps
+   * - Partition cells after synthesis, placed (spares)
+     - 19,171; 25,364 (915)
+     - 19,140; 25,431 (1,065)
+   * - Top's cells after synthesis, placed
+     - 8,902; 16,424
+     - 8,931; 18,217
+   * - Standard-cell area, partition and top
+     - 3,482.3 um2, 2,199.2 um2
+     - 3,492.1 um2, 2,353.8 um2
+   * - Power at the workload, partition and cluster
+     - 48.63 mW, 391.60 mW
+     - 48.84 mW, 393.31 mW
+   * - Static drop at the workload, partition and top
+     - 0.205%, 1.310%
+     - 0.255%, 1.256%
+   * - Partition coverage, lines and branches
+     - 99.71%, 98.24%
+     - 99.72%, 98.26%
+   * - Replays per mille of issued instructions, workload run
+     - 60
+     - 87
+   * - IPC of eleven ready threads, 2 KB DMA
+     - 1.000, 267 cycles
+     - 1.000, 267 cycles
+
+The partition's setup margin went to a DRAM input path and the register file's
+paths into EX, not to the refusal's path, which is not among the worst. The
+top placed 1,793 more cells than 1.4's, nearly all of them hold buffers
+(3,339 against 1,664): its hold buffers are 12.01% of its cell area, over the
+limit of 10%, and flat timing differs from the top's run by up to 10.62 ps on
+two DRAM read-data inputs of each partition, over the 5 ps bound, so release
+1.5 is not signed off (*ECO 2: both levels laid out again*, *Sign-off of
+release 1.5*).

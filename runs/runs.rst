@@ -723,3 +723,43 @@ sign-off command's markers. Area is the standard cells' area unless noted.
      - 0
      - 3,482 / 2,199
      - Sign-off of release 1.4
+   * - dpu_eco2
+     - the mend's first form with 1.4's 61 sites, working build
+     - placement (spare check: pipeline branch 25.7 um)
+     - +86.3 (flow)
+     - 0
+     - +15.7
+     - -
+     - -
+     - -
+     - ECO 2: both levels laid out again
+   * - dpu_eco2, dpu_cluster_eco2
+     - the mend's first form with 66 sites, working build
+     - final at both levels; early runs, floorplan and spare checks, bist-sim passed
+     - +15.3 / +72.6 (flow)
+     - 0
+     - +17.7 / +19.7
+     - 69 edges one track over in the partition, none at the top
+     - 0 (router)
+     - -
+     - ECO 2: both levels laid out again
+   * - dpu_eco2
+     - make signoff-eco2, clean clone of 2e662aa (refused store marked), 66 sites
+     - stopped after placement (spare check: DMA branch 30.5 um, working memory 29.4 um)
+     - +96.9 (flow)
+     - 0
+     - +11.0
+     - -
+     - -
+     - -
+     - ECO 2: both levels laid out again
+   * - dpu_eco2, dpu_cluster_eco2
+     - make signoff-eco2, clean clone of 2ef04bf, 71 sites
+     - sign-off, PASS at both levels; every own script passed but the top's hold buffers (12.01%) and the flat port comparison (10.62 ps)
+     - +78.6 / +71.3
+     - 0
+     - +17.4 / +13.7
+     - 6 edges over in the partition (free tracks); two gcells outside the top's central channel
+     - 0
+     - 3,492 / 2,354
+     - Sign-off of release 1.5
