@@ -481,19 +481,32 @@ Each bank serves one access a cycle. The requesters are, in priority order:
 
 1. the write of a store whose read this bank served in the previous cycle;
 2. the DMA engine;
-3. a core load or store whose thread is marked, because the same instruction
+3. an urgent core load or store, one that lost to a marked host request at an
+   earlier attempt and has not won since;
+4. a marked host request, one that lost to a marked core access at this bank
+   and has not won since;
+5. a core load or store whose thread is marked, because the same instruction
    lost to the host or to a store's write at an earlier attempt and has not
    won since;
-4. the host interface;
-5. any other core load or store.
+6. the host interface;
+7. any other core load or store.
 
 A store reads its 128-bit word in one cycle and writes the merged word in the
 next, and no other requester can reach the bank between the two. A core access
 that loses is replayed: it changes no register and no memory, the thread's PC
 stays, and the thread runs the instruction again at its next pick. A thread
 whose access lost to the host or to a store's write is marked, and at its next
-attempt it wins over the host. The mark is cleared when the access wins or the
-thread stops, and a loss to the DMA keeps it.
+attempt it wins over a host request that is not marked. The mark is cleared
+when the access wins or the thread stops, and a loss to the DMA keeps it.
+
+The host is marked in the same way, per bank. A host request that loses to a
+marked core access is marked and wins over marked core accesses until it is
+served. A marked access that then loses to it becomes urgent and wins over
+every host request at its next attempt. The urgent bit is cleared with the
+mark. The host's mark keeps the stores of an odd number of threads from
+holding a bank for ever, as each store that loses to the write before it is
+marked in turn and every cycle of the bank would otherwise go to a write or
+a marked store's read.
 
 A store whose thread is not marked is refused at MA while the load or store in
 EX, picked one cycle after it, is marked and goes to the same bank: the store
@@ -501,11 +514,23 @@ does not request the bank, is replayed and is marked. Its write would otherwise
 take the bank in the marked access's MA cycle. A marked store is never refused,
 because two marked stores that follow each other around a full round of picks
 would then refuse each other at every attempt. A store is therefore refused at
-most once, and while the threads picked next to it stay the same, a core access
-loses to the host at most once and to the host and to stores' writes together
-at most twice (the second time only to a marked store). The losses can grow by
-one for every DMA word on its bank, and by one for every change of the threads
-picked next to it.
+most once. A core access loses to the host at most twice, once before it is
+marked and once to a marked host request, after which it is urgent. While the
+threads picked next to it stay the same, it loses to the host and to stores'
+writes together at most four times. The losses can grow by one for every DMA
+word on its bank, and by one for every change of the threads picked next to
+it.
+
+A host request waits on its bank for at most ``3 + 2u + d`` cycles, where
+``u`` counts the urgent core accesses to that bank when the request is first
+presented and ``d`` the DMA words on the bank while it waits. The request can
+lose once to the write of a store that read the bank the cycle before, once
+to a marked core access and then to that store's write, and once to each
+urgent access and its write. No core access becomes urgent while the request
+waits, because only a host request that is served makes one, and the host
+interface presents its requests in order. ``u`` is at most the number of
+running threads. With no urgent access and no DMA the host waits at most
+3 cycles.
 
 Further rules, settled by the working memory protocol models (*Working memory
 protocol models*):
@@ -539,7 +564,11 @@ protocol models*):
      - DMA; the core access is replayed
    * - Host and core, the core not marked
      - Host; the core access is replayed and marked
-   * - Host and core, the core marked
+   * - Host not marked and core marked
+     - Core; the host waits and is marked
+   * - Host marked and core marked, not urgent
+     - Host; the core access is replayed and becomes urgent
+   * - Host and core, the core urgent
      - Core; the host waits
    * - Two DMA descriptors
      - Cannot meet: the engine serves one descriptor at a time

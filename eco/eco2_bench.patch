@@ -102,7 +102,7 @@
    endtask
  
    // ---------------------------------------------------------------------
-@@ -2781,6 +2876,112 @@
+@@ -2781,6 +2876,339 @@
    endtask
  
    // ---------------------------------------------------------------------
@@ -212,23 +212,258 @@
 +  endtask
 +
 +  // ---------------------------------------------------------------------
++  // Test: host_store_odd
++
++  // All but the last thread of one DPU store to word 0 at every pick, an odd
++  // count in either build, while the host reads and writes that DPU's other
++  // bank 0 words with four requests outstanding. The host must get the bank
++  // within a bound, and a read of another DPU must not wait on it for longer
++  // than the requests ahead of it allow.
++  localparam int STORE_DPU = 5;
++  localparam int OTHER_DPU = 0;
++  localparam int STORE_COUNT = THREADS - 1;
++  localparam logic [31:0] STORE_THREADS = 32'((64'd1 << STORE_COUNT) - 1);
++  localparam int STORE_OUTSTANDING = 4;
++
++  // The host's longest wait for a bank with no DMA is 3 + 2u cycles, where u
++  // counts the urgent core accesses there, at most one a running thread
++  localparam int HOST_BANK_WAIT = 3 + 2 * STORE_COUNT;
++
++  // Each request ahead in order adds its own wait and one transfer slot of
++  // the link, which carries a transfer every two cycles
++  localparam int HOST_REQUEST_STEP = HOST_BANK_WAIT + 2;
++
++  // A core access loses to the host and stores' writes at most four times and
++  // is refused at most once
++  localparam int STORE_REPLAYS = 5;
++
++  typedef struct {
++    longint order;
++    longint pushed;
++    bit write;
++    logic [11:0] addr;
++    bit late;
++  } store_request_t;
++
++  store_request_t store_pending[$];
++  bit store_traffic = 0;
++  bit store_watch = 0;
++  int store_row;
++  bit store_write_next;
++  bit store_word0_due;
++  logic [127:0] store_word0;
++  longint store_read_bound;
++  longint store_completed;
++  longint store_longest;
++  int store_late;
++  longint other_order = 0;
++  longint other_pushed;
++  longint other_bound;
++  int other_ahead;
++  longint other_wait;
++  bit other_late;
++
++  function automatic void store_late_request(string message);
++    store_late++;
++    if (store_late <= 5) fail(message);
++  endfunction
++
++  always @(posedge clk) begin
++    int answered;
++
++    // An answered read shows that it and every earlier request of its DPU
++    // have been served
++    answered = -1;
++    foreach (store_pending[i]) if (!store_pending[i].write && store_pending[i].order <= host_answered) answered = i;
++    for (int i = 0; i <= answered; i++) begin
++      store_request_t done;
++      done = store_pending.pop_front();
++      if (!done.write && cycle - done.pushed > store_longest) store_longest = cycle - done.pushed;
++      store_completed++;
++    end
++
++    if (store_watch) begin
++      foreach (store_pending[i]) begin
++        if (!store_pending[i].late && cycle - store_pending[i].pushed > store_read_bound) begin
++          if (!store_pending[i].write) begin
++            store_pending[i].late = 1;
++            store_late_request($sformatf("host read of DPU %0d word %h not answered %0d cycles after it was queued, bound %0d (%0d requests answered so far)",
++                                         STORE_DPU, store_pending[i].addr, cycle - store_pending[i].pushed,
++                                         store_read_bound, store_completed));
++          end else if (host_accepted_count < store_pending[i].order) begin
++            store_pending[i].late = 1;
++            store_late_request($sformatf("host write of DPU %0d word %h not accepted %0d cycles after it was queued, bound %0d (host_req_ready %b)",
++                                         STORE_DPU, store_pending[i].addr, cycle - store_pending[i].pushed,
++                                         store_read_bound, host_req_ready));
++          end
++        end
++      end
++      if (other_order != 0 && !other_late && host_answered < other_order && cycle - other_pushed > other_bound) begin
++        other_late = 1;
++        fail($sformatf("host read of DPU %0d not answered %0d cycles after it was queued behind %0d requests to DPU %0d, bound %0d",
++                       OTHER_DPU, cycle - other_pushed, other_ahead, STORE_DPU, other_bound));
++      end
++    end
++    if (other_order != 0 && other_wait < 0 && host_answered >= other_order) other_wait = cycle - other_pushed;
++
++    // Rows 1 to 255 of bank 0 in turn, each read and then written, with a
++    // read of word 0 after every 16 rows
++    if (store_traffic && store_pending.size() < STORE_OUTSTANDING) begin
++      store_request_t request;
++      request.late = 0;
++      request.pushed = cycle;
++      if (store_word0_due) begin
++        request.write = 0;
++        request.addr = 12'h000;
++        host_read_expect(STORE_DPU, request.addr, {store_word0[127:32], 32'h0});
++        store_word0_due = 0;
++      end else begin
++        request.write = store_write_next;
++        request.addr = 12'(8 * store_row);
++        if (store_write_next) begin
++          host_write(8'(1 << STORE_DPU), request.addr, random128());
++          store_row = store_row == 255 ? 1 : store_row + 1;
++          store_word0_due = store_row % 16 == 0;
++        end else begin
++          host_read(STORE_DPU, request.addr);
++        end
++        store_write_next = !store_write_next;
++      end
++      request.order = host_pushed;
++      store_pending.push_back(request);
++    end
++  end
++
++  task automatic test_host_store_odd();
++    longint start;
++    longint queued;
++    longint store_idle;
++    longint other_idle;
++    logic [31:0] retired;
++    logic [31:0] retired_before;
++    logic [31:0] replays;
++    logic [31:0] run;
++
++    step($sformatf("host traffic to DPU %0d while %0d threads store to its bank 0", STORE_DPU, STORE_COUNT));
++    ring_write(STORE_DPU, REG_STOP, ALL_THREADS);
++    ring_write(OTHER_DPU, REG_STOP, ALL_THREADS);
++    wait_stopped(STORE_DPU, ALL_THREADS);
++    wait_stopped(OTHER_DPU, ALL_THREADS);
++
++    // sw x0, 0(x0) in every lane, so that sequential flow wraps at 0x1ffc
++    for (int w = 0; w < IMEM_WORDS; w++) host_write(8'(1 << STORE_DPU), imem_host_addr(w), {4{enc_sw(0, 0, 0)}});
++    store_word0 = random128() | 128'h1;
++    host_write(8'(1 << STORE_DPU), 12'h000, store_word0);
++    for (int k = 1; k < 256; k++) host_write(8'(1 << STORE_DPU), 12'(8 * k), random128());
++    host_write(8'(1 << OTHER_DPU), 12'h018, random128());
++    host_drain();
++
++    // Latency of a single read on an empty link, with the DPU's clock gated
++    clk_cycles(40);
++    queued = cycle;
++    host_read(STORE_DPU, 12'h008);
++    host_drain();
++    store_idle = cycle - queued;
++    clk_cycles(40);
++    queued = cycle;
++    host_read(OTHER_DPU, 12'h018);
++    host_drain();
++    other_idle = cycle - queued;
++    store_read_bound = store_idle + STORE_OUTSTANDING * HOST_REQUEST_STEP;
++    $display("single reads take %0d cycles at DPU %0d and %0d at DPU %0d; host bank wait bound %0d cycles, read bound %0d",
++             store_idle, STORE_DPU, other_idle, OTHER_DPU, HOST_BANK_WAIT, store_read_bound);
++
++    for (int t = 0; t < STORE_COUNT; t++) ring_write(STORE_DPU, REG_PC + 8'(t), 32'h80 * t);
++    ring_write(STORE_DPU, REG_CYCLES, '0);
++    ring_write(STORE_DPU, REG_START, STORE_THREADS);
++    start = cycle;
++
++    clk_cycles(100);
++    store_pending.delete();
++    store_row = 1;
++    store_write_next = 0;
++    store_word0_due = 0;
++    store_completed = 0;
++    store_longest = 0;
++    store_late = 0;
++    other_order = 0;
++    other_late = 0;
++    other_wait = -1;
++    store_watch = 1;
++    store_traffic = 1;
++
++    // RETIRED must grow while the host is served
++    retired_before = '0;
++    for (int mark = 1000; mark <= 7000; mark += 1000) begin
++      if (mark == 6000) begin
++        wait (cycle >= start + 6000);
++        other_ahead = store_pending.size();
++        other_bound = other_idle + other_ahead * HOST_REQUEST_STEP;
++        host_read(OTHER_DPU, 12'h018);
++        other_order = host_pushed;
++        other_pushed = cycle;
++      end
++      if (mark == 7000) break;
++      ring_read(STORE_DPU, REG_RETIRED, retired);
++      if (retired == retired_before)
++        fail($sformatf("RETIRED of DPU %0d still %0d about %0d cycles after the start", STORE_DPU, retired, cycle - start));
++      retired_before = retired;
++      wait (cycle >= start + mark);
++    end
++    wait (cycle >= start + 7000);
++    $display("%0d host requests to DPU %0d served in the run, longest read %0d cycles", store_completed, STORE_DPU, store_longest);
++
++    step("stop the storing threads and drain the host link");
++    store_traffic = 0;
++    ring_write(STORE_DPU, REG_STOP, STORE_THREADS);
++    wait_stopped(STORE_DPU, STORE_THREADS);
++    store_watch = 0;
++    host_read_expect(STORE_DPU, 12'h000, {store_word0[127:32], 32'h0});
++    store_pending.push_back('{order: host_pushed, pushed: cycle, write: 0, addr: 12'h000, late: 0});
++    host_drain(2000);
++    @(posedge clk);
++    if (store_pending.size() != 0) fail($sformatf("%0d host requests to DPU %0d left after the drain", store_pending.size(), STORE_DPU));
++    if (other_order == 0) fail($sformatf("the read of DPU %0d was never queued", OTHER_DPU));
++    if (store_late > 5) fail($sformatf("%0d host requests to DPU %0d late in all", store_late, STORE_DPU));
++    shadow[shadow_key(STORE_DPU, 11'h000)] = {store_word0[127:32], 32'h0};
++
++    ring_read(STORE_DPU, REG_RETIRED, retired);
++    ring_read(STORE_DPU, REG_REPLAYS, replays);
++    ring_read(STORE_DPU, REG_RUN, run);
++    if (run != 0) fail($sformatf("RUN of DPU %0d is %h after the stop", STORE_DPU, run));
++    if (replays > STORE_REPLAYS * (retired + STORE_COUNT))
++      fail($sformatf("REPLAYS %0d, above %0d for each of RETIRED %0d and the %0d instructions in flight",
++                     replays, STORE_REPLAYS, retired, STORE_COUNT));
++    $display("%0d threads storing: RETIRED %0d, REPLAYS %0d, %0d host requests served in all, read of DPU %0d answered after %0d cycles (bound %0d)",
++             STORE_COUNT, retired, replays, store_completed, OTHER_DPU, other_wait, other_bound);
++  endtask
++
++  // ---------------------------------------------------------------------
    // Run
  
    // Each test runs in a process of its own once the resets are done. The
-@@ -2788,9 +2989,10 @@
+@@ -2788,9 +3216,10 @@
    // each generated function small. Concurrent steps run as processes started
    // by flags, because a fork in such a copy can break when the simulator
    // splits a long function.
 -  localparam int TEST_COUNT = 11;
-+  localparam int TEST_COUNT = 12;
++  localparam int TEST_COUNT = 13;
    localparam string TEST_NAMES [TEST_COUNT] = '{"workload", "broadcast", "refused", "ring", "ring_wake",
 -                                                "tap", "bist", "idle", "reset", "isa", "bist_reset"};
 +                                                "tap", "bist", "idle", "reset", "isa", "bist_reset",
-+                                                "bist_ring_reset"};
++                                                "bist_ring_reset", "host_store_odd"};
    int test_index;
    bit test_started;
    bit test_finished;
-@@ -2862,6 +3064,12 @@
+@@ -2811,6 +3240,7 @@
+   always begin
+     wait (test_started && !test_finished && test_index == 2);
+     test_refused();
++    test_host_store_odd();
+     test_finished = 1;
+   end
+ 
+@@ -2862,6 +3292,18 @@
      test_finished = 1;
    end
  
@@ -238,10 +473,16 @@
 +    test_finished = 1;
 +  end
 +
++  always begin
++    wait (test_started && !test_finished && test_index == 12);
++    test_host_store_odd();
++    test_finished = 1;
++  end
++
    initial begin
      wait (limit_ns > 0.0);
      #(limit_ns);
-@@ -2968,7 +3176,7 @@
+@@ -2968,7 +3410,7 @@
      for (int i = 0; i < TEST_COUNT; i++) if (test_name == TEST_NAMES[i]) test_index = i;
      case (test_name)
        "workload": limit_ns = 150000.0;

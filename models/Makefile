@@ -1,7 +1,7 @@
 # Murphi models of the working memory protocol
 
 BUILD := ../build/model
-MODELS := wmem_messages wmem_pipeline
+MODELS := wmem_messages wmem_pipeline wmem_pipeline_odd
 THREADS := 4
 TIME_LIMIT := 300
 
@@ -19,6 +19,23 @@ $(BUILD):
 RUMUR := $(shell command -v rumur 2>/dev/null)
 
 $(BUILD)/%.c: %.m | $(BUILD)
+	@if [ -z "$(RUMUR)" ]; then apt-get update -q && DEBIAN_FRONTEND=noninteractive apt-get install -y -q rumur; fi
+	rumur --threads $(THREADS) --output $@ $<
+
+# The pipeline model again with three threads and a reissue of 3, an odd round, on one bank and without
+# the DMA. Every constant must be found, so that a renamed one stops the build.
+ODD_CONSTANTS := THREADS=3 REISSUE=3 BANKS=1 USE_DMA=false MAX_LOSSES=5
+
+$(BUILD)/wmem_pipeline_odd.m: wmem_pipeline.m Makefile | $(BUILD)
+	cp $< $@.tmp
+	for setting in $(ODD_CONSTANTS); do \
+	  name=$${setting%%=*}; value=$${setting#*=}; \
+	  sed -i "s/^  $$name: .*;$$/  $$name: $$value;/" $@.tmp; \
+	  grep -q "^  $$name: $$value;$$" $@.tmp || { echo "$$name not set in $@"; exit 1; }; \
+	done
+	mv $@.tmp $@
+
+$(BUILD)/wmem_pipeline_odd.c: $(BUILD)/wmem_pipeline_odd.m
 	@if [ -z "$(RUMUR)" ]; then apt-get update -q && DEBIAN_FRONTEND=noninteractive apt-get install -y -q rumur; fi
 	rumur --threads $(THREADS) --output $@ $<
 

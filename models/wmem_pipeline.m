@@ -8,6 +8,9 @@ const
   STORE_RULE: true;
   REFUSE_MARKED: false;
   MARK_REFUSED: true;
+  HOST_MARK: true;
+  USE_URGENT: true;
+  USE_DMA: true;
 
   THREADS: 2;
   BANKS: 2;
@@ -15,10 +18,12 @@ const
   HOST_DEPTH: 1;
   SEQ_COUNT: 4;
   DMA_WORDS: 2;
-  MAX_HOST_WAIT: 9;
+  MAX_HOST_WAIT: 3 + 2 * THREADS + (USE_DMA ? DMA_WORDS / BANKS : 0);
   MAX_DMA_CYCLES: 2 * DMA_WORDS + 3;
-  MAX_LOSSES: 2;
-  MAX_REFUSALS: 1 + DMA_WORDS / BANKS;
+  MAX_HOST_LOSSES: 2;
+  MAX_LOSSES: 4;
+  MAX_REFUSALS: 1 + (USE_DMA ? DMA_WORDS / BANKS : 0);
+  MARKED_REFUSALS: 1;
 
 type
   thread_t: 0..THREADS-1;
@@ -34,7 +39,7 @@ type
   word_count_t: 0..DMA_WORDS;
   beat_count_t: 0..2*DMA_WORDS;
   fill_t: 0..DMA_BUFFER;
-  choice_t: 0..4;
+  choice_t: 0..2*BANKS;
 
   instruction_t: record
     kind: kind_t;
@@ -54,8 +59,9 @@ type
     countdown: countdown_t;
     replay: boolean;
     mark: boolean;
+    urgent: boolean;
     instruction: instruction_t;
-    host_losses: 0..2;
+    host_losses: 0..MAX_HOST_LOSSES+1;
     dma_losses: 0..DMA_WORDS+1;
     write_losses: 0..MAX_LOSSES+DMA_WORDS+1;
     refusals: 0..MAX_REFUSALS+1;
@@ -90,6 +96,7 @@ var
   host_in_md: host_read_t;
   host_response: host_read_t;
   host_wait: 0..MAX_HOST_WAIT+1;
+  host_mark: array[bank_t] of boolean;
   host_next_seq: seq_t;
   host_expect_seq: seq_t;
 
@@ -148,12 +155,12 @@ begin
   if choice = 0 then
     result.kind := OTHER;
     undefine result.bank;
-  elsif choice <= 2 then
+  elsif choice <= BANKS then
     result.kind := LOAD;
     result.bank := choice - 1;
   else
     result.kind := STORE;
-    result.bank := choice - 3;
+    result.bank := choice - 1 - BANKS;
   endif;
   return result;
 end;
@@ -161,7 +168,7 @@ end;
 function start_allowed(start: 0..THREADS+1): boolean;
 begin
   if start = 1 then
-    return !dma_active & !dma_done;
+    return USE_DMA & !dma_active & !dma_done;
   elsif start >= 2 then
     return !threads[start - 2].running;
   endif;
@@ -215,7 +222,7 @@ end;
 
 ruleset
   pick_choice: choice_t;
-  host_choice: 0..4;
+  host_choice: choice_t;
   host_take: boolean;
   start: 0..THREADS+1;
   skip: boolean
@@ -237,6 +244,7 @@ do
     incoming: core_stage_t;
     refused: boolean;
     held_response: boolean;
+    host_marked: array[bank_t] of boolean;
   begin
     held_response := host_response.valid;
 
@@ -274,6 +282,10 @@ do
         winner[bank] := WRITE_BACK;
       elsif dma_wants(bank) then
         winner[bank] := DMA;
+      elsif execute.valid & !refused & execute.bank = bank & threads[execute.thread].urgent then
+        winner[bank] := MARKED_CORE;
+      elsif host_presented(bank) & host_mark[bank] then
+        winner[bank] := HOST;
       elsif execute.valid & !refused & execute.bank = bank & threads[execute.thread].mark then
         winner[bank] := MARKED_CORE;
       elsif host_presented(bank) then
@@ -285,11 +297,15 @@ do
       endif;
     endfor;
 
-    -- host and DMA requests that lost
+    -- host and DMA requests that lost; a loss to a marked core access marks the host's bank
+    host_marked := host_mark;
     for bank: bank_t do
       if host_presented(bank) & winner[bank] != HOST then
         if host_wait <= MAX_HOST_WAIT then
           host_wait := host_wait + 1;
+        endif;
+        if winner[bank] = MARKED_CORE & HOST_MARK then
+          host_mark[bank] := true;
         endif;
       endif;
       if dma_wants(bank) & winner[bank] != DMA then
@@ -343,6 +359,7 @@ do
         memory_data := execute;
         threads[thread].replay := false;
         threads[thread].mark := false;
+        threads[thread].urgent := false;
         undefine threads[thread].instruction;
         clear_losses(thread);
         if execute.kind = STORE then
@@ -352,6 +369,7 @@ do
       case HOST:
         touched[bank] := true;
         host_wait := 0;
+        host_mark[bank] := false;
         if host_queue[0].op = READ then
           assert !host_in_md.valid "second host read in MD";
           host_in_md.valid := true;
@@ -386,7 +404,10 @@ do
         case HOST:
           threads[thread].replay := true;
           threads[thread].mark := USE_MARK;
-          if threads[thread].host_losses < 2 then
+          if host_marked[execute.bank] & USE_URGENT then
+            threads[thread].urgent := true;
+          endif;
+          if threads[thread].host_losses <= MAX_HOST_LOSSES then
             threads[thread].host_losses := threads[thread].host_losses + 1;
           endif;
         case DMA:
@@ -417,9 +438,9 @@ do
       host_response.valid := false;
     endif;
     if host_choice != 0 then
-      host_queue[host_count].op := (host_choice <= 2) ? READ : WRITE;
-      host_queue[host_count].bank := (host_choice - 1) % 2;
-      if host_choice <= 2 then
+      host_queue[host_count].op := (host_choice <= BANKS) ? READ : WRITE;
+      host_queue[host_count].bank := (host_choice - 1) % BANKS;
+      if host_choice <= BANKS then
         host_queue[host_count].seq := host_next_seq;
         host_next_seq := (host_next_seq + 1) % SEQ_COUNT;
       else
@@ -474,7 +495,7 @@ do
     if start = 1 then
       dma_active := true;
       dma_direction := (pick_choice % 2 = 0) ? TO_MEMORY : FROM_MEMORY;
-      dma_bank := (pick_choice / 2) % 2;
+      dma_bank := (pick_choice / 2) % BANKS;
       dma_to_access := DMA_WORDS;
       dma_beats := 2 * DMA_WORDS;
       dma_fill := 0;
@@ -536,6 +557,7 @@ begin
     undefine threads[t].countdown;
     threads[t].replay := false;
     threads[t].mark := false;
+    threads[t].urgent := false;
     undefine threads[t].instruction;
     clear_losses(t);
   endfor;
@@ -554,6 +576,9 @@ begin
   undefine host_response;
   host_response.valid := false;
   host_wait := 0;
+  for bank: bank_t do
+    host_mark[bank] := false;
+  endfor;
   host_next_seq := 0;
   host_expect_seq := 0;
   dma_active := false;
@@ -572,8 +597,8 @@ end;
 
 -- progress
 
-invariant "core access waits for the host at most once"
-  forall t: thread_t do threads[t].host_losses <= 1 endforall;
+invariant "core access loses to the host a bounded number of times"
+  forall t: thread_t do threads[t].host_losses <= MAX_HOST_LOSSES endforall;
 
 invariant "core access waits for the DMA at most once per word"
   forall t: thread_t do threads[t].dma_losses <= DMA_WORDS / BANKS endforall;
@@ -587,7 +612,7 @@ invariant "store is refused a bounded number of times"
   forall t: thread_t do threads[t].refusals <= MAX_REFUSALS endforall;
 
 invariant "a refused store, marked, is not refused again"
-  MARK_REFUSED -> forall t: thread_t do threads[t].refusals <= 1 endforall;
+  MARK_REFUSED -> forall t: thread_t do threads[t].refusals <= MARKED_REFUSALS endforall;
 
 invariant "host waits a bounded time"
   host_wait <= MAX_HOST_WAIT;
