@@ -16,3 +16,6 @@ SYNTH_LOG_LINES := FLOW-04[0-2]|ERROR
 # Layout: one session a stage, from the project's root, with its own log.
 PNR_RUN = $(PNR) -exit -no_splash -threads $(THREADS)
 PNR_LOG = -log
+
+# Hook of the timing-view stages of ECO 2's partition: gates are timed as the sign-off timer times them
+PNR_VIEW_HOOK := tools/view_timing.tcl
