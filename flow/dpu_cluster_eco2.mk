@@ -1,6 +1,7 @@
 # Cluster top dpu_cluster after ECO 2 (release 1.5): release 1.4's top laid out again from synthesis on
 # the patched copies, among eight copies of the ECO 2 partition, with 1.4's spare groups and sites. Every
-# stage is 1.4's own script, with this build and the ECO 2 partition's views in its environment.
+# stage is 1.4's own script, with this build and the ECO 2 partition's views in its environment. The
+# clock and route stages read flow/dpu_cluster_eco2/setup.tcl, which frees the kit's hold delay cells.
 
 DPU_CLUSTER_ECO2_BUILD := build/dpu_cluster_eco2
 DPU_CLUSTER_ECO2_SYNTH := $(DPU_CLUSTER_ECO2_BUILD)/synth
@@ -73,13 +74,17 @@ $(DPU_CLUSTER_ECO2_BUILD)/groute.odb: $(DPU_CLUSTER_ECO2_BUILD)/groute.sha256
 	$(DPU_CLUSTER_ECO2_ENV) $(PNR_RUN) $(PNR_LOG) $(DPU_CLUSTER_ECO2_BUILD)/groute.log flow/dpu_cluster_compact/groute.tcl > /dev/null
 	@cat $(DPU_CLUSTER_ECO2_BUILD)/reports/groute_channel.rpt
 
-# Clock trees and repair in every mode
+# Clock trees and repair in every mode. This stage and the route stage, which repair hold, run
+# through flow/dpu_cluster_eco2/stage.tcl with the kit's delay cells free.
+DPU_CLUSTER_ECO2_STAGE_FILES := flow/dpu_cluster_eco2/stage.tcl flow/dpu_cluster_eco2/setup.tcl
+
 $(DPU_CLUSTER_ECO2_BUILD)/clock.sha256: $(DPU_CLUSTER_ECO2_BUILD)/place.odb FORCE
 	$(call content_stamp,"$$($(PNR) --version)" threads=$(THREADS),$(DPU_CLUSTER_ECO2_BUILD)/place.sha256 \
-	    $(DPU_CLUSTER_ECO2_CONSTRAINTS) $(DPU_CLUSTER_ECO2_SETUP) $(DPU_CLUSTER_ECO2_FLOW_LIB) flow/dpu_cluster_compact/clock.tcl)
+	    $(DPU_CLUSTER_ECO2_CONSTRAINTS) $(DPU_CLUSTER_ECO2_SETUP) $(DPU_CLUSTER_ECO2_FLOW_LIB) flow/dpu_cluster_compact/clock.tcl \
+	    $(DPU_CLUSTER_ECO2_STAGE_FILES))
 
 $(DPU_CLUSTER_ECO2_BUILD)/clock.odb: $(DPU_CLUSTER_ECO2_BUILD)/clock.sha256
-	$(DPU_CLUSTER_ECO2_ENV) $(PNR_RUN) $(PNR_LOG) $(DPU_CLUSTER_ECO2_BUILD)/clock.log flow/dpu_cluster_compact/clock.tcl > /dev/null
+	STAGE=clock $(DPU_CLUSTER_ECO2_ENV) $(PNR_RUN) $(PNR_LOG) $(DPU_CLUSTER_ECO2_BUILD)/clock.log flow/dpu_cluster_eco2/stage.tcl > /dev/null
 	@cat $(DPU_CLUSTER_ECO2_BUILD)/reports/clock.scenes.txt
 
 # Timing ECO round on the clocked layout; ECO_EDITS may name a script of edits to apply first
@@ -94,11 +99,12 @@ DPU_CLUSTER_ECO2_ROUTE_THREADS := 6
 
 $(DPU_CLUSTER_ECO2_BUILD)/route.sha256: $(DPU_CLUSTER_ECO2_BUILD)/clock.odb FORCE
 	$(call content_stamp,"$$($(PNR) --version)" threads=$(DPU_CLUSTER_ECO2_ROUTE_THREADS),$(DPU_CLUSTER_ECO2_BUILD)/clock.sha256 \
-	    $(DPU_CLUSTER_ECO2_BUILD)/clock.odb $(DPU_CLUSTER_ECO2_CONSTRAINTS) $(DPU_CLUSTER_ECO2_SETUP) $(DPU_CLUSTER_ECO2_FLOW_LIB) flow/dpu_cluster_compact/route.tcl)
+	    $(DPU_CLUSTER_ECO2_BUILD)/clock.odb $(DPU_CLUSTER_ECO2_CONSTRAINTS) $(DPU_CLUSTER_ECO2_SETUP) $(DPU_CLUSTER_ECO2_FLOW_LIB) flow/dpu_cluster_compact/route.tcl \
+	    $(DPU_CLUSTER_ECO2_STAGE_FILES))
 
 $(DPU_CLUSTER_ECO2_BUILD)/route.odb: $(DPU_CLUSTER_ECO2_BUILD)/route.sha256
-	$(DPU_CLUSTER_ECO2_ENV) $(PNR) -exit -no_splash -threads $(DPU_CLUSTER_ECO2_ROUTE_THREADS) $(PNR_LOG) $(DPU_CLUSTER_ECO2_BUILD)/route.log \
-	    flow/dpu_cluster_compact/route.tcl > /dev/null
+	STAGE=route $(DPU_CLUSTER_ECO2_ENV) $(PNR) -exit -no_splash -threads $(DPU_CLUSTER_ECO2_ROUTE_THREADS) $(PNR_LOG) $(DPU_CLUSTER_ECO2_BUILD)/route.log \
+	    flow/dpu_cluster_eco2/stage.tcl > /dev/null
 	@cat $(DPU_CLUSTER_ECO2_BUILD)/reports/groute_repair.scenes.txt
 
 # Final database, netlist and parasitics, and timing on them

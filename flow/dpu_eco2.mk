@@ -88,13 +88,16 @@ $(DPU_ECO2_EXTRACTION)/parasitics/SS.spef: $(DPU_ECO2_EXTRACTION)/inputs.sha256
 $(DPU_ECO2_BUILD)/views.sha256: $(DPU_ECO2_BUILD)/6_final.odb $(DPU_ECO2_EXTRACTION)/parasitics/SS.spef FORCE
 	$(call content_stamp,"$$($(PNR) --version)",$(DPU_ECO2_BUILD)/6_final.odb $(DPU_ECO2_EXTRACTION)/parasitics/SS.spef \
 	    $(DPU_ECO2_EXTRACTION)/parasitics/TT.spef $(DPU_ECO2_EXTRACTION)/parasitics/FF.spef \
-	    $(DPU_ECO2_CONSTRAINTS) $(DPU_ECO2_SETUP) flow/dpu_compact/views.tcl)
+	    $(DPU_ECO2_CONSTRAINTS) $(DPU_ECO2_SETUP) flow/dpu_compact/views.tcl flow/dpu_eco2/views.tcl $(PNR_VIEW_HOOK))
+
+# Each view in a session of its own, through the layout tool's timing hook
+DPU_ECO2_VIEW = STAGE=views VIEW_HOOK=$(PNR_VIEW_HOOK) $(PNR_RUN) $(PNR_LOG) $(DPU_ECO2_BUILD)/$(1).log flow/dpu_eco2/views.tcl > /dev/null
 
 $(DPU_ECO2_BUILD)/dpu.lef: $(DPU_ECO2_BUILD)/views.sha256
-	VIEW=lef $(call DPU_ECO2_STAGE,views,views_lef)
+	VIEW=lef $(call DPU_ECO2_VIEW,views_lef)
 
 $(DPU_ECO2_BUILD)/dpu_%.lib: $(DPU_ECO2_BUILD)/views.sha256
-	VIEW=$* SPEF_DIR=$(DPU_ECO2_EXTRACTION)/parasitics $(call DPU_ECO2_STAGE,views,views_$*)
+	VIEW=$* SPEF_DIR=$(DPU_ECO2_EXTRACTION)/parasitics $(call DPU_ECO2_VIEW,views_$*)
 
 runs/dpu_eco2-layout.png: $(DPU_ECO2_BUILD)/6_final.def flow/dpu/image.tcl
 	DEF=$(DPU_ECO2_BUILD)/6_final.def IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/dpu/image.tcl \
