@@ -22,10 +22,20 @@ did, and while a marked load or store is in EX, a store at MA whose thread is
 not marked and that goes to the same bank does not request the bank, is
 replayed and is marked. A marked store is never refused, since two marked
 stores a full round apart would then refuse each other at every attempt, so a
-store is refused at most once. While the threads picked next to it stay the
-same, an access loses to the host at most once and to the host and stores'
-writes together at most twice, plus one for every DMA word on its bank. The rules and bounds
-are in *Swamphen-DPU interface*, "Working memory".
+store is refused at most once.
+
+Host. A marked core access wins over the host, so with an odd number of
+threads storing to one bank every bank cycle could go to a write or a marked
+store's read, and the host link, which answers in order across the DPUs,
+would stop. A host request that loses to a marked core access is therefore
+marked at its bank and goes ahead of marked core accesses until it is served,
+and a marked access that then loses to it becomes urgent and goes ahead of the
+host. A host request waits on its bank at most ``3 + 2u + d`` cycles (``u``
+urgent accesses, ``d`` DMA words), and a core access loses to the host at most
+twice and to the host and stores' writes together at most four times while
+the threads picked next to it stay the same, plus one for every DMA word on
+its bank. The rules and bounds are in *Swamphen-DPU interface*, "Working
+memory".
 
 Ring hold-off. The ring master takes the BIST hold-off through a two-flop
 synchronizer that ``ring_rst_n`` resets. It reset to 0, so for two ``ring_clk``
@@ -44,9 +54,11 @@ BIST*, "Resets and BIST").
 
 In the RTL: ``dpu_execute`` decodes the bank of a marked load or store from a
 seven-bit add of the address, ``dpu_wmem`` gates an unmarked store's bank
-request with it and reports a loss to a write and a refusal, ``dpu_lsu`` marks
-on either,
-``cluster_ring_master`` sets its synchronizer's reset value to 1, and
+request with it and reports a loss to a write, a refusal and a loss to a
+marked host request, ``dpu_lsu`` marks on the first two and makes the thread
+urgent on the third, ``dpu_wmem_pair`` keeps the host's mark of each bank,
+``dpu_dispatch`` holds each thread's urgent bit and the pick stages carry it
+to MA beside the mark,
 ``cluster_bist_seq`` moves the fail bits' register to a block without reset.
 
 Sources
@@ -70,9 +82,12 @@ patches that make applies, after ECO 1's, to copies under ``build/eco2``:
    * - ``eco/eco2.mk``
      - The patched copies and the configurations' make rules
    * - ``flow/dpu_eco2.mk``, ``flow/dpu_eco2/``
-     - The partition's layout with 1.4's stages, its settings and spare sites
-   * - ``flow/dpu_cluster_eco2.mk``
-     - The top's layout with 1.4's stages
+     - The partition's layout with 1.4's stages, its settings and spare
+       sites, and the view stage with the layout tool's timing hook
+       (``tools/``)
+   * - ``flow/dpu_cluster_eco2.mk``, ``flow/dpu_cluster_eco2/``
+     - The top's layout with 1.4's stages, the clock and route stages with
+       the kit's delay cells free for hold repair
    * - ``scripts/eco2.mk``
      - The own scripts, spare and floorplan checks and hand-off on the ECO's
        layouts
@@ -82,14 +97,25 @@ Layout
 
 1.4's spare groups are for a change of a few gates: their inputs are tied by
 tie-low cells and each group holds two flops. The mend adds the refusal's bank
-decode in the EX-to-MA path of the partition, and at the top it takes the
-reset off 96 flops and changes a synchronizer's reset value, which a metal
-change cannot do without resetting or tying nets high. Both levels were
+decode in the EX-to-MA path of the partition, the host's marks of the eight
+banks and an urgent bit for each thread carried from the pick to MA (about 30
+flops), and at the top it takes the reset off 96 flops and changes a
+synchronizer's reset value, which a metal change cannot do without resetting
+or tying nets high. Both levels were
 therefore laid out again from synthesis by 1.4's own stages on the patched
 RTL, with 1.4's outlines, pins, floorplan, grid and spare groups, and each
 level's ``[frozen]`` table holds ports, pins, pin order and outline to 1.4's
-final DEF. Because cells move between layouts, ten partition groups were
+final DEF. Because cells move between layouts, 13 partition groups were
 added to 1.4's 61 (the plan's "ECO 2").
+
+Two settings differ from 1.4's stages. The partition's timing views are
+written with the layout tool's timing hook, which times two inputs of one gate
+that carry one signal one by one, as the sign-off timer does. Synthesis leaves
+such gates (an AO32 with A2 and A3 on one net), and without the hook the views
+read some DRAM inputs up to 10 ps worse than flat timing does. The top's clock
+and route stages may repair hold with the kit's RVT delay cells, which give
+about twice a buffer's hold delay for their area at the fast corner, since the
+top's tree leaves its spare flops and some west registers well after the rest.
 
 Verification
 ------------
@@ -98,7 +124,10 @@ The bench patch keeps every run, and adds a store run at the end of the
 partition's ``dma_store`` run (a bench has at most 12 runs), the cluster run
 ``bist_ring_reset`` and a capture cut by ``rst_n`` at the end of the cluster's
 ``bist`` run. Each fails on 1.4's RTL and passes on the mend (*ECO 2: the
-three defects on 1.4's RTL and on the mend*). ``bist-sim`` makes the same
+three defects on 1.4's RTL and on the mend*). The cluster run
+``host_store_odd``, also run at the end of ``refused``, starts 15 threads on
+stores to one bank, polls that bank from the host and reads another DPU, and
+checks every answer against the host's bound. ``bist-sim`` makes the same
 ``rst_n`` sweep on the final netlists. The working memory models carry the new
 rule, with checks of the loss and refusal bounds, and fail with the rule off
 (*Working memory protocol models*).

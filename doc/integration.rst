@@ -1044,9 +1044,13 @@ What a system sees differently from 1.4:
      - 1.5
    * - A thread picked right behind a run of stores to its bank
      - Replayed at every attempt while the run lasts
-     - Loses to their writes at most twice; an unmarked store in front of a
-       marked access is refused once (*Swamphen-DPU interface*, "Working
-       memory")
+     - Loses to the host and their writes together at most four times; an
+       unmarked store in front of a marked access is refused once
+       (*Swamphen-DPU interface*, "Working memory")
+   * - A host request to a bank that running threads keep busy
+     - Waits behind marked core accesses, with no stated bound
+     - Waits at most ``3 + 2u + d`` cycles (``u`` urgent core accesses,
+       ``d`` DMA words), so the in-order host link keeps moving
    * - ``ring_req_ready`` after ``ring_rst_n`` alone
      - Rises about three ``ring_clk`` cycles after the release, also during a
        BIST run

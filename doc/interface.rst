@@ -486,8 +486,8 @@ Each bank serves one access a cycle. The requesters are, in priority order:
 4. a marked host request, one that lost to a marked core access at this bank
    and has not won since;
 5. a core load or store whose thread is marked, because the same instruction
-   lost to the host or to a store's write at an earlier attempt and has not
-   won since;
+   lost to the host or to a store's write, or was refused, at an earlier
+   attempt and has not won since;
 6. the host interface;
 7. any other core load or store.
 
@@ -497,16 +497,18 @@ that loses is replayed: it changes no register and no memory, the thread's PC
 stays, and the thread runs the instruction again at its next pick. A thread
 whose access lost to the host or to a store's write is marked, and at its next
 attempt it wins over a host request that is not marked. The mark is cleared
-when the access wins or the thread stops, and a loss to the DMA keeps it.
+when an instruction of the thread leaves MA without a replay, which for a load
+or store means that it won, and when the thread stops. A loss to the DMA keeps
+it.
 
 The host is marked in the same way, per bank. A host request that loses to a
-marked core access is marked and wins over marked core accesses until it is
-served. A marked access that then loses to it becomes urgent and wins over
-every host request at its next attempt. The urgent bit is cleared with the
-mark. The host's mark keeps the stores of an odd number of threads from
-holding a bank for ever, as each store that loses to the write before it is
-marked in turn and every cycle of the bank would otherwise go to a write or
-a marked store's read.
+marked or urgent core access is marked and wins over marked core accesses
+until it is served. A core access that then loses to it, marked or not,
+becomes urgent and wins over every host request at its next attempt. The
+urgent bit is cleared with the mark. The host's mark keeps the stores of an
+odd number of threads from holding a bank for ever, as each store that loses
+to the write before it is marked in turn and every cycle of the bank would
+otherwise go to a write or a marked store's read.
 
 A store whose thread is not marked is refused at MA while the load or store in
 EX, picked one cycle after it, is marked and goes to the same bank: the store
@@ -562,14 +564,14 @@ protocol models*):
      - DMA; the host waits
    * - DMA and core
      - DMA; the core access is replayed
-   * - Host and core, the core not marked
+   * - Host not marked and core not marked
      - Host; the core access is replayed and marked
+   * - Host marked and core not urgent
+     - Host; the core access is replayed, marked and urgent
    * - Host not marked and core marked
      - Core; the host waits and is marked
-   * - Host marked and core marked, not urgent
-     - Host; the core access is replayed and becomes urgent
    * - Host and core, the core urgent
-     - Core; the host waits
+     - Core; the host waits and is marked
    * - Two DMA descriptors
      - Cannot meet: the engine serves one descriptor at a time
    * - Host and a core store to the same word in one cycle

@@ -110,16 +110,21 @@ The merge sits beside the bank, in the logic between each facing pair, so the
 write follows the read by exactly one cycle and the bank is reserved for that
 one cycle.
 
-The bank arbitration and its priority order are in the interface document. Two
-rules were added after the plan's review. A core access that lost to the host
-or to a store's write marks its thread, and the marked access wins over the
-host at its next attempt, so a host that polls in step with a thread's store
-cannot starve it. While a marked load or store is in EX, a store at MA whose
-thread is not marked and that goes to the same bank is refused, replayed and
-marked, so a thread picked right behind a run of stores to its bank cannot lose
-to their writes at every attempt, and the refused store wins at its next
-attempt over everything but a write or the DMA. EX finds that bank from a seven-bit add of the
-address's low bits, in the cycle in which MA arbitrates the store.
+The bank arbitration and its priority order are in the interface document.
+Three rules were added after the plan's review. A core access that lost to the
+host or to a store's write marks its thread, and the marked access wins over
+the host at its next attempt, so a host that polls in step with a thread's
+store cannot starve it. While a marked load or store is in EX, a store at MA
+whose thread is not marked and that goes to the same bank is refused, replayed
+and marked, so a thread picked right behind a run of stores to its bank cannot
+lose to their writes at every attempt. EX finds that bank from a seven-bit add
+of the address's low bits, in the cycle in which MA arbitrates the store. A
+host request that lost to a marked core access is marked at its bank and wins
+over marked core accesses, and a marked access that loses to it becomes urgent
+and wins over the host at its next attempt. The host's wait on a bank is then
+bounded, also while an odd number of threads store to it, where every bank
+cycle would otherwise go to a write or a marked store's read. The mark and the
+urgent bit travel with the thread down the pipeline like its other state.
 
 DMA
 ~~~
@@ -1077,17 +1082,22 @@ constraints, clocks, modes and port budgets, and the modules keep their names.
 Chip integration sees 1.4's outlines, ports, pin shapes and pin order, which a
 frozen-design check holds against 1.4's final layouts.
 
-The mend is new logic in the partition's memory stage, 96 flops that lose
-their reset and a synchronizer that resets to 1 at the top. 1.4's spare groups
+The mend is new logic in the partition: the host's mark of each bank in the
+memory stage, a bank decode in EX, and an urgent bit for each thread in the
+dispatcher that travels with the thread from the pick to MA beside its mark
+(about 30 flops). At the top, 96 flops lose their reset and a synchronizer
+resets to 1. 1.4's spare groups
 hold tied inputs and one tie cell kind, so a metal-only change could not
 remove the flops' reset or add the refusal's bank decode with its timing, and
 both levels are built again from synthesis by 1.4's stages on the patched
-RTL. The RTL and bench stay as they are, and the mend and its tests are
+RTL. The top's clock and route stages may repair hold with the kit's delay
+cells, and the partition's timing views time each gate as the sign-off timer
+does. The RTL and bench stay as they are, and the mend and its tests are
 patches applied after ECO 1's (*Swamphen-DPU ECO 2*).
 
 The top keeps 1.4's 48 spare groups. In the partition, cells move between
 layouts, and with 1.4's 61 sites the first placement of the patched design
 left one flop of the pipeline branch 25.7 um from a spare flop on its branch.
 ``flow/spare/sites.py`` added groups on 1.4's final layout and congestion map,
-with the cells of two placements of the patched design covered at the 20 um
-radius, so the partition has 71 groups (``flow/dpu_eco2/spare_sites.txt``).
+with the cells of three placements of the patched design covered at the 20 um
+radius, so the partition has 74 groups (``flow/dpu_eco2/spare_sites.txt``).

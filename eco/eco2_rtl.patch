@@ -250,20 +250,22 @@
        rr_rs2_zero <= rs2 == 5'd0;
 --- a/rtl/dpu_dispatch.sv
 +++ b/rtl/dpu_dispatch.sv
-@@ -1,8 +1,10 @@
+@@ -1,9 +1,11 @@
  // Thread dispatcher and pick stage (PK).
 -// Each thread has a PC, a run bit, a DMA wait bit, a pending ring stop, a lost-to-host mark, its
 -// error cause and a countdown that keeps it out of the pick for ten cycles after it was picked.
 +// Each thread has a PC, a run bit, a DMA wait bit, a pending ring stop, a mark for an access that
-+// lost to the host or to a store's write, an urgent bit for a marked access that lost to a marked
-+// host request, its error cause and a countdown that keeps it out of the pick for ten cycles after
-+// it was picked.
++// lost to the host or to a store's write, an urgent bit for an access that lost to a marked host
++// request, its error cause and a countdown that keeps it out of the pick for ten cycles after it
++// was picked.
  // Every cycle one eligible thread is picked round robin, starting above the last pick, and its
 -// thread number, PC and mark are registered for F1. MA writes back the next PC and the thread's
-+// thread number, PC, mark and urgent bit are registered for F1. MA writes back the next PC and the thread's
- // new state at the end of cycle t + 6, well before the thread is eligible again at t + 11.
+-// new state at the end of cycle t + 6, well before the thread is eligible again at t + 11.
++// thread number, PC, mark and urgent bit are registered for F1. MA writes back the next PC and the
++// thread's new state at the end of cycle t + 6, well before the thread is eligible again at t + 11.
  module dpu_dispatch
    import dpu_pkg::*;
+ (
 @@ -15,6 +17,7 @@
    output logic [TID_W-1:0] pick_thread,
    output logic [PC_W-1:2] pick_pc,
@@ -516,17 +518,19 @@
  
 --- a/rtl/dpu_lsu.sv
 +++ b/rtl/dpu_lsu.sv
-@@ -2,7 +2,8 @@
+@@ -2,7 +2,10 @@
  // In MA the registered request meets the bank arbitration, and the next PC, a stop with its cause
  // and a DMA sleep are written to the dispatcher at the end of the cycle. A request that loses is
  // replayed, so the dispatcher keeps the thread's PC and nothing is written, and a loss to the host
 -// marks the thread. In MD the word from the bank mux is narrowed and sign extended for WB.
 +// or to a store's write marks the thread, as does a store that the memory refused for a marked
-+// access in EX. A marked access that loses to a marked host request also makes the thread urgent. In MD the word from the bank mux is narrowed and sign extended for WB.
++// access in EX. An access that loses to a marked host request also makes the thread urgent. Any
++// instruction that leaves MA without a replay clears both. In MD the word from the bank mux is
++// narrowed and sign extended for WB.
  module dpu_lsu
    import dpu_pkg::*;
  (
-@@ -13,6 +14,7 @@
+@@ -13,6 +16,7 @@
    input  logic ma_valid,
    input  logic [TID_W-1:0] ma_thread,
    input  logic ma_marked,
@@ -534,7 +538,7 @@
    input  logic [PC_W-1:2] ma_pc,
    input  logic [PC_W-1:2] ma_next_pc,
    input  logic ma_fault,
-@@ -42,8 +44,12 @@
+@@ -42,8 +46,12 @@
    output logic [31:0] core_wdata,
    output logic [3:0] core_wmask,
    output logic core_marked,
@@ -547,7 +551,7 @@
    input  logic [31:0] core_rdata,
  
    // dispatcher write-back
-@@ -54,6 +60,7 @@
+@@ -54,6 +62,7 @@
    output cause_t update_cause,
    output logic update_sleep,
    output logic update_mark,
@@ -555,7 +559,7 @@
    output logic update_unmark,
  
    // counter pulses
-@@ -89,6 +96,7 @@
+@@ -89,6 +98,7 @@
    assign core_wdata = ma_store_data;
    assign core_wmask = ma_store_mask;
    assign core_marked = ma_marked;
@@ -563,16 +567,20 @@
  
    assign replay = ma_mem_req && !core_grant;
  
-@@ -98,7 +106,8 @@
+@@ -98,8 +108,11 @@
    assign update_stop = ma_stop;
    assign update_cause = ma_cause;
    assign update_sleep = ma_sleep;
 -  assign update_mark = replay && core_lost_to_host;
+-  assign update_unmark = ma_mem_req && core_grant;
 +  assign update_mark = replay && (core_lost_to_host || core_lost_to_write || core_refused);
 +  assign update_urgent = replay && core_lost_to_marked_host;
-   assign update_unmark = ma_mem_req && core_grant;
++  // Cleared by whatever instruction leaves MA, because the host may rewrite the instruction of a
++  // replayed access, and a stale mark or urgent bit would then go to the thread's next access.
++  assign update_unmark = ma_valid && !replay;
  
    always_ff @(posedge clk) begin
+     if (!rst_n) begin
 --- a/rtl/dpu_wmem.sv
 +++ b/rtl/dpu_wmem.sv
 @@ -2,7 +2,9 @@

@@ -6,13 +6,18 @@ const
   MARK_HELD: true;
   HOST_CREDIT: true;
   MARK_ON_WRITE: true;
+  HOST_MARK: true;
+  USE_URGENT: true;
 
   HOST_DEPTH: 2;
   SEQ_COUNT: 4;
   DMA_WORDS: 2;
   STORE_WRITES: 1;
-  MAX_ATTEMPTS: 1 + 1 + DMA_WORDS + STORE_WRITES;
-  MAX_HOST_WAIT: 6;
+  URGENT_LIMIT: 2;
+  MAX_HOST_LOSSES: HOST_MARK ? 2 : 1;
+  MAX_ATTEMPTS: 1 + MAX_HOST_LOSSES + DMA_WORDS + STORE_WRITES;
+  BASE_HOST_WAIT: 3;
+  MAX_HOST_WAIT: BASE_HOST_WAIT + 2 * URGENT_LIMIT + DMA_WORDS;
 
 type
   -- the writer of each lane: 0 reset, 1 store, 2 DMA, 3 host
@@ -27,7 +32,7 @@ type
   thread_t: enum { LOADER, STORER };
   thread_state_t: enum { READY, SENT, REPLAYED, MERGING, DONE };
   reply_kind_t: enum { NO_REPLY, REPLAY, GRANT };
-  winner_t: enum { NOBODY, WRITE_BACK, DMA, MARKED_CORE, HOST, CORE };
+  winner_t: enum { NOBODY, WRITE_BACK, DMA, URGENT_CORE, MARKED_HOST, MARKED_CORE, HOST, CORE };
   op_t: enum { READ, WRITE };
   dma_t: enum { DMA_WRITE, DMA_READ };
   dma_state_t: enum { DMA_IDLE, DMA_ASKED, DMA_READING, DMA_DONE };
@@ -37,6 +42,7 @@ type
   host_count_t: 0..HOST_DEPTH;
   attempt_t: 0..MAX_ATTEMPTS+1;
   host_wait_t: 0..MAX_HOST_WAIT+1;
+  urgent_count_t: 0..URGENT_LIMIT;
   dma_wait_t: 0..2;
 
   core_request_t: record
@@ -65,11 +71,13 @@ var
   memory: word_t;
   reserved: boolean;
   mark: array[thread_t] of boolean;
+  urgent: array[thread_t] of boolean;
+  host_mark: boolean;
 
   -- core threads
   thread_state: array[thread_t] of thread_state_t;
   attempts: array[thread_t] of attempt_t;
-  host_losses: array[thread_t] of 0..2;
+  host_losses: array[thread_t] of 0..MAX_HOST_LOSSES+1;
   lost_to_write: array[thread_t] of boolean;
   host_after_write: array[thread_t] of boolean;
 
@@ -89,6 +97,8 @@ var
   host_flight: data_message_t;
   host_response: data_message_t;
   host_wait: host_wait_t;
+  host_urgent: urgent_count_t;
+  host_dma_words: 0..DMA_WORDS;
   host_next_seq: seq_t;
   host_expect_seq: seq_t;
   host_expect_data: array[seq_t] of word_t;
@@ -117,6 +127,24 @@ begin
   return core_request.valid & mark[core_request.thread];
 end;
 
+function core_urgent(): boolean;
+begin
+  return core_request.valid & urgent[core_request.thread];
+end;
+
+function urgent_count(): urgent_count_t;
+var
+  count: urgent_count_t;
+begin
+  count := 0;
+  for thread: thread_t do
+    if urgent[thread] then
+      count := count + 1;
+    endif;
+  endfor;
+  return count;
+end;
+
 procedure pop_host();
 begin
   for i: host_slot_t do
@@ -126,6 +154,16 @@ begin
   endfor;
   host_count := host_count - 1;
   undefine host_queue[host_count];
+end;
+
+-- The counts of an access that won were checked in every state before, and are cleared to keep
+-- the state space small.
+procedure clear_losses(thread: thread_t);
+begin
+  attempts[thread] := 0;
+  host_losses[thread] := 0;
+  lost_to_write[thread] := false;
+  host_after_write[thread] := false;
 end;
 
 procedure send_core_reply(thread: thread_t; kind: reply_kind_t);
@@ -261,6 +299,10 @@ begin
     winner := WRITE_BACK;
   elsif dma_asking() then
     winner := DMA;
+  elsif core_urgent() then
+    winner := URGENT_CORE;
+  elsif host_presented() & host_mark then
+    winner := MARKED_HOST;
   elsif core_marked() then
     winner := MARKED_CORE;
   elsif host_presented() then
@@ -278,9 +320,21 @@ begin
       dma_wait[word] := dma_wait[word] + 1;
     endif;
   endfor;
-  if host_presented() & winner != HOST then
+  if host_presented() & winner != HOST & winner != MARKED_HOST then
+    -- u and d of the wait bound. Urgent bits change only in a bank cycle, so u counted at the
+    -- request's first loss is u when it was first presented.
+    if host_wait = 0 then
+      host_urgent := urgent_count();
+      host_dma_words := 0;
+    endif;
     if host_wait <= MAX_HOST_WAIT then
       host_wait := host_wait + 1;
+    endif;
+    if winner = DMA then
+      host_dma_words := host_dma_words + 1;
+    endif;
+    if (winner = URGENT_CORE | winner = MARKED_CORE) & HOST_MARK then
+      host_mark := true;
     endif;
   endif;
 
@@ -307,16 +361,21 @@ begin
       dma_state[DMA_READ] := DMA_READING;
     endif;
 
-  case MARKED_CORE, CORE:
+  case URGENT_CORE, MARKED_CORE, CORE:
     core_thread := core_request.thread;
     send_core_reply(core_thread, GRANT);
     mark[core_thread] := false;
+    urgent[core_thread] := false;
+    clear_losses(core_thread);
     if core_thread = STORER then
       reserved := true;
     endif;
 
-  case HOST:
+  case MARKED_HOST, HOST:
     host_wait := 0;
+    undefine host_urgent;
+    undefine host_dma_words;
+    host_mark := false;
     if host_queue[0].op = WRITE then
       memory.low := 3;
       memory.high := 3;
@@ -330,27 +389,33 @@ begin
     pop_host();
   endswitch;
 
-  -- losing core access is replayed, and marked if the host or a store's write won
-  if core_request.valid & winner != MARKED_CORE & winner != CORE then
+  -- losing core access is replayed, marked if the host or a store's write won, and urgent if
+  -- a marked host request won
+  if core_request.valid & winner != URGENT_CORE & winner != MARKED_CORE & winner != CORE then
     core_thread := core_request.thread;
     send_core_reply(core_thread, REPLAY);
-    if winner = HOST then
-      if host_losses[core_thread] < 2 then
+    if winner = HOST | winner = MARKED_HOST then
+      if host_losses[core_thread] <= MAX_HOST_LOSSES then
         host_losses[core_thread] := host_losses[core_thread] + 1;
       endif;
-      if lost_to_write[core_thread] then
+      if lost_to_write[core_thread] & winner = HOST then
         host_after_write[core_thread] := true;
       endif;
       mark[core_thread] := USE_MARK;
+      if winner = MARKED_HOST & USE_URGENT then
+        urgent[core_thread] := true;
+      endif;
     elsif winner = WRITE_BACK then
       lost_to_write[core_thread] := true;
       if MARK_ON_WRITE then
         mark[core_thread] := USE_MARK;
       elsif !MARK_HELD then
         mark[core_thread] := false;
+        urgent[core_thread] := false;
       endif;
     elsif !MARK_HELD then
       mark[core_thread] := false;
+      urgent[core_thread] := false;
     endif;
   endif;
   core_request.valid := false;
@@ -363,13 +428,12 @@ begin
   memory.low := 0;
   memory.high := 0;
   reserved := false;
+  host_mark := false;
   for thread: thread_t do
     mark[thread] := false;
+    urgent[thread] := false;
     thread_state[thread] := READY;
-    attempts[thread] := 0;
-    host_losses[thread] := 0;
-    lost_to_write[thread] := false;
-    host_after_write[thread] := false;
+    clear_losses(thread);
     core_reply[thread].kind := NO_REPLY;
     undefine core_reply[thread].data;
   endfor;
@@ -390,6 +454,8 @@ begin
   undefine host_response;
   host_response.valid := false;
   host_wait := 0;
+  undefine host_urgent;
+  undefine host_dma_words;
   host_next_seq := 0;
   host_expect_seq := 0;
   undefine host_expect_data;
@@ -404,17 +470,18 @@ invariant "reservation belongs to the store"
 
 -- progress
 
-invariant "core access waits for the host at most once"
-  host_losses[LOADER] <= 1 & host_losses[STORER] <= 1;
+invariant "core access loses to the host a bounded number of times"
+  host_losses[LOADER] <= MAX_HOST_LOSSES & host_losses[STORER] <= MAX_HOST_LOSSES;
 
-invariant "core access does not lose to the host after a loss to a store's write"
+invariant "core access does not lose to an unmarked host request after a loss to a store's write"
   !host_after_write[LOADER] & !host_after_write[STORER];
 
 invariant "core access completes within bounded attempts"
   attempts[LOADER] <= MAX_ATTEMPTS & attempts[STORER] <= MAX_ATTEMPTS;
 
+-- 3 + 2u + d of "Working memory"
 invariant "host waits a bounded time"
-  host_wait <= MAX_HOST_WAIT;
+  host_wait > 0 -> host_wait <= BASE_HOST_WAIT + 2 * host_urgent + host_dma_words;
 
 liveness "core and DMA accesses complete"
   thread_state[LOADER] = DONE & thread_state[STORER] = DONE
