@@ -547,6 +547,20 @@ of a BIST start, stale fail bits with a new done, power-up without a run and
 ``trst_n`` with ``rst_n`` came out without a fault. The findings are rows E1
 and E2; E3 is the DMA's own bound, which the change keeps.
 
+A test of the first form of the mend at the cluster's ports then found the
+host link stopped behind an odd number of threads' stores (row E4). The host's
+mark and the urgent bit that mend it were reviewed in the same way, with the
+interface's "Working memory" and "Host link" sections, the RTL change and a
+cycle model written from the RTL: 1 to 16 threads with fixed neighbours, 40
+seeds and four traffic mixes of 3,000 cycles each, kept the host within
+``3 + 2u + d`` (with no slack left), a core access within two losses to the
+host and four to the host and stores' writes, and a store within one refusal;
+with changing neighbours the losses stayed within four plus the DMA losses
+and the neighbour changes. Odd and even rounds, two marked stores a round
+apart, a host request marked at one bank followed by one to another, a stop
+while marked, ``rst_n``, the 2 KB DMA budget and eleven ready threads came out
+without a fault. The findings are rows E5 to E7.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 30 7 30 29
@@ -587,3 +601,54 @@ and E2; E3 is the DMA's own bound, which the change keeps.
        over it, which moves the 270-cycle budget of a 2 KB transfer; the
        interface's bound per DMA word stands and is listed as open.
      - listed in the README
+   * - E4
+     - Host writes fill the instruction memory with ``sw x0, 0(x0)``, 15 (or
+       11) threads start on bank 0, and the host reads and writes bank 0
+       words four at a time. Each marked store reads the bank, its write
+       takes the next cycle, the unmarked store picked there loses to it and
+       is marked, and the next marked store reads again, so every bank cycle
+       is a write or a marked read. A marked core access ranked above the
+       host, so the host link took 7 requests and answered none, and every
+       other DPU's answers waited behind them until the threads stopped.
+     - high
+     - A host request that loses to a marked or urgent core access is marked
+       at its bank and goes ahead of marked core accesses, and a core access
+       that loses to a marked host request becomes urgent and goes ahead of
+       the host. The host waits at most ``3 + 2u + d`` cycles.
+     - ``cluster/refused`` (``host_store_odd`` at its end), failing on the
+       first form with 16 and with 12 threads; the pipeline model's
+       odd-round configuration (three threads at a reissue of 3), where the
+       earlier rule fails the host's wait
+   * - E5
+     - Three threads on bank 0 with the host: a thread's unmarked load loses
+       to a marked host request. The RTL makes it urgent, but the interface's
+       text and table made only a marked access urgent, and had the host
+       wait unmarked behind an urgent access; with a fourth thread the two
+       readings pick different winners two cycles later, so a bench written
+       from the table would fail on the RTL.
+     - medium
+     - The interface, plan and ECO 2 document state the RTL's rule: any core
+       access that loses to a marked host request becomes urgent, and a host
+       request that loses to an urgent access is marked.
+     - both working memory models, which take any such access as urgent
+   * - E6
+     - Ten threads on bank 0: a thread's load loses to a marked host request
+       and becomes urgent, then the host rewrites that instruction word to an
+       ``addi``. The mark and urgent bit were cleared only by a won access,
+       so they stayed, and the thread's next store, picked after a host write
+       was presented, won over the marked host request: the host waited 9
+       cycles where its bound was 7.
+     - low
+     - Any instruction that leaves MA without a replay clears the thread's
+       mark and urgent bit.
+     - ``dpu/dma_store`` (``replay_rewrite`` at its end: loads made urgent by
+       marked host writes, their instruction rewritten to a jump, then stores
+       and a host probe read that must wait at most 3 cycles), which fails on
+       the earlier form with a probe read waiting 9 cycles
+   * - E7
+     - The plan's ECO 2 section put the mend in the partition's memory stage
+       alone, but it also adds an urgent bit for each thread that travels
+       from the pick to MA (about 30 flops with the host's marks).
+     - low
+     - The plan and the ECO 2 document name those flops.
+     - this document

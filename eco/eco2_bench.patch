@@ -493,7 +493,7 @@
        "isa": limit_ns = 250000.0;
 --- a/tb/dpu_tb.sv
 +++ b/tb/dpu_tb.sv
-@@ -3127,6 +3127,77 @@
+@@ -3127,6 +3127,202 @@
    endtask
  
    // ---------------------------------------------------------------------------
@@ -503,7 +503,7 @@
 +  // the thread picked after it, so every access meets a neighbour's write.
 +  // Every thread must still retire. With no host or DMA traffic an access is
 +  // replayed at most three times: twice for a store's write and once refused.
-+  // The dma_store run ends with this one.
++  // The dma_store run runs it after its own steps, then replay_rewrite.
 +  task automatic test_store_run();
 +    logic [31:0] every;
 +    logic [31:0] pc[THREADS];
@@ -568,10 +568,135 @@
 +  endtask
 +
 +  // ---------------------------------------------------------------------------
++  // replay_rewrite: the host rewrites the instruction of a replayed access
++
++  // Every thread loops in one instruction memory word of three loads of bank 0
++  // while the host writes other words of that bank, so that loads lose to
++  // marked host writes and wait for their replay as urgent. Right behind its
++  // writes the host turns the loads into jumps, which leave MA without a replay
++  // and so clear every mark and urgent bit. After a spin the loop becomes
++  // three stores of bank 0, and a probe read of the bank follows at one of 32
++  // delays. No host request reaches bank 0 between the spin and the probe, so
++  // the probe meets no urgent access and no DMA and must wait at most 3 cycles.
++  // Its wait is its latency less that of the same requests while the threads
++  // spin. It follows the store run in the dma_store run.
++  localparam int REWRITE_WORD = 256;
++  localparam int REWRITE_DELAYS = 32;
++  localparam int REWRITE_PASSES = 10 * REWRITE_DELAYS;
++  localparam int REWRITE_BOUND = 3;
++  localparam logic [11:0] PROBE_ADDR = 12'h008;
++
++  bit probe_on = 0;
++  longint unsigned probe_cycle = 0;
++  longint unsigned probe_accepted = 0;
++  longint unsigned probe_answered = 0;
++
++  always @(posedge clk) begin
++    probe_cycle++;
++    if (probe_on && host_req_valid && host_req_ready && !host_req_op) probe_accepted = probe_cycle;
++    if (probe_on && host_rsp_valid && host_rsp_ready) probe_answered = probe_cycle;
++  end
++
++  task automatic rewrite_loop(logic [127:0] word);
++    host_write(imem_host_addr(REWRITE_WORD), word);
++    imem_shadow[REWRITE_WORD] = word;
++    imem_known[REWRITE_WORD] = 1;
++  endtask
++
++  // Latency of the probe read queued `delay` cycles after a rewrite of the loop
++  task automatic rewrite_probe(logic [127:0] word, int delay, logic [127:0] expected, output int latency);
++    @(posedge clk);
++    rewrite_loop(word);
++    repeat (delay) @(posedge clk);
++    probe_accepted = 0;
++    probe_answered = 0;
++    probe_on = 1;
++    host_read_expect(PROBE_ADDR, expected);
++    host_wait(2000);
++    probe_on = 0;
++    latency = int'(probe_answered - probe_accepted);
++    if (probe_accepted == 0 || probe_answered <= probe_accepted)
++      fail($sformatf("replay_rewrite: probe read accepted at %0d and answered at %0d", probe_accepted, probe_answered));
++  endtask
++
++  task automatic test_replay_rewrite();
++    logic [127:0] loads;
++    logic [127:0] spin;
++    logic [127:0] stores;
++    logic [127:0] kept;
++    logic [31:0] every;
++    logic [31:0] replays_before;
++    logic [31:0] replays;
++    int idle_latency;
++    int latency;
++    int waited;
++    int longest;
++    int over;
++    string over_delays;
++    watchdog_us = int'($realtime / 1000.0) + 300;
++    every = 32'((64'd1 << THREADS) - 1);
++    host_rsp_ready_permille = 1000;
++
++    // Each lane of the spin jumps to lane 0, so every thread starts the
++    // stores at the first of them
++    loads = {enc_jal(0, -12), {3{enc_lw(1, 0, 0)}}};
++    spin = {enc_jal(0, -12), enc_jal(0, -8), enc_jal(0, -4), enc_jal(0, 0)};
++    stores = {enc_jal(0, -12), {3{enc_sw(0, 0, 0)}}};
++
++    ring_write(REG_STOP, every);
++    wait_idle(1000, "replay_rewrite start");
++    kept = random_word();
++    host_write(PROBE_ADDR, kept);
++    rewrite_loop(spin);
++    host_wait();
++    for (int t = 0; t < THREADS; t++) ring_write(REG_PC + 8'(t), 16 * REWRITE_WORD);
++    ring_read(REG_REPLAYS, replays_before);
++    ring_write(REG_START, every);
++
++    longest = 0;
++    over = 0;
++    over_delays = "";
++    for (int pass = 0; pass < REWRITE_PASSES; pass++) begin
++      int delay;
++      delay = pass % REWRITE_DELAYS;
++
++      // Loads against host writes, then the jumps
++      rewrite_loop(loads);
++      repeat (40) @(posedge clk);
++      for (int i = 0; i < 20 + pass % 7; i++) host_write(12'(8 * (2 + i)), random_word());
++      rewrite_loop(spin);
++      host_wait();
++      repeat (100) @(posedge clk);
++
++      rewrite_probe(spin, delay, kept, idle_latency);
++      repeat (20) @(posedge clk);
++      rewrite_probe(stores, delay, kept, latency);
++      waited = latency - idle_latency;
++      if (waited > longest) longest = waited;
++      if (waited > REWRITE_BOUND) begin
++        over++;
++        over_delays = {over_delays, $sformatf(" %0d", delay)};
++        if (over <= 5)
++          fail($sformatf("replay_rewrite pass %0d: probe read queued %0d cycles after the stores waited %0d cycles on bank 0 (latency %0d, %0d with the threads spinning), bound %0d",
++                         pass, delay, waited, latency, idle_latency, REWRITE_BOUND));
++      end
++      repeat (30) @(posedge clk);
++    end
++
++    ring_write(REG_STOP, every);
++    wait_idle(1000, "replay_rewrite stopped");
++    ring_read(REG_REPLAYS, replays);
++    $display("replay_rewrite: %0d passes, longest probe wait %0d cycles (bound %0d), %0d over it, %0d replays",
++             REWRITE_PASSES, longest, REWRITE_BOUND, over, replays - replays_before);
++    if (over > 5) fail($sformatf("replay_rewrite: %0d probe reads over the bound in all, at delays%s", over, over_delays));
++    if (replays == replays_before) fail("replay_rewrite: no access was replayed, so no load met the host");
++  endtask
++
++  // ---------------------------------------------------------------------------
    // Run selection
  
    initial begin
-@@ -3205,7 +3276,10 @@
+@@ -3205,7 +3401,11 @@
  
    initial begin
      wait (test_started);
@@ -579,11 +704,12 @@
 +    if (test_name == "dma_store") begin
 +      test_dma_store();
 +      test_store_run();
++      test_replay_rewrite();
 +    end
      test_finished |= (test_name == "dma_store");
    end
  
-@@ -3223,7 +3297,14 @@
+@@ -3223,7 +3423,20 @@
  
    initial begin
      wait (test_started);
@@ -594,8 +720,14 @@
 +
 +  initial begin
 +    wait (test_started);
++    if (test_name == "replay_rewrite") test_replay_rewrite();
++    test_finished |= (test_name == "replay_rewrite");
++  end
++
++  initial begin
++    wait (test_started);
 +    if (!(test_name inside {"isa", "random", "host", "dma", "ring", "bist", "reset", "workload", "ipc", "dma_store", "clear", "clear_reset",
-+                            "store_run"})) begin
++                            "store_run", "replay_rewrite"})) begin
        fail($sformatf("unknown test %s", test_name));
        test_finished = 1;
      end
