@@ -137,6 +137,50 @@ to 24.3 million states without an error and did not finish, so it is no
 result: the bounds for more than two threads are argued, and the record of
 the models (*Working memory protocol models*) says so.
 
+The host behind an odd round of stores
+--------------------------------------
+
+The store mend above marks an access that lost to a store's write, and a
+marked access ranked above the host. With an odd number of threads storing to
+one bank that left the host no bank cycle, a case that these tests did not
+cover and that a test at the cluster's ports found after the first sign-off
+run. The cluster run ``host_store_odd`` (also at the end of ``refused``, the
+bench being at 12 runs) fills DPU 5's instruction memory with ``sw x0, 0(x0)``,
+starts threads 0 to ``THREADS - 2`` at ``0x80 * t``, polls bank 0 from the
+host four requests at a time, reads DPU 0 at 6,000 cycles and stops the
+threads at 7,000. Each answer is held to the single-read latency plus four
+times the host's bound and the link's transfer, and the data, RETIRED and the
+drain are checked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Before
+     - After
+   * - ``host_store_odd``, store mend alone (16 threads, 15 storing)
+     - FAIL: no host read answered in 151 cycles, DPU 0's read answered after
+       1,145 cycles (bound 149), RETIRED 3,622 = REPLAYS 3,622, 5 host
+       requests served in 7,000 cycles; the same with 12 threads (bounds 119
+       and 117, DPU 0 after 1,147 cycles)
+     - PASS with the host's mark and the urgent bit: 1,677 host requests
+       served, longest read 18 cycles, DPU 0 after 14 cycles, RETIRED 2,750,
+       REPLAYS 4,494
+   * - ``replay_rewrite`` (partition, at the end of ``dma_store``), the host
+       mark with the unmark only at a won access
+     - FAIL: 18 of 320 probe reads over the bound of 3 cycles, 9 at worst
+     - PASS with the unmark at any MA without a replay: 3 cycles at worst,
+       14,970 replays
+
+On 1.4's RTL ``host_store_odd`` passes (1,842 requests served, longest read
+19 cycles, DPU 0 after 14 cycles). Both benches pass in full on the final RTL:
+``ipc_permille`` 1,000, ``dma_2kb_cycles`` and ``dma_store_cycles`` 267,
+``bench_replay_permille`` 71, store run 9,488 retired with 10,672 replays.
+The pipeline model's odd-round configuration (three threads at a reissue of
+3, one bank, no DMA) fails the host's wait under the store mend alone (a
+14-rule trace) and the core's loss bound with the host's mark but no urgent
+bit (12 rules), and passes with both (*Working memory protocol models*).
+
 Not checked
 -----------
 
@@ -147,3 +191,8 @@ have no delays. The done and refused bits still cross into ``tck`` through
 separate synchronizers, so a capture at the clear could in principle pair the
 run's done with a cleared refused bit. The livelock of two refused marked
 stores was seen only in the model.
+``host_store_odd`` bounds each answer by four times the host's bound, so one
+access that waited up to about four times its bound would go unseen, and it
+uses two DPUs with no DMA and no back-pressure on the responses.
+``replay_rewrite`` catches the earlier form in 18 of its 320 passes, at probe
+delays of 10 to 14 cycles, and the final RTL meets its bound with no margin.
