@@ -1032,7 +1032,11 @@ Chip integration sees 1.4's outlines, ports, pin shapes, order of pins along
 each edge, partitions' places and bump map, which each ECO 2 sign-off run holds
 against 1.4's final DEF of its level. The clocks, modes and port budgets are
 1.4's. The hand-off goes to ``build/handoff-1.5`` (``make handoff-eco2``), with
-spare lists of 71 groups in the partition and 48 at the top, and new views.
+spare lists of 74 groups in the partition and 48 at the top, and new views.
+The partition's Liberty views time two inputs of one gate that carry one
+signal (such as A2 and A3 of an AO32) one by one, as sign-off's timer does;
+a timer that adds a delay for such inputs switching together reads some
+DRAM input paths up to 10 ps slower than the views say.
 
 What a system sees differently from 1.4:
 

@@ -68,7 +68,7 @@ handoff-eco2:
 	    HANDOFF_CONSTRAINTS_dpu=$(ECO2_CONSTRAINTS) HANDOFF_CONSTRAINTS_dpu_cluster=$(ECO2_CLUSTER_CONSTRAINTS) \
 	    HANDOFF_STAGE_dpu="final stage (flow/dpu_compact/finish.tcl run by flow/dpu_eco2/stage.tcl)" \
 	    HANDOFF_STAGE_dpu_cluster="final stage (flow/dpu_cluster_compact/finish.tcl)" \
-	    HANDOFF_VIEWS_SCRIPT="flow/dpu_compact/views.tcl run by flow/dpu_eco2/stage.tcl" \
+	    HANDOFF_VIEWS_SCRIPT="flow/dpu_compact/views.tcl run by flow/dpu_eco2/views.tcl with the timing hook tools/view_timing.tcl" \
 	    HANDOFF_TOP_VIEWS_SCRIPT=flow/dpu_cluster_compact/views.tcl HANDOFF_SPARE_LEVELS="dpu dpu_cluster" \
 	    HANDOFF_SCAN_LEVELS="dpu dpu_cluster" HANDOFF_SCAN_DIR=$(ECO2_SCAN_CHAINS_BUILD)/scan \
 	    HANDOFF_NOTE="release 1.5: release 1.4 with ECO 2, laid out again, clk at 1.25 ns"
