@@ -102,7 +102,7 @@
    endtask
  
    // ---------------------------------------------------------------------
-@@ -2781,6 +2876,339 @@
+@@ -2781,6 +2876,418 @@
    endtask
  
    // ---------------------------------------------------------------------
@@ -439,31 +439,111 @@
 +  endtask
 +
 +  // ---------------------------------------------------------------------
++  // Test: bank_meet
++
++  // Two threads of one DPU store to word 0 at every pick, one cycle apart.
++  // Their accesses settle into two alternating rounds. In the first the
++  // earlier store wins and the later one loses to its write and is marked.
++  // In the second the earlier store, now unmarked, is refused for the later,
++  // marked one, which wins. So every round retires one store and replays one.
++  // After a reset, one host write goes to the same bank at one of 22 delays,
++  // which cover both rounds. Whatever cycle it reaches the bank in, it can
++  // meet only a store's write or a marked store, and a host request after
++  // reset is not marked. The write and the marked store go first, so neither
++  // count may change.
++  localparam int MEET_DPU = 3;
++  localparam int MEET_DELAYS = 22;
++  localparam int MEET_RUN = 500;
++  localparam logic [31:0] MEET_THREADS = 32'h3;
++  localparam logic [31:0] MEET_PC[2] = '{32'h1000, 32'h1800};
++  localparam logic [11:0] MEET_HOST_ADDR = 12'h008;
++
++  task automatic meet_trial(int delay);
++    logic [31:0] pc_after[2];
++    logic [31:0] retired;
++    logic [31:0] replays;
++    int advanced[2];
++    int rounds;
++    longint started;
++    string label;
++
++    clk_reset_pulse();
++    clk_cycles(100);
++    for (int t = 0; t < 2; t++) ring_write(MEET_DPU, REG_PC + 8'(t), MEET_PC[t]);
++    ring_write(MEET_DPU, REG_START, MEET_THREADS);
++    started = cycle;
++    wait (cycle >= started + 200 + delay);
++    host_write(8'(1 << MEET_DPU), MEET_HOST_ADDR, random128());
++    host_drain();
++    wait (cycle >= started + MEET_RUN);
++    ring_write(MEET_DPU, REG_STOP, MEET_THREADS);
++    wait_stopped(MEET_DPU, MEET_THREADS);
++
++    for (int t = 0; t < 2; t++) begin
++      ring_read(MEET_DPU, REG_PC + 8'(t), pc_after[t]);
++      advanced[t] = int'(((pc_after[t] - MEET_PC[t]) & 32'h1fff) >> 2);
++    end
++    ring_read(MEET_DPU, REG_RETIRED, retired);
++    ring_read(MEET_DPU, REG_REPLAYS, replays);
++    label = $sformatf("bank_meet, host write %0d cycles after the start", 200 + delay);
++    $display("%s: RETIRED %0d, REPLAYS %0d, threads advanced %0d and %0d", label, retired, replays,
++             advanced[0], advanced[1]);
++
++    // The stop can cut the last round after its first store, which then wins
++    // alone. The later thread retires in every other round, so it advances
++    // as far as the earlier one, give or take the first and last rounds.
++    rounds = int'(retired) - int'(replays);
++    if (rounds != 0 && rounds != 1)
++      fail($sformatf("%s: RETIRED %0d and REPLAYS %0d, expected one replay for each store retired, give or take the last",
++                     label, retired, replays));
++    if (advanced[0] + advanced[1] != int'(retired))
++      fail($sformatf("%s: the PCs advanced %0d instructions in all, RETIRED is %0d", label,
++                     advanced[0] + advanced[1], retired));
++    if (advanced[0] - advanced[1] > 2 || advanced[1] - advanced[0] > 2 || advanced[0] < 20 || advanced[1] < 20)
++      fail($sformatf("%s: threads advanced %0d and %0d instructions, expected within two of each other and at least 20 each",
++                     label, advanced[0], advanced[1]));
++  endtask
++
++  task automatic test_bank_meet();
++    step($sformatf("host writes meeting two storing threads of DPU %0d on bank 0 after reset", MEET_DPU));
++    ring_write(MEET_DPU, REG_STOP, ALL_THREADS);
++    wait_stopped(MEET_DPU, ALL_THREADS);
++
++    // sw x0, 0(x0) in every lane
++    for (int w = 0; w < IMEM_WORDS; w++) host_write(8'(1 << MEET_DPU), imem_host_addr(w), {4{enc_sw(0, 0, 0)}});
++    host_drain();
++
++    for (int delay = 0; delay < MEET_DELAYS; delay++) meet_trial(delay);
++    shadow.delete(shadow_key(MEET_DPU, 11'h000));
++  endtask
++
++  // ---------------------------------------------------------------------
    // Run
  
    // Each test runs in a process of its own once the resets are done. The
-@@ -2788,9 +3216,10 @@
+@@ -2788,9 +3295,10 @@
    // each generated function small. Concurrent steps run as processes started
    // by flags, because a fork in such a copy can break when the simulator
    // splits a long function.
 -  localparam int TEST_COUNT = 11;
-+  localparam int TEST_COUNT = 13;
++  localparam int TEST_COUNT = 14;
    localparam string TEST_NAMES [TEST_COUNT] = '{"workload", "broadcast", "refused", "ring", "ring_wake",
 -                                                "tap", "bist", "idle", "reset", "isa", "bist_reset"};
 +                                                "tap", "bist", "idle", "reset", "isa", "bist_reset",
-+                                                "bist_ring_reset", "host_store_odd"};
++                                                "bist_ring_reset", "host_store_odd", "bank_meet"};
    int test_index;
    bit test_started;
    bit test_finished;
-@@ -2811,6 +3240,7 @@
+@@ -2811,6 +3319,8 @@
    always begin
      wait (test_started && !test_finished && test_index == 2);
      test_refused();
 +    test_host_store_odd();
++    test_bank_meet();
      test_finished = 1;
    end
  
-@@ -2862,6 +3292,18 @@
+@@ -2862,6 +3372,24 @@
      test_finished = 1;
    end
  
@@ -479,10 +559,16 @@
 +    test_finished = 1;
 +  end
 +
++  always begin
++    wait (test_started && !test_finished && test_index == 13);
++    test_bank_meet();
++    test_finished = 1;
++  end
++
    initial begin
      wait (limit_ns > 0.0);
      #(limit_ns);
-@@ -2968,7 +3410,7 @@
+@@ -2968,11 +3496,13 @@
      for (int i = 0; i < TEST_COUNT; i++) if (test_name == TEST_NAMES[i]) test_index = i;
      case (test_name)
        "workload": limit_ns = 150000.0;
@@ -491,6 +577,12 @@
        "reset": limit_ns = 200000.0;
        "ring_wake": limit_ns = 300000.0;
        "isa": limit_ns = 250000.0;
+       "bist_reset": limit_ns = 200000.0;
++      "refused": limit_ns = 200000.0;
++      "bank_meet": limit_ns = 150000.0;
+       default: limit_ns = 100000.0;
+     endcase
+ 
 --- a/tb/dpu_tb.sv
 +++ b/tb/dpu_tb.sv
 @@ -3127,6 +3127,202 @@
