@@ -136,7 +136,7 @@ Results
 -------
 
 The figures come from ``make signoff-eco2`` in a clean clone of commit
-``2ef04bf`` (*Sign-off of release 1.5*); 1.4's are from its own ``make
+``12f5f72`` (*Sign-off of release 1.5*); 1.4's are from its own ``make
 signoff-spare`` (*Sign-off of release 1.4*). Both releases' sign-off figures
 are in ``runs/signoff.csv``.
 
@@ -148,40 +148,40 @@ are in ``runs/signoff.csv``.
      - 1.5
    * - Partition setup and hold slack (sign-off)
      - +95.9 ps, +17.5 ps
-     - +78.6 ps, +17.4 ps
+     - +55.8 ps, +18.1 ps
    * - Top setup and hold slack in func (sign-off)
      - +95.6 ps, +14.1 ps
-     - +71.3 ps, +13.7 ps
+     - +69.5 ps, +17.1 ps
    * - Partition cells after synthesis, placed (spares)
      - 19,171; 25,364 (915)
-     - 19,140; 25,431 (1,065)
+     - 19,300; 26,762 (1,110)
    * - Top's cells after synthesis, placed
      - 8,902; 16,424
-     - 8,931; 18,217
+     - 8,874; 17,736
    * - Standard-cell area, partition and top
      - 3,482.3 um2, 2,199.2 um2
-     - 3,492.1 um2, 2,353.8 um2
+     - 3,606.1 um2, 2,267.1 um2
+   * - Hold buffers, partition and top, share of the cell area
+     - 2.79%, 6.14%
+     - 4.61%, 8.22%
    * - Power at the workload, partition and cluster
      - 48.63 mW, 391.60 mW
-     - 48.84 mW, 393.31 mW
+     - 48.91 mW, 393.80 mW
    * - Static drop at the workload, partition and top
      - 0.205%, 1.310%
-     - 0.255%, 1.256%
+     - 0.191%, 1.258%
    * - Partition coverage, lines and branches
      - 99.71%, 98.24%
-     - 99.72%, 98.26%
+     - 99.72%, 98.29%
    * - Replays per mille of issued instructions, workload run
      - 60
-     - 87
+     - 71
    * - IPC of eleven ready threads, 2 KB DMA
      - 1.000, 267 cycles
      - 1.000, 267 cycles
 
-The partition's setup margin went to a DRAM input path and the register file's
-paths into EX, not to the refusal's path, which is not among the worst. The
-top placed 1,793 more cells than 1.4's, nearly all of them hold buffers
-(3,339 against 1,664): its hold buffers are 12.01% of its cell area, over the
-limit of 10%, and flat timing differs from the top's run by up to 10.62 ps on
-two DRAM read-data inputs of each partition, over the 5 ps bound, so release
-1.5 is not signed off (*ECO 2: both levels laid out again*, *Sign-off of
-release 1.5*).
+The partition's worst setup path at sign-off runs from the ``rst_n`` port
+into the DMA's descriptor registers (+55.8 ps). The top's tree leaves its spare flops and some west
+registers late after routing, and hold repair on the scan hops into them takes
+the top's hold cells to 8.22% of its cell area, with the kit's delay cells
+(*ECO 2: both levels laid out again*).

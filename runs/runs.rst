@@ -763,3 +763,43 @@ sign-off command's markers. Area is the standard cells' area unless noted.
      - 0
      - 3,492 / 2,354
      - Sign-off of release 1.5
+   * - dpu_eco2
+     - the host's mark and urgent bit with 71 sites, working build
+     - placement (spare check: register file branch 53.2 um)
+     - +101.0 (flow)
+     - 0
+     - +9.0
+     - -
+     - -
+     - -
+     - ECO 2: both levels laid out again
+   * - dpu_cluster_eco2
+     - first layout's route stage again with the delay cells free, working build
+     - route stage's repair: 2,611 hold cells in 188.5 um2 (3,339 in 282.6 before)
+     - -
+     - -
+     - +20.0 (global route)
+     - -
+     - -
+     - -
+     - ECO 2: both levels laid out again
+   * - dpu_eco2, dpu_cluster_eco2
+     - the final RTL with 74 sites, the views' timing hook and the top's delay cells, working build
+     - final at both levels; timing groups of sign-off, spare checks, hold buffers (8.22%) and flat ports (1.47 ps) passed
+     - +55.9 / +68.2 (flow)
+     - 0
+     - +17.8 / +18.3
+     - 32 edges over in the partition (free tracks), none at the top
+     - 0 (router)
+     - 3,606 / 2,267
+     - ECO 2: both levels laid out again
+   * - dpu_eco2, dpu_cluster_eco2
+     - make signoff-eco2, clean clone of 12f5f72
+     - sign-off, PASS at both levels; every own script passed
+     - +55.8 / +69.5
+     - 0
+     - +18.1 / +17.1
+     - 32 edges over in the partition (free tracks); none at the top
+     - 0
+     - 3,606 / 2,267
+     - Sign-off of release 1.5

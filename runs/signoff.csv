@@ -105,19 +105,19 @@ dpu_cluster_eco2,bench_cycles,47860
 dpu_cluster_eco2,bench_full_load_cycles,3493
 dpu_cluster_eco2,bench_full_load_end_ns,49382
 dpu_cluster_eco2,bench_full_load_start_ns,45015
-dpu_cluster_eco2,cell_area_um2,2353.75
+dpu_cluster_eco2,cell_area_um2,2267.1
 dpu_cluster_eco2,core_area_um2,229186
 dpu_cluster_eco2,die_area_um2,231317
-dpu_cluster_eco2,excepted_endpoints,8976
+dpu_cluster_eco2,excepted_endpoints,9068
 dpu_cluster_eco2,exceptions,30
-dpu_cluster_eco2,hold_slack_ns,0.013711
+dpu_cluster_eco2,hold_slack_ns,0.017053
 dpu_cluster_eco2,max_delays_ns,51.25
 dpu_cluster_eco2,period_ns,1.25
-dpu_cluster_eco2,power_mw,393.309
+dpu_cluster_eco2,power_mw,393.796
 dpu_cluster_eco2,setup_slack_ns,0
-dpu_cluster_eco2,synth_cells,8931
-dpu_cluster_eco2,timed_endpoints,32544
-dpu_cluster_eco2,wire_length_um,336894
+dpu_cluster_eco2,synth_cells,8874
+dpu_cluster_eco2,timed_endpoints,32538
+dpu_cluster_eco2,wire_length_um,354824
 dpu_cluster_spare,bench_cycles,47860
 dpu_cluster_spare,bench_full_load_cycles,3493
 dpu_cluster_spare,bench_full_load_end_ns,49382
@@ -172,20 +172,20 @@ dpu_eco1,wire_length_um,482138
 dpu_eco2,bench_dma_2kb_cycles,267
 dpu_eco2,bench_dma_store_cycles,267
 dpu_eco2,bench_ipc_permille,1000
-dpu_eco2,bench_replay_permille,87
-dpu_eco2,cell_area_um2,3492.1
+dpu_eco2,bench_replay_permille,71
+dpu_eco2,cell_area_um2,3606.07
 dpu_eco2,core_area_um2,24108.4
 dpu_eco2,die_area_um2,24790.6
 dpu_eco2,excepted_endpoints,696
 dpu_eco2,exceptions,16
-dpu_eco2,hold_slack_ns,0.017387
+dpu_eco2,hold_slack_ns,0.018107
 dpu_eco2,max_delays_ns,1.25
 dpu_eco2,period_ns,1.25
-dpu_eco2,power_mw,48.8428
-dpu_eco2,setup_slack_ns,0.078606
-dpu_eco2,synth_cells,19140
-dpu_eco2,timed_endpoints,35670
-dpu_eco2,wire_length_um,453838
+dpu_eco2,power_mw,48.9098
+dpu_eco2,setup_slack_ns,0.055776
+dpu_eco2,synth_cells,19300
+dpu_eco2,timed_endpoints,35934
+dpu_eco2,wire_length_um,462884
 dpu_spare,bench_dma_2kb_cycles,267
 dpu_spare,bench_dma_store_cycles,267
 dpu_spare,bench_ipc_permille,1000
