@@ -136,8 +136,8 @@ The store mend stopped the host link behind an odd number of threads' stores,
 and its mend (the host's mark, the urgent bit and the unmark at any MA without
 a replay) changed the partition's memory stage and pick pipeline, so both
 levels were laid out again from synthesis in a working build, with the two
-fixes below; ``make signoff-eco2`` then rebuilt them from a clean clone
-(*Sign-off of release 1.5*).
+fixes below; ``make signoff-eco2`` then rebuilt them byte for byte from a
+clean clone of ``12f5f72`` (*Sign-off of release 1.5*).
 
 The partition maps to 19,312 cells, 3,445 of them registers (first layout
 19,152 and 3,415), and synthesis again estimates a 7 ps miss on

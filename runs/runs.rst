@@ -803,3 +803,13 @@ sign-off command's markers. Area is the standard cells' area unless noted.
      - 0
      - 3,606 / 2,267
      - Sign-off of release 1.5
+   * - dpu_eco2, dpu_cluster_eco2
+     - signoff run --release, fresh clone of 3695cea with a copy of the 12f5f72 run's build
+     - release sign-off, PASS at both levels; hand-off built, its views check failed at the fast corner (2.8 ps)
+     - +55.8 / +69.5
+     - 0
+     - +18.1 / +17.1
+     - -
+     - 0
+     - 3,606 / 2,267
+     - Sign-off of release 1.5

@@ -151,13 +151,42 @@ CI
 
 ``.ci/run`` from a clean clone of ``007f8d7`` (the final RTL, flows and
 bench but for ``bank_meet``) with an empty HOME, at the lowest priority beside
-this sign-off run: 27 checks passed, none failed, in 43 min 56 s.
+this sign-off run: 27 checks passed, none failed, in 43 min 56 s. From a clean
+clone of ``3695cea``, beside the release runs: 27 passed, none failed, in
+79 min 22 s.
 
 Release runs
 ------------
 
-The release runs (``signoff run --release`` on both ECO levels) and ``make
-handoff-eco2`` follow from the commit that records these figures.
+From a fresh clone of ``3695cea``, which commits these figures, with a copy of
+the run's build and ``make eco2-sources`` to take that commit's bench patch,
+``signoff run --release`` gave:
+
+.. code-block:: text
+
+    SIGNOFF PASS dpu_eco2: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dpu_cluster_eco2: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+The partition took 16 min 18 s and the top 49 min 39 s, ``record`` passed 19
+of 19 figures at each level, and both benches ran ``replay_rewrite`` and
+``bank_meet``. The top's mutants check killed ``ma_marked`` inverted in DPU 3
+(``bank_meet``), and left two survivors in the new logic, in instances that
+``bank_meet`` does not reach: the marked term of ``core_ahead`` in DPU 2's
+bank pair 3 and the host's mark reset to 1 in DPU 6's pair 1, besides three
+of 1.0's.
+
+``make eco2-scan-chains handoff-eco2`` in that clone built
+``build/handoff-1.5`` with 20 files a level and manifests clean at
+``3695cea``, but its own views check failed at the fast corner:
+
+.. code-block:: text
+
+    fast: worst setup slack in func, this session 330.7 ps, sign-off 333.5 ps  FAIL
+    views: FAIL (1 failures, tolerance 2.0 ps)
+
+The slow and typical corners and every port group are within the tolerance.
+The session with the views' timing hook read the same 330.7 ps, so the
+difference is not the gates with inputs on one net; its cause is not traced.
 
 Not checked
 -----------
