@@ -102,7 +102,7 @@
    endtask
  
    // ---------------------------------------------------------------------
-@@ -2781,6 +2876,418 @@
+@@ -2781,6 +2876,453 @@
    endtask
  
    // ---------------------------------------------------------------------
@@ -441,87 +441,122 @@
 +  // ---------------------------------------------------------------------
 +  // Test: bank_meet
 +
-+  // Two threads of one DPU store to word 0 at every pick, one cycle apart.
-+  // Their accesses settle into two alternating rounds. In the first the
-+  // earlier store wins and the later one loses to its write and is marked.
-+  // In the second the earlier store, now unmarked, is refused for the later,
-+  // marked one, which wins. So every round retires one store and replays one.
-+  // After a reset, one host write goes to the same bank at one of 22 delays,
-+  // which cover both rounds. Whatever cycle it reaches the bank in, it can
-+  // meet only a store's write or a marked store, and a host request after
-+  // reset is not marked. The write and the marked store go first, so neither
-+  // count may change.
-+  localparam int MEET_DPU = 3;
-+  localparam int MEET_DELAYS = 22;
-+  localparam int MEET_RUN = 500;
++  // Two threads of a DPU store to word 0 of one bank at every pick, one
++  // cycle apart. Their accesses settle into two alternating rounds of 11
++  // cycles. In the first the earlier store wins and the later one loses to
++  // its write and is marked. In the second the earlier store, now unmarked,
++  // is refused for the later, marked one, which wins. So every round retires
++  // one store and replays one. After a reset, host writes go to the same
++  // bank. Whatever cycle one reaches the bank in, it can meet only a store's
++  // write or a marked store, and a host request after reset or after a win
++  // is not marked. The write and the marked store go first, so neither count
++  // may change.
++  //
++  // Every DPU runs its own pair at once, each on its own bank, and the banks
++  // move on by one a trial, so eight trials reach every bank of every DPU.
++  // Each DPU gets 22 host writes 23 cycles apart, one cycle later in the pair
++  // of rounds every time, so they meet every cycle of it whatever the DPU's
++  // offset on the link. The writes to the eight DPUs leave two cycles apart
++  // in the same order in every slot, so each DPU keeps its offset.
++  localparam int MEET_TRIALS = 8;
++  localparam int MEET_WRITES = 22;
++  localparam int MEET_STRIDE = 23;
++  localparam int MEET_LEAD = 60;
++  localparam int MEET_WORDS = 40;
 +  localparam logic [31:0] MEET_THREADS = 32'h3;
-+  localparam logic [31:0] MEET_PC[2] = '{32'h1000, 32'h1800};
-+  localparam logic [11:0] MEET_HOST_ADDR = 12'h008;
++  localparam logic [11:0] MEET_HOST_ROW = 12'h008;
 +
-+  task automatic meet_trial(int delay);
-+    logic [31:0] pc_after[2];
-+    logic [31:0] retired;
-+    logic [31:0] replays;
++  bit meet_sweep = 0;
++  longint meet_sweep_start;
++  int meet_bank[8];
++
++  always @(posedge clk) begin
++    longint offset;
++    if (meet_sweep) begin
++      for (int d = 0; d < 8; d++) begin
++        offset = cycle - meet_sweep_start - 2 * d;
++        if (offset >= 0 && offset % MEET_STRIDE == 0 && offset / MEET_STRIDE < MEET_WRITES)
++          host_write(8'(1 << d), MEET_HOST_ROW + 12'(meet_bank[d]), random128());
++      end
++    end
++  end
++
++  // The first write to a bank after reset is the only one that meets the
++  // host's reset state. The sweep starts three cycles later a trial to move
++  // that write across the pattern, but each pair of banks of a DPU gets only
++  // two such writes, so they do not reach every cycle of it.
++  task automatic meet_trial(int trial);
++    logic [31:0] pc_after[8][2];
++    logic [31:0] retired[8];
++    logic [31:0] replays[8];
 +    int advanced[2];
 +    int rounds;
-+    longint started;
 +    string label;
++
++    for (int d = 0; d < 8; d++) meet_bank[d] = (d + trial) % 8;
++
++    // sw x0, 16*bank(x0) in every lane, from PC 0 on
++    for (int d = 0; d < 8; d++)
++      for (int w = 0; w < MEET_WORDS; w++) host_write(8'(1 << d), imem_host_addr(w), {4{enc_sw(0, 0, 32'(16 * meet_bank[d]))}});
++    host_drain();
 +
 +    clk_reset_pulse();
 +    clk_cycles(100);
-+    for (int t = 0; t < 2; t++) ring_write(MEET_DPU, REG_PC + 8'(t), MEET_PC[t]);
-+    ring_write(MEET_DPU, REG_START, MEET_THREADS);
-+    started = cycle;
-+    wait (cycle >= started + 200 + delay);
-+    host_write(8'(1 << MEET_DPU), MEET_HOST_ADDR, random128());
++    for (int d = 0; d < 8; d++) ring_write(d, REG_START, MEET_THREADS);
++    meet_sweep_start = cycle + MEET_LEAD + 3 * trial;
++    meet_sweep = 1;
++    wait (cycle >= meet_sweep_start + MEET_STRIDE * MEET_WRITES + 16);
++    meet_sweep = 0;
 +    host_drain();
-+    wait (cycle >= started + MEET_RUN);
-+    ring_write(MEET_DPU, REG_STOP, MEET_THREADS);
-+    wait_stopped(MEET_DPU, MEET_THREADS);
++    for (int d = 0; d < 8; d++) ring_write(d, REG_STOP, MEET_THREADS);
++    for (int d = 0; d < 8; d++) wait_stopped(d, MEET_THREADS);
 +
-+    for (int t = 0; t < 2; t++) begin
-+      ring_read(MEET_DPU, REG_PC + 8'(t), pc_after[t]);
-+      advanced[t] = int'(((pc_after[t] - MEET_PC[t]) & 32'h1fff) >> 2);
++    for (int d = 0; d < 8; d++) begin
++      for (int t = 0; t < 2; t++) ring_read(d, REG_PC + 8'(t), pc_after[d][t]);
++      ring_read(d, REG_RETIRED, retired[d]);
++      ring_read(d, REG_REPLAYS, replays[d]);
 +    end
-+    ring_read(MEET_DPU, REG_RETIRED, retired);
-+    ring_read(MEET_DPU, REG_REPLAYS, replays);
-+    label = $sformatf("bank_meet, host write %0d cycles after the start", 200 + delay);
-+    $display("%s: RETIRED %0d, REPLAYS %0d, threads advanced %0d and %0d", label, retired, replays,
-+             advanced[0], advanced[1]);
 +
-+    // The stop can cut the last round after its first store, which then wins
-+    // alone. The later thread retires in every other round, so it advances
-+    // as far as the earlier one, give or take the first and last rounds.
-+    rounds = int'(retired) - int'(replays);
-+    if (rounds != 0 && rounds != 1)
-+      fail($sformatf("%s: RETIRED %0d and REPLAYS %0d, expected one replay for each store retired, give or take the last",
-+                     label, retired, replays));
-+    if (advanced[0] + advanced[1] != int'(retired))
-+      fail($sformatf("%s: the PCs advanced %0d instructions in all, RETIRED is %0d", label,
-+                     advanced[0] + advanced[1], retired));
-+    if (advanced[0] - advanced[1] > 2 || advanced[1] - advanced[0] > 2 || advanced[0] < 20 || advanced[1] < 20)
-+      fail($sformatf("%s: threads advanced %0d and %0d instructions, expected within two of each other and at least 20 each",
-+                     label, advanced[0], advanced[1]));
++    for (int d = 0; d < 8; d++) begin
++      label = $sformatf("bank_meet trial %0d, DPU %0d on bank %0d", trial, d, meet_bank[d]);
++      for (int t = 0; t < 2; t++) advanced[t] = int'(pc_after[d][t] >> 2);
++      $display("%s: RETIRED %0d, REPLAYS %0d, threads advanced %0d and %0d", label, retired[d], replays[d],
++               advanced[0], advanced[1]);
++
++      // The stop can cut the last round after its first store, which then
++      // wins alone. The later thread retires in every other round, so it
++      // advances as far as the earlier one, give or take the first and last
++      // rounds.
++      rounds = int'(retired[d]) - int'(replays[d]);
++      if (rounds != 0 && rounds != 1)
++        fail($sformatf("%s: RETIRED %0d and REPLAYS %0d, expected one replay for each store retired, give or take the last",
++                       label, retired[d], replays[d]));
++      if (advanced[0] + advanced[1] != int'(retired[d]))
++        fail($sformatf("%s: the PCs advanced %0d instructions in all, RETIRED is %0d", label,
++                       advanced[0] + advanced[1], retired[d]));
++      if (advanced[0] - advanced[1] > 2 || advanced[1] - advanced[0] > 2 || advanced[0] < 20 || advanced[1] < 20)
++        fail($sformatf("%s: threads advanced %0d and %0d instructions, expected within two of each other and at least 20 each",
++                       label, advanced[0], advanced[1]));
++      if (advanced[0] >= 4 * MEET_WORDS || advanced[1] >= 4 * MEET_WORDS)
++        fail($sformatf("%s: threads advanced %0d and %0d instructions, past the %0d stores written", label,
++                       advanced[0], advanced[1], 4 * MEET_WORDS));
++    end
 +  endtask
 +
 +  task automatic test_bank_meet();
-+    step($sformatf("host writes meeting two storing threads of DPU %0d on bank 0 after reset", MEET_DPU));
-+    ring_write(MEET_DPU, REG_STOP, ALL_THREADS);
-+    wait_stopped(MEET_DPU, ALL_THREADS);
-+
-+    // sw x0, 0(x0) in every lane
-+    for (int w = 0; w < IMEM_WORDS; w++) host_write(8'(1 << MEET_DPU), imem_host_addr(w), {4{enc_sw(0, 0, 0)}});
++    step("host writes meeting two storing threads on every bank of every DPU after reset");
 +    host_drain();
-+
-+    for (int delay = 0; delay < MEET_DELAYS; delay++) meet_trial(delay);
-+    shadow.delete(shadow_key(MEET_DPU, 11'h000));
++    clk_reset_pulse();
++    clk_cycles(20);
++    for (int trial = 0; trial < MEET_TRIALS; trial++) meet_trial(trial);
++    for (int b = 0; b < 8; b++) host_forget(8'hff, 11'(b));
 +  endtask
 +
 +  // ---------------------------------------------------------------------
    // Run
  
    // Each test runs in a process of its own once the resets are done. The
-@@ -2788,9 +3295,10 @@
+@@ -2788,9 +3330,10 @@
    // each generated function small. Concurrent steps run as processes started
    // by flags, because a fork in such a copy can break when the simulator
    // splits a long function.
@@ -534,7 +569,7 @@
    int test_index;
    bit test_started;
    bit test_finished;
-@@ -2811,6 +3319,8 @@
+@@ -2811,6 +3354,8 @@
    always begin
      wait (test_started && !test_finished && test_index == 2);
      test_refused();
@@ -543,7 +578,7 @@
      test_finished = 1;
    end
  
-@@ -2862,6 +3372,24 @@
+@@ -2862,6 +3407,24 @@
      test_finished = 1;
    end
  
@@ -568,7 +603,7 @@
    initial begin
      wait (limit_ns > 0.0);
      #(limit_ns);
-@@ -2968,11 +3496,13 @@
+@@ -2968,11 +3531,13 @@
      for (int i = 0; i < TEST_COUNT; i++) if (test_name == TEST_NAMES[i]) test_index = i;
      case (test_name)
        "workload": limit_ns = 150000.0;
@@ -578,8 +613,8 @@
        "ring_wake": limit_ns = 300000.0;
        "isa": limit_ns = 250000.0;
        "bist_reset": limit_ns = 200000.0;
-+      "refused": limit_ns = 200000.0;
-+      "bank_meet": limit_ns = 150000.0;
++      "refused": limit_ns = 300000.0;
++      "bank_meet": limit_ns = 250000.0;
        default: limit_ns = 100000.0;
      endcase
  
